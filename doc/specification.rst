@@ -1,0 +1,432 @@
+..
+   ===========================================================================
+   specification.rst : Hoheria-TCC design specification
+   ===========================================================================
+
+=================================
+Hoheria-TCC Design Specification
+=================================
+
+1 Design
+========
+
+Hoheria-TCC is the trigger cell concentrator of a 48-channel calorimeter
+readout ASIC on IHP SG13G2. It calibrates the energy of each channel,
+corrects its time of arrival for time walk, forms 2x2 trigger cells,
+computes each cell's energy-weighted time, and sends the four most
+energetic cells of each 40 MHz bunch crossing that fall inside a
+programmable time window as one 128-bit frame. What is seen at the ports
+and registers is given in the Hoheria-TCC Interface document. This
+document gives the structure behind it.
+
+The block has two levels. The partition ``tcc_quadrant`` holds the lanes
+of one quadrant and is hardened once and placed four times. The top level
+``hoheria_tcc`` holds the four partitions and the top logic.
+
+The size parameter ``LANES`` (lanes per quadrant, 3 to 5, set to 4) lies
+in the package ``tcc_pkg``. Every width, count and address field that
+depends on it is derived there, so that each allowed value builds. The
+partition takes the parameter from the package and is instantiated
+without a parameter override.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The two clocks are listed in the table below.
+
+=========== ========= ========= =============================================
+Clock       Frequency Period    Source
+=========== ========= ========= =============================================
+core_clk    120 MHz   8.333 ns  chip clock generator
+axi_clk     60 MHz    16.666 ns core clock divided by 2, rising edges aligned
+=========== ========= ========= =============================================
+
+The clocks are related, so every transfer between them is a timed
+single-cycle path of ``core_clk`` and needs no synchronizer. The block's
+timing adds 100 ps to the setup and hold uncertainty between the two
+clocks for the skew that integration may leave between their pins
+(section 4.5 of the interface document). No multicycle or false path is
+used inside a clock or between the two clocks.
+
+2.2 Modes
+---------
+
+Two modes are timed.
+
+======= ================= ========================== =======================
+Mode    core_clk, axi_clk scan_en, test_mode          Purpose
+======= ================= ========================== =======================
+func    8.333, 16.666 ns  0, 0                       operation
+shift   40 ns each        1, 1                       scan shift
+======= ================= ========================== =======================
+
+In mode shift every clock gate is forced open by ``scan_en`` and every
+reset synchronizer passes its reset port straight through, because
+``test_mode`` is 1. The tester holds both resets inactive during shift.
+
+2.3 Resets
+----------
+
+Each clock has its own active-low reset port. A reset is synchronized in
+its own domain for assertion and release by a two-stage synchronizer
+(``tcc_reset_sync``) whose flip-flops have no reset of their own. The
+synchronized reset reaches the asynchronous clear of every register in
+its domain through buffers only, the partitions' registers included.
+Every register of a domain is therefore cleared on the same edge and
+released on the same edge, and no register that launches into the other
+domain or into a memory changes between clock edges. This removes two
+failures that an asynchronously asserted reset has. A cross-domain
+request could be captured with its valid bit still set while some address
+bits were already cleared, and a memory's address or enable could change
+at the memory's clock edge during a write.
+
+Release and assertion are timed as recovery and removal against the
+domain's clock. The partition input ``rst_sync_n`` carries the core
+domain's synchronized reset.
+
+The minimum reset length is 8 core cycles (4 axi cycles). It covers the
+two synchronizer stages of each domain, one axi cycle for the AXI slave
+to see the core reset, and one further axi cycle of margin. The effect of
+each reset alone is given in section 4.4 of the interface document.
+
+3 Data path
+===========
+
+3.1 Lane
+--------
+
+Each lane handles one channel word per cycle. Its arithmetic is given in
+section 2.2 of the interface document. The energy multiply and the
+coefficient fetch run in parallel, because the memory address depends
+only on the raw energy and the slot.
+
+Horner's rule takes two multiply-adds. The shift of 12 after each
+multiply keeps the coefficient ranges small. With x below 4,096 and c2
+between -512 and 511, (x x c2) >>> 12 lies between -512 and 511, so h1
+needs 12 bits. With h1 between -1,536 and 1,534, (x x h1) >>> 12 needs 12
+bits and walk needs 13. The corrected time T - walk lies between -2,557
+and 3,583 before the clamp. Ec is at most (4,095 x 4,095) >> 10 = 16,376
+and Ec x t at most 16,752,648, which fits 24 bits.
+
+3.2 Cell sums and division
+--------------------------
+
+The lanes of one quadrant in one cycle form one cell. The cell sums grow
+by ceil(log2 ``LANES``) bits, to 16 and 26 bits at 3 or 4 lanes and to
+17 and 27 bits at 5 lanes. Because t is at most 1,023, sum_et is at most
+1,023 x sum_e, so the quotient fits 10 bits and a restoring divider needs
+exactly 10 steps. The frame's SUM_E field saturates at 65,535, which only
+5 lanes can exceed (5 x 16,376 = 81,880). Ranking uses the full width.
+
+4 Pipeline and latency
+======================
+
+4.1 Stages
+----------
+
+The table below gives every register stage in order. Edge numbers count
+from the edge that samples slot 0 into the south input register.
+
+=============================== ========= ======== ===================
+Stage                           Level     Stages   Edges of slot 0
+=============================== ========= ======== ===================
+Input register                  partition 1        0
+Address and gain multiply       partition 1        1
+Memory access                   partition 1        2
+Registered coefficient read     partition 1        3
+Horner multiply-add 1           partition 2        4 to 5
+Horner multiply-add 2           partition 2        6 to 7
+Walk subtract and clamp         partition 1        8
+Energy x time                   partition 2        9 to 10
+Cell sum and output register    partition 2        11 to 12
+Capture and repeater            top       2        13 to 14
+Divider                         top       11       15 to 25
+Window select                   top       1        26
+Ranking                         top       3        27 to 29
+Formatter and output register   top       1        30
+=============================== ========= ======== ===================
+
+There are 31 register stages. Slot 2 enters 2 edges after slot 0, and
+ranking needs all three slots, so slot 2's cells leave the window stage at
+edge 28, ranking ends at edge 31, and the frame is loaded at edge 32. The
+latency is therefore the fixed constant 32 against the limit of 36. The
+four spare cycles may be spent on long paths before RTL freeze and are
+then fixed.
+
+4.2 Framing
+-----------
+
+A partition counts slots from its own marker and tags each cell as valid
+and as slot 0. The top's capture stage compares each quadrant's slot 0
+tag with quadrant 0's, sets the sticky marker error bits, and carries a
+differ flag with each cell through the divider. The window stage counts
+the three slots of each crossing from quadrant 0's tag, copies the window
+limits at slot 0, and collects each quadrant's differ flags over the
+crossing. Ranking removes the cells of a quadrant that differed, and the
+frame is formed when the third slot has passed without a new marker.
+
+5 Configuration
+===============
+
+5.1 Access path
+---------------
+
+The AXI slave (``axi_clk``) accepts one transfer at a time and passes it
+to the register file (``core_clk``) by a four-phase handshake. The request
+level, write flag, address, data and strobes are launched by registers of
+the slave and held until the register file's acknowledge rises. The slave
+raises a new request only when the acknowledge is low. While the core
+domain is in reset the slave answers a pending request with SLVERR and
+drops it.
+
+The register file executes the access. Control, status, window and
+information registers are answered at once. Gains and coefficients go to
+the addressed partition over its configuration port (section 5.2) and are
+answered when the partition acknowledges.
+
+A COEF access is checked against the register file's own RUN bit and the
+BUSY flags of all four partitions, as registered by the top. The check is
+safe although BUSY arrives some cycles late. A partition's BUSY includes
+its copy of RUN, so after RUN falls BUSY stays 1 until the partition has
+seen RUN at 0 and drained. After RUN rises, the register file's own RUN
+bit rejects the access at once.
+
+5.2 Partition configuration port
+--------------------------------
+
+The register file drives each partition's ``cfg_`` inputs from registers.
+A request is one cycle with ``cfg_req`` at 1. The partition registers all
+``cfg_`` inputs, and drives ``cfg_ack`` high for exactly one cycle, from
+its own output register, loaded on the fifth core edge after the edge
+that sampled ``cfg_req``. ``cfg_rdata`` is valid with ``cfg_ack`` and 0
+otherwise. The partition accepts a new request in any cycle after it has
+sent the acknowledge of the previous one. The ports are listed below.
+
+================= === ========== ==============================================
+Port              Dir Width      Description
+================= === ========== ==============================================
+``cfg_run``       in  1          RUN, held
+``cfg_req``       in  1          Request, one cycle
+``cfg_we``        in  1          Write
+``cfg_sel_coef``  in  1          1: coefficient word, 0: gain
+``cfg_lane``      in  3          Lane of a coefficient word
+``cfg_addr``      in  9          Coefficient word address, or channel of a gain
+``cfg_wdata``     in  32         Write data
+``cfg_wstrb``     in  4          Write byte strobes
+``cfg_ack``       out 1          Acknowledge, one cycle
+``cfg_rdata``     out 32         Read data
+``cfg_busy``      out 1          Crossing in progress, word in the pipeline, or
+                                 RUN seen at 1
+``cell_valid``    out 1          Cell holds valid words
+``cell_marker``   out 1          Cell is slot 0 of a crossing
+``cell_sum_e``    out 14 + cl    Cell sum_e (cl = ceil(log2 ``LANES``))
+``cell_sum_et``   out 24 + cl    Cell sum_et
+================= === ========== ==============================================
+
+The partition also has ``core_clk``, ``rst_sync_n``, the south inputs
+``dig_data``, ``dig_valid`` and ``dig_marker``, and the scan ports
+``scan_en``, ``test_mode``, ``scan_in[1:0]`` and ``scan_out[1:0]``.
+
+A coefficient access reaches the memory of lane ``cfg_lane`` through the
+lane's memory input registers. The 32 read registers at the memory's
+output, which the lane also uses, return the word to the port.
+
+5.3 Memory ownership
+--------------------
+
+Each lane's memory has one port. While RUN is 1 or a word is in the lane,
+the lane reads the memory in every cycle with a valid word. The register
+file starts a coefficient access only with RUN at 0 and every partition
+idle, so the two users never meet on the port. A gain write and a lane's
+gain read can meet on one register. The lane then uses the old or the
+new gain, as stated in section 4.3 of the interface document.
+
+6 Units
+=======
+
+Each unit below is one module in one file. Memories, clock gates and
+synchronizers stand only behind their wrappers.
+
+========================= ========= =================================================
+Module                    Level     Function
+========================= ========= =================================================
+``tcc_pkg``               both      ``LANES`` and the widths derived from it
+``tcc_lane``              partition gain multiply, coefficient fetch, Horner walk, time
+                                    correction, energy x time
+``tcc_coef_ram``          partition wrapper of ``RM_IHPSG13_1P_512x32_c2_bm_bist``, BIST
+                                    inputs tied off, ``A_DLY`` tied to 1
+``tcc_gain_regs``         partition 3 x ``LANES`` gain registers
+``tcc_cell_accum``        partition cell sums and output register
+``tcc_quadrant_cfg``      partition configuration port, memory access, read return
+``tcc_quadrant``          partition the partition
+``tcc_axil_slave``        top       AXI4-Lite protocol and responses (``axi_clk``)
+``tcc_regfile``           top       control, status, window, configuration master
+``tcc_divider``           top, x4   pipelined divider, one result per cycle
+``tcc_window``            top       slot count, window limits, pass flags
+``tcc_rank``              top       top four of twelve cells per crossing
+``tcc_formatter``         top       frame packing and output register
+``tcc_clock_gate``        both      wrapper of ``sg13g2_slgcp_1``, test enable from
+                                    ``scan_en`` or ``test_mode``
+``tcc_reset_sync``        top       two-stage reset synchronizer with test bypass
+``hoheria_tcc``           top       the block
+========================= ========= =================================================
+
+Clock gates cover the gain and window register banks (write enable), each
+lane's pipeline, and the divider and ranking stages (valid). A lane's gate
+is open while its copy of RUN is 1, while any valid word remains in the
+lane, or while a coefficient access is pending. Each memory's clock and
+its 32 read registers are taken ahead of the lane's gate, so
+configuration reads and writes work while RUN is 0.
+
+7 Partition port budgets
+========================
+
+The partition is timed alone with the budgets below, which leave the top
+enough of each 8.333 ns cycle for its port buffers and its wires across
+the strip. Delays count from the mean clock arrival at the registers.
+
+=================================== ========== ====== ==========================================
+Ports                               Kind       Delay  Reason
+=================================== ========== ====== ==========================================
+``dig_*``                           input      4.0 ns 3.3 ns outside the block, 0.7 ns for the
+                                                      port buffer and the south margin
+``cfg_*`` inputs                    input      4.5 ns top register in the strip and up to 3 mm of
+                                                      buffered wire
+``rst_sync_n``                      input      3.0 ns reset buffers from the west end of the strip
+``cfg_ack``, ``cfg_rdata``,         output     4.5 ns wire to the top's capture registers
+``cfg_busy``, ``cell_*``
+``scan_*``, ``test_mode``           both       16 ns  mode shift, as at the top
+=================================== ========== ====== ==========================================
+
+8 Floorplan
+===========
+
+8.1 Partition
+-------------
+
+The partition outline is a rectangle whose height is 1.4 times its width,
+sized so that cell area plus memory area is 52% of the core. The four
+memories (416.64 um wide, 191.34 um high, pins on one long edge, Metal1 to
+Metal4 blocked) stand in one column along the west edge, unrotated, each
+with its pin edge facing a channel of at least 40 um. The lanes lie in
+four horizontal bands east of the column, each beside its own memory. The
+input registers sit along the south edge under the ``dig_`` pins, and the
+cell sum, configuration port and output registers along the north edge
+under the ``cell_`` and ``cfg_`` pins. The 32 coefficient read registers
+sit in the channel at the memory's output pins, because the memory's
+clock-to-output is 6.4 ns at the slow corner. Each memory's clock is
+planned about 0.5 ns ahead of its lane's registers.
+
+The pin edges are: ``dig_`` south; ``cell_``, ``cfg_``, ``core_clk`` and
+``rst_sync_n`` north; ``scan_`` and ``test_mode`` west. The pin order is
+committed with the flow.
+
+8.2 Top
+-------
+
+The four partitions stand in a row along the south edge in quadrant order
+from west to east, with channels of at most 30 um between them and a
+south margin of rows for the input port buffers. The partition pitch is a
+multiple of four TopMetal1 track pitches, so every partition meets the
+same pattern of reserved TopMetal1 tracks. The top logic lies in a strip
+along the north edge: the AXI slave, register file and reset
+synchronizers at the west end, each divider above its partition's
+``cell_`` pins, and window, ranking and formatter in the middle under the
+``ser_frame`` pins.
+
+8.3 First sizes
+---------------
+
+The first estimate before synthesis is given below. Both outlines are
+fixed from measured areas at RTL freeze.
+
+========================= ============ ==========================================
+Quantity                  Estimate     Derivation
+========================= ============ ==========================================
+Partition cells           350,000 um2  first estimate
+Partition memories        318,880 um2  4 x 79,720 um2
+Partition core            1.29 mm2     (cells + memories) / 0.52
+Partition outline         960 x 1,340  height 1.4 x width
+Memory column height      925 um       4 x 191.34 um and 3 channels of 50 um
+Top strip height          190 um       top cells at about 50% utilization
+Block outline             3,950 x 1,560 four partitions, channels, strip
+========================= ============ ==========================================
+
+9 Clock tree, power and rules
+=============================
+
+9.1 Clock tree
+--------------
+
+``core_clk`` enters on the west edge of the strip and runs east on a trunk
+along the strip to each partition's clock pin at the middle of its north
+edge. The top's tree is balanced to the partitions' insertion delay as
+their timing views give it. ``axi_clk`` has a small tree at the west end,
+balanced against ``core_clk`` at the registers that cross between them.
+Every clock net from a clock pin to the last buffer level routes on
+Metal4 and Metal5 only. The tree keeps the kit's fanout limit of 8.
+
+9.2 Power grid
+--------------
+
+Each partition has Metal1 rails, TopMetal1 straps running north-south over
+its full height as its supply pins, and Metal5 straps across each memory's
+Metal4 supply pins. Rows are 3.78 um high, which is nine Metal5 tracks,
+so a via stack from each rail straight to TopMetal1 would land on a
+reserved Metal5 track at every fourth rail. Each TopMetal1 strap therefore
+has a Metal4 strap of the same net under it. Metal1 joins Metal4 at every
+row, and Metal4 joins TopMetal1 only through Metal5 landings placed
+between reserved tracks. The Metal5 straps over the memories likewise fit
+between reserved tracks. The top's TopMetal1 straps lie on the same pitch
+and join the partitions' straps. TopMetal2 carries no shape of the block.
+
+The static IR-drop limit of 3% per rail is shared as 2.0% inside the
+partition and 1.0% at the top, because the drops of the two levels add.
+
+9.3 Manufacturability rules
+---------------------------
+
+The rules are generated by a script from the installed kit.
+
+- Clock nets from the clock pin to the last buffer level route on Metal4
+  and Metal5 only.
+- Scan flip-flops and every cell with five or more pins in its LEF view,
+  supply pins counted, get one site of placement padding on each side.
+- One Metal5 track in four over each partition, and one TopMetal1 track in
+  four over the top, carry no shape, supply straps included.
+
+A rule report on every routed database lists each exception, and the
+count must be zero.
+
+10 Test
+=======
+
+Every flip-flop is a scan flip-flop. Each partition has two scan chains.
+The top has two ``core_clk`` chains and one ``axi_clk`` chain, so no chain
+crosses a clock domain and no lockup latch is needed. No chain ends on a
+synchronizer's first stage. The chains run straight to the west-edge scan
+ports, eleven in all (section 1.1 of the interface document).
+
+11 Sign-off targets
+===================
+
+The targets are given below. The slow corner is 1.08 V and 125 C with 5%
+OCV, and hold is also checked at the fast corner.
+
+============================== =================================================
+Target                         Value
+============================== =================================================
+Setup and hold uncertainty     250 ps and 50 ps, 100 ps more between the clocks
+Periods                        8.333 ns core, 16.666 ns AXI, 40 ns in shift
+Latency                        fixed, 32 core cycles, at most 36
+Throughput                     4 x ``LANES`` channels per core cycle, one frame
+                               every 3 core cycles
+Partition utilization          52%
+Static IR drop                 2.0% partition, 1.0% top
+Signal layers                  Metal1 to Metal5 in a partition, Metal1 to
+                               TopMetal1 at the top
+Planned cells                  19,000 partition, 13,000 top
+============================== =================================================
