@@ -1,0 +1,45 @@
+{
+  "top": "hoheria_tcc",
+  "files": [
+    "rtl/tcc_pkg.sv",
+    "rtl/tcc_clock_gate.sv",
+    "rtl/tcc_reset_sync.sv",
+    "rtl/tcc_coef_ram.sv",
+    "rtl/tcc_lane.sv",
+    "rtl/tcc_gain_regs.sv",
+    "rtl/tcc_cell_accum.sv",
+    "rtl/tcc_quadrant_cfg.sv",
+    "rtl/tcc_quadrant.sv",
+    "rtl/tcc_axil_slave.sv",
+    "rtl/tcc_regfile.sv",
+    "rtl/tcc_divider.sv",
+    "rtl/tcc_window.sv",
+    "rtl/tcc_rank.sv",
+    "rtl/tcc_formatter.sv",
+    "rtl/hoheria_tcc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "axi_clk", "period_ns": 16.666, "target_ns": 16.666}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "axi_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "hoheria_tcc_tb",
+    "files": ["model/tcc_model.sv", "tb/hoheria_tcc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tcc_model.sv",
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "tcc_quadrant"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/hoheria_tcc/config.mk", "sdc": ["constraints/hoheria_tcc.sdc"]},
+  "goal": {"figure": "bench_channels_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,179 @@
+..
+   ===========================================================================
+   design_review.rst : review findings and their coverage
+   ===========================================================================
+
+==========================
+Hoheria-TCC Design Review
+==========================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by engineers who had no part in
+it and read only the requirements and the plan. They worked concrete
+cases through it and reported each fault with its failing case. The plan
+was then fixed. A second reading of the plan added R12 and R13. Each
+finding has a test or run that covers it. The status column says whether
+that test or run exists and passes at the commit that carries this file.
+
+2 Findings
+==========
+
+The findings are listed in the table below, most serious first within
+each reading. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 12
+
+   * - Key
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - serious
+     - RUN gated each lane's clock. Clearing RUN in mid-traffic froze
+       crossings in the lanes, which left much later with stale
+       coefficients, while the ungated accumulator sent stale frames. A
+       coefficient read-back with RUN at 0 could not load the gated read
+       registers.
+     - RUN is sampled at a crossing's marker and gates only the input
+       valid, so the lanes drain. The lane gate stays open while RUN is 1,
+       while a valid word remains, or while a coefficient access is
+       pending. The memory clock and read registers are ahead of the gate.
+       COEF access needs RUN at 0 and BUSY at 0, else SLVERR.
+     - bench ``run_stop``
+     - see README
+   * - R2
+     - serious
+     - An AR to coefficient space and an AW setting RUN arrived together.
+       The read was checked against the old RUN while RUN reached the
+       lanes by another path, so both claimed the memory port.
+     - One access at a time. A write presented with a read goes first,
+       and COEF is checked against RUN as written by the earlier access.
+     - bench ``axi`` (both orders)
+     - see README
+   * - R3
+     - serious
+     - ``axi_rst_n`` alone asserted while a gain write was presented to
+       the core, so the valid and address registers cleared at different
+       instants and a core edge wrote the wrong register. ``core_rst_n``
+       alone cleared the register file while the partitions, reset
+       through registered stages, still took its outputs.
+     - One synchronized reset per domain reaches every register of the
+       domain, partitions included, through buffers only. The AXI slave
+       holds its READY outputs low while either domain is in reset and
+       answers a pending request with SLVERR when the core is in reset.
+       The outcome of each reset is stated in the interface document.
+     - bench ``reset_core``, ``reset_axi``, ``reset_both``. Recovery and
+       removal in the flat timing of both levels.
+     - see README
+   * - R4
+     - serious
+     - Every flip-flop is a scan flip-flop, the reset synchronizers
+       included. Shifting a 0 into a synchronizer's second stage reset
+       the domain and cleared the chain.
+     - With ``test_mode`` at 1 the synchronizer wrapper passes its reset
+       port straight through, and the tester holds the resets inactive.
+       The bypass has its own crossing entry for mode shift.
+     - Scan shift simulation of every chain on the final netlist of both
+       levels. Crossings check in every mode.
+     - not yet run
+   * - R5
+     - serious
+     - ``LANES`` = 5 overflowed fixed widths: sum_e reached 81,880 and
+       sum_et 83,763,240, the frame grew, the lane field held four lanes
+       and channel indices repeated.
+     - Every width, index, count and address field derives from
+       ``LANES`` in ``tcc_pkg``. Sums grow by ceil(log2 ``LANES``) bits,
+       the frame's SUM_E saturates at 65,535, and the lane field is 3
+       bits.
+     - ``scripts/lanes_check.sh`` (lint and a short bench at 3 and 5
+       lanes). Bench ``extremes`` with every channel at full energy and
+       gain.
+     - see README
+   * - R6
+     - serious
+     - Rows are 3.78 um, nine Metal5 tracks, so every fourth rail lies on
+       a reserved Metal5 track, and a via stack from rail to TopMetal1
+       put a Metal5 landing on or next to a reserved track at a quarter
+       of all crossings.
+     - Each TopMetal1 strap has a Metal4 strap of the same net under it.
+       Metal1 joins Metal4 at every row, and Metal4 joins TopMetal1 only
+       through Metal5 landings between reserved tracks. Metal5 straps over
+       the memories fit between reserved tracks.
+     - Rule report on every routed database. Grid and IR checks of the
+       sign-off run.
+     - not yet run
+   * - R7
+     - minor
+     - A 990 um partition pitch put the four partitions at different
+       offsets to the reserved TopMetal1 pattern, so no one strap
+       position could continue into the strip for all four.
+     - The partition pitch is a multiple of four TopMetal1 track pitches.
+     - Rule report on the routed top. Floorplan check in CI.
+     - not yet run
+   * - R8
+     - minor
+     - Padding was narrowed to cells with five signal pins, while a nand2
+       with its supply pins already has five.
+     - Every LEF pin counts, supply pins included.
+     - Rule report padding count on every routed database. The rule
+       generator lists the padded masters.
+     - not yet run
+   * - R9
+     - minor
+     - The stage table has 31 register stages with the input register,
+       so with slot 2 two edges after slot 0 the latency is 32, not 33.
+     - The latency is 32, counted in edges, at most 36.
+     - Every bench run that sees frames checks 32 on each frame and
+       prints ``FIGURE latency_cycles``.
+     - see README
+   * - R10
+     - minor
+     - Nothing aligned the quadrants' markers. A marker one cycle late
+       made ranking mix two crossings and mislabel cell indices.
+     - The block frames on quadrant 0. A quadrant that differs in any
+       cycle of a crossing has its cells left out of that crossing, and
+       its sticky MARKER_ERR bit is set.
+     - bench ``markers``
+     - see README
+   * - R11
+     - minor
+     - A window write landing between slot 0 and slot 1 judged one
+       crossing against two windows.
+     - The window stage copies the limits when slot 0 cells enter it.
+     - bench ``window``
+     - see README
+   * - R12
+     - serious
+     - With reset asserted asynchronously, a write request pending when
+       ``axi_rst_n`` falls just before an ``axi_clk`` edge violates setup
+       at the core's capture registers. The valid bit survives while
+       address bits clear, and the core writes the wrong register.
+       ``core_rst_n`` likewise could clear a memory's address or enable
+       at the memory's clock edge during a write. RTL simulation and
+       recovery and removal checks do not show either.
+     - Assertion is synchronized as well as release. The two-stage
+       synchronizer has no clear of its own, and its output reaches every
+       register of the domain, so every register clears on a clock edge
+       and the other domain and the memories see a whole request or none.
+     - Bench ``reset_axi`` and ``reset_core`` with assertion swept over
+       every cycle of a transfer. Flat timing of the reset network.
+     - see README
+   * - R13
+     - serious
+     - ``core_clk`` and ``axi_clk`` enter on separate pins and transfers
+       between them are single-cycle paths. Block sign-off assumed equal
+       arrival, so 200 ps of skew at the chip level fails hold on a path
+       with 20 ps of slack at any frequency, and no chip-level timing of
+       the block's model sees that internal path.
+     - The interface document limits the skew between the clock pins to
+       100 ps in either direction. The block's SDC adds 100 ps to the
+       setup and hold uncertainty between the two clocks in every mode.
+     - Sign-off timing of the top in both modes, which reads the SDC with
+       the extra inter-clock uncertainty.
+     - see README
