@@ -34,7 +34,7 @@ Port            Dir    Width Description
 ``scan_en``     in     1     Scan shift enable, 0 in functional mode
 ``test_mode``   in     1     Test mode, 0 in functional mode
 ``scan_in``     in     11    Scan chain inputs
-``scan_out``    out    11    Scan chain outputs, 0 in functional mode
+``scan_out``    out    11    Scan chain outputs
 =============== ====== ===== ======================================================
 
 Scan chain ``scan_in[0]`` and ``scan_in[1]`` are the top level's two
@@ -123,9 +123,10 @@ The four quadrants' markers must coincide. The block frames on quadrant
 RUN is 1 (section 4.1), and the cells of every quadrant in the same three
 cycles belong to it.
 
-A quadrant ``q`` differs in a cycle when ``valid and marker`` of quadrant
-``q`` is not equal to that of quadrant 0 in that cycle, as seen by the
-block's input registers. Each differing cycle sets the sticky bit
+A quadrant ``q`` differs in a cycle when it starts a crossing in that
+cycle and quadrant 0 does not, or the other way round. Only a crossing
+accepted while RUN is 1 counts as started, so markers are not compared
+while RUN is 0. Each differing cycle sets the sticky bit
 ``MARKER_ERR[q]``. When quadrant ``q`` differs in any of the three cycles
 of a crossing, all three of its cells are left out of that crossing's
 frame, and the cells of the other quadrants are ranked as usual.
@@ -133,7 +134,9 @@ frame, and the cells of the other quadrants are ranked as usual.
 RUN is sampled by each quadrant when a marked valid word arrives. A
 crossing that starts while RUN is 0 is ignored whole, and one that has
 started runs to its end when RUN falls. Crossings already inside the
-block always reach the frame at the fixed latency.
+block always reach the frame at the fixed latency. A marked word sampled
+on the fourth core edge after BVALID of a RUN write rises, or later,
+sees the new RUN. One sampled earlier may see the old or the new value.
 
 2.2 Calculation
 ---------------
@@ -306,8 +309,10 @@ for all its cells.
 
 Each reset must be held low for at least 8 cycles of ``core_clk`` (4 of
 ``axi_clk``), with both clocks running. Assertion and release are both
-taken through a two-stage synchronizer in the reset's own domain, so each
-takes effect 2 cycles of that domain's clock after the port changes.
+taken through a two-stage synchronizer in the reset's own domain. The AXI
+reset takes effect 2 axi cycles after the port changes, and the core
+reset 4 core cycles after it, because two more core stages let the slave
+see a core reset before it takes effect.
 
 ========================= ===================================================================
 Reset                     Effect
@@ -317,7 +322,7 @@ Reset                     Effect
                           them. The next frame has COUNT 0. A transfer that the slave has
                           accepted and not yet answered completes with SLVERR; a COEF write
                           among them may or may not have changed its word. No new transfer
-                          is accepted until 2 core cycles after ``core_rst_n`` rises.
+                          is accepted until 4 core cycles after ``core_rst_n`` rises.
 ``axi_rst_n`` alone       Clears the slave: no response is pending after it, and READY
                           outputs are low until 2 axi cycles after ``axi_rst_n`` rises. A
                           transfer already passed to the core completes there, and its

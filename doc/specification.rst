@@ -87,9 +87,16 @@ Release and assertion are timed as recovery and removal against the
 domain's clock. The partition input ``rst_sync_n`` carries the core
 domain's synchronized reset.
 
+The AXI slave decides its READY outputs one axi cycle ahead, so it must
+know of a core reset two core cycles before the reset takes effect. The
+core reset therefore passes two plain registers after its synchronizer.
+The slave reads the synchronizer output and the delayed reset, both as
+timed paths, and raises READY only while both are inactive.
+
 The minimum reset length is 8 core cycles (4 axi cycles). It covers the
-two synchronizer stages of each domain, one axi cycle for the AXI slave
-to see the core reset, and one further axi cycle of margin. The effect of
+two synchronizer stages and two delay stages of the core domain, and
+leaves the core in reset for at least two axi cycles, so the AXI slave
+sees it at an axi edge. The effect of
 each reset alone is given in section 4.4 of the interface document.
 
 3 Data path
@@ -134,9 +141,9 @@ from the edge that samples slot 0 into the south input register.
 Stage                           Level     Stages   Edges of slot 0
 =============================== ========= ======== ===================
 Input register                  partition 1        0
-Address and gain multiply       partition 1        1
-Memory access                   partition 1        2
-Registered coefficient read     partition 1        3
+Address and gain select         partition 1        1
+Memory access, gain products    partition 1        2
+Coefficient read, Ec            partition 1        3
 Horner multiply-add 1           partition 2        4 to 5
 Horner multiply-add 2           partition 2        6 to 7
 Walk subtract and clamp         partition 1        8
@@ -148,6 +155,13 @@ Window select                   top       1        26
 Ranking                         top       3        27 to 29
 Formatter and output register   top       1        30
 =============================== ========= ======== ===================
+
+The gain multiply is split over edges 2 and 3 as two partial products
+and their sum, beside the memory access, because a whole 12 by 12
+multiply after the gain select did not fit one cycle at the slow corner.
+The gain is still sampled at edge 1. The cell sum registers the sums of
+the even and odd lanes at edge 11 and adds them in front of the output
+register.
 
 There are 31 register stages. Slot 2 enters 2 edges after slot 0, and
 ranking needs all three slots, so slot 2's cells leave the window stage at

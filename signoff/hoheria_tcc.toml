@@ -8,7 +8,7 @@ related_clocks = [["core_clk", "axi_clk"]]
 patience       = 4
 
 [files]
-synth = "build/hoheria_tcc/results/ihp-sg13g2/hoheria_tcc/base/1_synth.v"
+synth = "build/hoheria_tcc/results/ihp-sg13g2/hoheria_tcc/base/1_2_yosys.v"
 odb   = "build/hoheria_tcc/results/ihp-sg13g2/hoheria_tcc/base/6_final.odb"
 gds   = "build/hoheria_tcc/results/ihp-sg13g2/hoheria_tcc/base/6_final.gds"
 

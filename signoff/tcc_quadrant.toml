@@ -6,7 +6,7 @@ include = "signoff/tcc_quadrant.limits.toml"
 design  = "designs/tcc_quadrant.json"
 
 [files]
-synth = "build/tcc_quadrant/results/ihp-sg13g2/tcc_quadrant/base/1_synth.v"
+synth = "build/tcc_quadrant/results/ihp-sg13g2/tcc_quadrant/base/1_2_yosys.v"
 odb   = "build/tcc_quadrant/results/ihp-sg13g2/tcc_quadrant/base/6_final.odb"
 gds   = "build/tcc_quadrant/results/ihp-sg13g2/tcc_quadrant/base/6_final.gds"
 

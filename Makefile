@@ -1,0 +1,55 @@
+# =============================================================================
+# Makefile : tests, flow and sign-off of Hoheria-TCC
+# =============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+export TMPDIR := /tmp
+
+LEVELS       := tcc_quadrant hoheria_tcc
+SIGNOFF      ?= signoff
+VERILATOR    ?= verilator
+
+RTL_FILES    := $(shell python3 -c 'import json;print(" ".join(json.load(open("designs/hoheria_tcc.json"))["files"]))')
+SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: all test lint bench lanes mutants ci-flow clean
+
+all: test
+
+include flow/flow.mk
+include flow/top.mk
+
+# -----------------------------------------------------------------------------
+# Functional tests
+# -----------------------------------------------------------------------------
+
+test: lint bench lanes
+
+lint:
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -DFUNCTIONAL \
+	  --top-module hoheria_tcc tb/lint.vlt tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(RTL_FILES)
+
+bench:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench; \
+	done
+
+lanes:
+	scripts/lanes_check.sh
+
+mutants:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out build/signoff/$$level.mutants; \
+	done
+
+# -----------------------------------------------------------------------------
+# Flow checks of a landing
+# -----------------------------------------------------------------------------
+
+ci-flow: ci-quadrant quadrant-early top-synth
+	$(SIGNOFF) run signoff/hoheria_tcc.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,102 @@
+# ============================================================================
+# config.mk : flow settings of the top level hoheria_tcc
+# ============================================================================
+
+export PROJECT_DIR     := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export LEVEL_DIR       := $(PROJECT_DIR)/flow/hoheria_tcc
+export RULES_DIR       ?= $(PROJECT_DIR)/build/rules
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = hoheria_tcc
+export DESIGN_NICKNAME = hoheria_tcc
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# The partition stands in the top as its abstract, written from its placed
+# database by make top-abstract. Synthesis (TOP_STAGE=synth) reads no view
+# and keeps the partition as a black box with the ports of its RTL.
+PARTITION       := tcc_quadrant
+PARTITION_VIEWS := $(PROJECT_DIR)/build/$(PARTITION)/views
+PARTITION_GDS   := $(PROJECT_DIR)/build/$(PARTITION)/results/ihp-sg13g2/$(PARTITION)/base/6_final.gds
+SRAM_NAME       := RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_LIB        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+CELL_LIB         = $(PLATFORM_DIR)/lib/sg13g2_stdcell
+
+ifneq ($(TOP_STAGE),synth)
+export ADDITIONAL_LEFS      = $(PARTITION_VIEWS)/$(PARTITION).lef
+export ADDITIONAL_GDS       = $(PARTITION_GDS)
+export ADDITIONAL_SLOW_LIBS = $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/$(PARTITION)_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(PARTITION_VIEWS)/$(PARTITION)_typ.lib
+endif
+
+# The front end resolves every module named in the RTL, the memory inside
+# the black box included, so its Liberty is read although the top has none.
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS) $(SRAM_LIB)
+
+export SLOW_LIB_FILES = $(CELL_LIB)_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB)_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(CELL_LIB)_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES      = $(SLOW_LIB_FILES) $(SRAM_LIB)
+export CORNERS        = slow fast
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys;print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/hoheria_tcc.json))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/hoheria_tcc.sdc
+
+# The partition's RTL is read for its ports only.
+export SYNTH_BLACKBOXES       = $(PARTITION)
+export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/synth.tcl
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline is set again in floorplan.tcl from the partition's size and
+# the top's own cell area.
+export CORE_UTILIZATION   = 30
+export CORE_ASPECT_RATIO  = 0.4
+export CORE_MARGIN        = 4.8
+
+export FASTROUTE_TCL      = $(LEVEL_DIR)/setup.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL            = $(LEVEL_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = TopMetal1
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY                      = 0.60
+# The timing-driven placer's virtual rebuffering stops on the long strip
+# nets (RSZ-2008, wire step options empty), so the placer runs on wire
+# length and the resizer repairs timing after it.
+export GPL_TIMING_DRIVEN                  = 0
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_TCL               = $(LEVEL_DIR)/setup.tcl
+export POST_GLOBAL_PLACE_TCL              = $(LEVEL_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL               = $(LEVEL_DIR)/setup.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL   = $(LEVEL_DIR)/setup.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export PRE_CTS_TCL            = $(LEVEL_DIR)/clock.tcl
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.05

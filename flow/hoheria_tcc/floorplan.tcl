@@ -1,0 +1,219 @@
+# ============================================================================
+# floorplan.tcl : top outline, partition row, strip and pins
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Scan flip-flops
+# ============================================================================
+
+set swapped [scan_swap $::top_scan_enable]
+set plain {}
+foreach name [plain_flops] {
+  if {[[[$block findInst $name] getMaster] getType] ne "BLOCK"} {
+    lappend plain $name
+  }
+}
+if {[llength $plain]} {
+  error "floorplan: [llength $plain] flip-flops have no scan twin, first [lindex $plain 0]"
+}
+puts "floorplan: $swapped flip-flops swapped for scan flip-flops"
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set partitions [partition_instances $::top_partition]
+if {[llength $partitions] == 0} {
+  error "floorplan: no instance of $::top_partition"
+}
+set master      [[lindex $partitions 0] getMaster]
+set part_width  [$master getWidth]
+set part_height [$master getHeight]
+
+# Cell area of the top's own logic, scan flip-flops included.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set cell_master [$inst getMaster]
+  if {[$cell_master getType] eq "BLOCK"} continue
+  set cell_area [expr {$cell_area + double([$cell_master getWidth]) * [$cell_master getHeight] / ($dbu * $dbu)}]
+}
+
+set site        [[lindex [$block getRows] 0] getSite]
+set site_width  [$site getWidth]
+set row_height  [$site getHeight]
+lassign $::top_margin_um margin_x margin_y
+set margin_x    [micron_to_dbu $margin_x]
+set margin_y    [micron_to_dbu $margin_y]
+lassign $::top_channel_um channel_min channel_max
+set channel_min [micron_to_dbu $channel_min]
+set channel_max [micron_to_dbu $channel_max]
+
+# The partitions stand on the reserved TopMetal1 period, so that each one
+# meets the same pattern of reserved tracks. Pitch and west edge also keep
+# to the site grid where the channel limit allows it, which keeps the
+# partitions' Metal2 pins on the top's tracks.
+set period  [micron_to_dbu [dict get $::rules::reserved $::top_supply_layer period]]
+set pitch   [grid_value [expr {$part_width + $channel_min}] [expr {$part_width + $channel_max}] $period $site_width]
+set channel [expr {$pitch - $part_width}]
+set west_x  [grid_value $channel_min $channel_max $period $site_width]
+
+set count       [llength $partitions]
+set row_width   [expr {$west_x + ($count - 1) * $pitch + $part_width + $west_x - 2 * $margin_x}]
+set core_width  [expr {(($row_width + $site_width - 1) / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+
+# The south margin holds the input port buffers. The strip holds the top
+# logic at its target utilization across the whole core width. A rowless
+# halo on either side of the partitions keeps the rails off their edges,
+# where the grid would cut them on the partitions' obstructions.
+set halo        [expr {$::top_halo_rows * $row_height}]
+set south_y     [expr {$margin_y + $::top_south_rows * $row_height}]
+set part_y      [expr {$south_y + $halo}]
+set strip_y     [expr {$part_y + (($part_height + $row_height - 1) / $row_height) * $row_height + $halo}]
+set strip_rows  [expr {int(ceil($cell_area / $::top_strip_utilization / ($core_width / double($dbu)) / ($row_height / double($dbu))))}]
+set core_top    [expr {$strip_y + $strip_rows * $row_height}]
+set die_height  [expr {$core_top + $margin_y}]
+
+initialize_floorplan -site [$site getName] \
+  -die_area  [list 0 0 [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]] \
+  -core_area [list [expr {double($margin_x) / $dbu}] [expr {double($margin_y) / $dbu}] \
+                   [expr {double($die_width - $margin_x) / $dbu}] [expr {double($core_top) / $dbu}]]
+make_level_tracks $::top_top_layer
+
+puts [format "floorplan: cells %.0f um2, partition %.2f x %.2f um, pitch %.2f um, channel %.2f um" \
+        $cell_area [expr {double($part_width) / $dbu}] [expr {double($part_height) / $dbu}] \
+        [expr {double($pitch) / $dbu}] [expr {double($channel) / $dbu}]]
+puts [format "floorplan: die %.2f x %.2f um, south margin %d rows, strip %d rows (%.2f um)" \
+        [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}] \
+        $::top_south_rows $strip_rows [expr {double($strip_rows * $row_height) / $dbu}]]
+
+# ============================================================================
+# Rows
+# ============================================================================
+
+# Rows only in the south margin and the strip. The channels stay plain, so
+# no cell and no rail sits between the partitions.
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $south_y && [$box yMin] < $strip_y} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "floorplan: $removed rows removed beside the partitions"
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+set index 0
+foreach partition $partitions {
+  set x [expr {$west_x + $index * $pitch}]
+  $partition setOrient R0
+  $partition setLocation $x $part_y
+  $partition setPlacementStatus FIRM
+  puts [format "floorplan: %s R0 at (%.2f, %.2f)" [$partition getName] \
+          [expr {double($x) / $dbu}] [expr {double($part_y) / $dbu}]]
+  incr index
+}
+
+# The stock step put the tie cells at the corner of its own core. They go
+# to the placer with every other cell.
+set released 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK" && [$inst isPlaced]} {
+    $inst setPlacementStatus NONE
+    incr released
+  }
+}
+puts "floorplan: $released cells released to the placer"
+
+# ============================================================================
+# Reserved tracks
+# ============================================================================
+
+set blocked [block_reserved_tracks $::top_supply_layer]
+puts "floorplan: $blocked reserved $::top_supply_layer tracks blocked for routing"
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set order  [read_pin_order $::top_pin_order]
+set middle [expr {double($die_width) / 2 / $dbu}]
+set half   [expr {$::top_north_span_um / 2}]
+
+# dig_ ports straight under the partition pins they feed
+place_pins_across S [dict get $order S] $::top_partition Metal2
+
+# frame at the middle of the north edge
+place_edge_pins N [dict get $order N] [expr {$middle - $half}] [expr {$middle + $half}] Metal2
+
+# AXI, clocks, resets and scan along the strip
+place_edge_pins W [dict get $order W] [expr {double($strip_y) / $dbu}] [expr {double($core_top) / $dbu}] Metal3
+
+if {[llength [dict get $order E]]} {
+  error "floorplan: the top has no east pins"
+}
+
+# ============================================================================
+# Placement groups
+# ============================================================================
+
+# Each group stands in a region of the strip at its own place, as wide as
+# its area needs at the group utilization within its band. The dividers
+# take the south band, next to the cell_ pins, and window, ranking and
+# formatter the north band, next to the frame pins.
+set strip_middle [expr {$strip_y + int(round($strip_rows * $::top_south_band)) * $row_height}]
+set core_x1      $margin_x
+set core_x2      [expr {$die_width - $margin_x}]
+set die_middle   [expr {$die_width / 2}]
+set regions      {}
+
+foreach {name place band modules} $::top_groups {
+  lassign [module_cells $modules] cells area
+  if {![llength $cells]} {
+    error "floorplan: group $name holds no cell"
+  }
+  switch $band {
+    full  { lassign [list $strip_y $core_top] y1 y2 }
+    south { lassign [list $strip_y $strip_middle] y1 y2 }
+    north { lassign [list $strip_middle $core_top] y1 y2 }
+    default { error "floorplan: unknown band $band of group $name" }
+  }
+  set width [expr {round($area / $::top_group_utilization / (($y2 - $y1) / double($dbu)) * $dbu)}]
+  switch -glob $place {
+    west {
+      set centre [expr {$core_x1 + $width / 2}]
+    }
+    middle {
+      set centre $die_middle
+    }
+    cell:* {
+      set partition [lindex $partitions [lindex [split $place :] 1]]
+      lassign [partition_pin_span $partition cell_*] low high
+      set centre [expr {($low + $high) / 2}]
+    }
+    default {
+      error "floorplan: unknown place $place of group $name"
+    }
+  }
+  set x1 [expr {max($core_x1, min($centre - $width / 2, $core_x2 - $width))}]
+  set x2 [expr {$x1 + $width}]
+  foreach {other box} $regions {
+    lassign $box ox1 oy1 ox2 oy2
+    if {$x1 < $ox2 && $x2 > $ox1 && $y1 < $oy2 && $y2 > $oy1} {
+      error "floorplan: group $name overlaps group $other"
+    }
+  }
+  lappend regions $name [list $x1 $y1 $x2 $y2]
+  make_group $name $cells [list $x1 $y1 $x2 $y2]
+  puts [format "floorplan: group %s, %d cells, %.0f um2, (%.2f, %.2f) to (%.2f, %.2f)" $name [llength $cells] $area \
+          [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+}

@@ -1,0 +1,70 @@
+# ============================================================================
+# setup.tcl : top-level settings read by every stage
+# ============================================================================
+
+set flow_lib [file normalize [file dirname [info script]]/../lib]
+source $flow_lib/rules.tcl
+source $flow_lib/scan.tcl
+source $flow_lib/pins.tcl
+source $flow_lib/top.tcl
+load_rules
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set ::top_partition         tcc_quadrant
+set ::top_margin_um         {4.8 3.78}
+set ::top_channel_um        {10.0 30.0}
+set ::top_south_rows        8
+set ::top_halo_rows         1
+set ::top_strip_utilization 0.50
+set ::top_north_span_um     520.0
+set ::top_pin_order         [file dirname [info script]]/pin_order.cfg
+set ::top_top_layer         TopMetal1
+set ::top_supply_layer      TopMetal1
+
+# Placement groups of the strip: name, place along the strip (west end,
+# above a partition's cell_ pins, or the middle), band across it (full
+# height, south band or north band) and module instances.
+set ::top_groups {
+  west   west   full  {u_axil_slave u_regfile u_core_reset u_axi_reset}
+  cell0  cell:0 south {u_divider0}
+  cell1  cell:1 south {u_divider1}
+  cell2  cell:2 south {u_divider2}
+  cell3  cell:3 south {u_divider3}
+  middle middle north {u_window u_rank u_formatter}
+}
+set ::top_group_utilization 0.60
+set ::top_south_band        0.60
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set ::top_scan_enable scan_en
+set ::top_scan_chains {
+  core_clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+  axi_clk  {{scan_in[2] scan_out[2]}}
+}
+set ::top_reset_ports {core_rst_n axi_rst_n}
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+# Metal2 and Metal3 carry most pin access, so they keep more room free.
+set_routing_layers -signal Metal2-$::top_top_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+if {[[ord::get_db] getChip] ne "NULL"} {
+  apply_padding
+}

@@ -1,0 +1,179 @@
+# ============================================================================
+# rules.tcl : padding, tracks and reserved tracks from the rules
+# ============================================================================
+
+proc load_rules {} {
+  set path $::env(RULES_DIR)/rules.tcl
+  if {![file exists $path]} {
+    error "load_rules: $path is missing, run make rules"
+  }
+  uplevel #0 [list source $path]
+}
+
+proc micron_to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ============================================================================
+# Placement padding
+# ============================================================================
+
+# The padding lives in the placer, not in the database, so every session
+# sets it again before it legalizes.
+proc apply_padding {} {
+  set present {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getName] in $::rules::padded_masters} {
+        lappend present [$master getName]
+      }
+    }
+  }
+  if {![llength $present]} {
+    error "apply_padding: no padded master is loaded"
+  }
+  set_placement_padding -masters $present -left $::rules::pad_sites -right $::rules::pad_sites
+  return [llength $present]
+}
+
+# ============================================================================
+# Routing tracks
+# ============================================================================
+
+# Each layer's own pitch in its direction. Across it, the pitch of the
+# nearest layer below that runs the other way, so that Metal1 to Metal5 share
+# the cells' 0.48 um column grid and the 0.42 um row grid.
+proc make_level_tracks {top_layer} {
+  set names [dict keys $::rules::layers]
+  set last [lsearch $names $top_layer]
+  for {set index 0} {$index <= $last} {incr index} {
+    set name [lindex $names $index]
+    set own [dict get $::rules::layers $name]
+    set other $own
+    foreach candidate [concat [lreverse [lrange $names 0 [expr {$index - 1}]]] [lrange $names [expr {$index + 1}] end]] {
+      set fields [dict get $::rules::layers $candidate]
+      if {[dict get $fields direction] ne [dict get $own direction]} {
+        set other $fields
+        break
+      }
+    }
+    if {[dict get $own direction] eq "horizontal"} {
+      set x $other
+      set y $own
+    } else {
+      set x $own
+      set y $other
+    }
+    make_tracks $name -x_offset [dict get $x offset] -x_pitch [dict get $x pitch] \
+      -y_offset [dict get $y offset] -y_pitch [dict get $y pitch]
+  }
+}
+
+# ============================================================================
+# Reserved tracks
+# ============================================================================
+
+# Centre lines of the reserved tracks of a layer across the die, in DBU.
+proc reserved_centres {layer} {
+  set rule [dict get $::rules::reserved $layer]
+  set die [[ord::get_db_block] getDieArea]
+  if {[dict get $rule direction] eq "horizontal"} {
+    set low [$die yMin]
+    set high [$die yMax]
+  } else {
+    set low [$die xMin]
+    set high [$die xMax]
+  }
+  set offset [micron_to_dbu [dict get $rule offset]]
+  set period [micron_to_dbu [dict get $rule period]]
+  set centres {}
+  for {set position [expr {$low + $offset}]} {$position <= $high} {incr position $period} {
+    lappend centres $position
+  }
+  return $centres
+}
+
+# Routing obstructions one minimum wire wide on every reserved track. The
+# router keeps its own spacing to them, which is the keep-out of the rule.
+proc block_reserved_tracks {layer} {
+  set block [ord::get_db_block]
+  set tech_layer [[$block getTech] findLayer $layer]
+  set half [expr {[$tech_layer getWidth] / 2}]
+  set rule [dict get $::rules::reserved $layer]
+  set die [$block getDieArea]
+  set count 0
+  foreach centre [reserved_centres $layer] {
+    if {[dict get $rule direction] eq "horizontal"} {
+      set low [expr {max([$die yMin], $centre - $half)}]
+      set high [expr {min([$die yMax], $centre + $half)}]
+      odb::dbObstruction_create $block $tech_layer [$die xMin] $low [$die xMax] $high
+    } else {
+      set low [expr {max([$die xMin], $centre - $half)}]
+      set high [expr {min([$die xMax], $centre + $half)}]
+      odb::dbObstruction_create $block $tech_layer $low [$die yMin] $high [$die yMax]
+    }
+    incr count
+  }
+  return $count
+}
+
+# Every supply shape on the layer, via enclosures included, as
+# {net xMin yMin xMax yMax}.
+proc supply_shapes {layer} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          if {[[$box getTechLayer] getName] eq $layer} {
+            lappend shapes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] x y
+        foreach part [$via getBoxes] {
+          if {[$part getTechLayer] eq "NULL" || [[$part getTechLayer] getName] ne $layer} continue
+          lappend shapes [list [$net getName] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# Supply shapes that come within the keep-out of a reserved track.
+proc reserved_intrusions {layer} {
+  set rule [dict get $::rules::reserved $layer]
+  set keep [micron_to_dbu [dict get $rule keepout]]
+  set horizontal [expr {[dict get $rule direction] eq "horizontal"}]
+  set centres [reserved_centres $layer]
+  set period [micron_to_dbu [dict get $rule period]]
+  set first [lindex $centres 0]
+  set found {}
+  foreach shape [supply_shapes $layer] {
+    lassign $shape net x1 y1 x2 y2
+    if {$horizontal} {
+      set low $y1
+      set high $y2
+    } else {
+      set low $x1
+      set high $x2
+    }
+    set index [expr {int(floor(double($low - $first + $keep) / $period))}]
+    set centre [expr {$first + max($index, 0) * $period}]
+    while {$centre - $keep < $high} {
+      if {$centre + $keep > $low} {
+        lappend found $shape
+        break
+      }
+      incr centre $period
+    }
+  }
+  return $found
+}

@@ -1,0 +1,85 @@
+# ============================================================================
+# config.mk : flow settings of the partition tcc_quadrant
+# ============================================================================
+
+export PROJECT_DIR     := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export LEVEL_DIR       := $(PROJECT_DIR)/flow/tcc_quadrant
+export RULES_DIR       ?= $(PROJECT_DIR)/build/rules
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = tcc_quadrant
+export DESIGN_NICKNAME = tcc_quadrant
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+SRAM_NAME := RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_LIB   = $(PLATFORM_DIR)/lib/sg13g2_stdcell
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+export SLOW_LIB_FILES = $(CELL_LIB)_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB)_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(CELL_LIB)_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+export CORNERS        = slow fast
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys;print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/tcc_quadrant.json))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/tcc_quadrant.sdc
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline is set again in floorplan.tcl from the scan netlist.
+export CORE_UTILIZATION   = 52
+export CORE_ASPECT_RATIO  = 1.4
+export CORE_MARGIN        = 4.8
+
+export FASTROUTE_TCL      = $(LEVEL_DIR)/setup.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL            = $(LEVEL_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Global placement cannot pad by master, so it pads every cell by the one
+# site that the padded masters keep at legalization.
+export PLACE_DENSITY                      = 0.66
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_TCL               = $(LEVEL_DIR)/setup.tcl
+export POST_GLOBAL_PLACE_TCL              = $(LEVEL_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL               = $(LEVEL_DIR)/setup.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL   = $(LEVEL_DIR)/setup.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL  = $(LEVEL_DIR)/place.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export PRE_CTS_TCL       = $(LEVEL_DIR)/clock.tcl
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export HOLD_SLACK_MARGIN = 0.05
