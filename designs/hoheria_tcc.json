@@ -20,26 +20,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "axi_clk", "period_ns": 16.666, "target_ns": 16.666}
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "hoheria_tcc_tb",
-    "files": ["model/tcc_model.sv", "tb/hoheria_tcc_tb.sv"],
+    "files": [
+      "model/tcc_model.sv",
+      "tb/hoheria_tcc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=axi +seed=2",
+      "+test=run_stop +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_axi +seed=5",
+      "+test=reset_both +seed=6",
+      "+test=markers +seed=7",
+      "+test=window +seed=8",
+      "+test=extremes +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tcc_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "tcc_quadrant"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "tcc_quadrant"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/hoheria_tcc/config.mk", "sdc": ["constraints/hoheria_tcc.sdc"]},
-  "goal": {"figure": "bench_channels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/hoheria_tcc/config.mk",
+    "sdc": [
+      "constraints/hoheria_tcc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_channels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -41,7 +41,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1"
     ],
     "instance": "dut.u_quadrant0"
   },

@@ -182,9 +182,11 @@ package tcc_model_pkg;
     return {1'b1, 4'(cell_index), saturated_sum(sum_e), cell_time};
   endfunction
 
-  // Quadrant q is left out when its valid-and-marker differs from quadrant 0's
-  function automatic logic quadrant_differs(logic valid_q, logic marker_q, logic valid_0, logic marker_0);
-    return (valid_q && marker_q) != (valid_0 && marker_0);
+  // Quadrant q differs when it starts a crossing and quadrant 0 does not, or
+  // the other way round; nothing starts while RUN is 0.
+  function automatic logic quadrant_differs(logic valid_q, logic marker_q, logic valid_0, logic marker_0,
+                                            logic run);
+    return run && ((valid_q && marker_q) != (valid_0 && marker_0));
   endfunction
 
   function automatic logic [3:0] next_count(logic [3:0] count);
