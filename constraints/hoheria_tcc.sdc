@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Sign-off sets SIGNOFF_MODE to func or shift. The flow reads this file with
-# no mode set: it then times the func clocks with scan_en and test_mode left
-# free, so that placement and repair also see the shift paths.
+# no mode set: it then times the func clocks with scan_en left free, so that
+# placement and repair also see the shift paths.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -54,6 +54,11 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
   # The tester holds both resets inactive while it shifts.
   set_case_analysis 1 [get_ports {core_rst_n axi_rst_n}]
+} else {
+  # The flow leaves scan_en free so that shift paths get hold repair, but
+  # holds test_mode at 0. It is static, and its reset bypass is only used
+  # in shift, where the resets are held inactive.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # ============================================================================

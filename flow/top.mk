@@ -46,7 +46,6 @@ $(QUADRANT_VIEW_FILES) &: $(QUADRANT_STAMPS)/views.sha
 
 TOP_WORK    := $(PROJECT_DIR)/build/hoheria_tcc
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/hoheria_tcc/base
-TOP_LOGS    := $(TOP_WORK)/logs/ihp-sg13g2/hoheria_tcc/base
 TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_ORFS    := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(PROJECT_DIR)/flow/hoheria_tcc/config.mk \
@@ -77,7 +76,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha $(RULES_DIR)/rules.t
 
 # global placement, repair, detailed placement, timing repair
 $(TOP_STAMPS)/place.sha: FORCE $(TOP_RESULTS)/2_floorplan.odb
-	$(call update_stamp,$@,$(TOP_STAMPS)/floorplan.sha $(TOP_SETTINGS))
+	$(call update_stamp,$@,$(TOP_STAMPS)/floorplan.sha $(TOP_SETTINGS) flow/hoheria_tcc/place.tcl)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \

@@ -86,6 +86,9 @@ export PLACE_DENSITY                      = 0.60
 export GPL_TIMING_DRIVEN                  = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+# The optimizer after legalization moved a padded cell onto its neighbour's
+# padding (DPL-0033 on u_rank), so legalization alone places the cells.
+export ENABLE_DPO                         = 0
 export PRE_GLOBAL_PLACE_TCL               = $(LEVEL_DIR)/setup.tcl
 export POST_GLOBAL_PLACE_TCL              = $(LEVEL_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL               = $(LEVEL_DIR)/setup.tcl

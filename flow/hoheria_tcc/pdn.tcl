@@ -46,7 +46,7 @@ if {[llength $straps] < 2} {
 }
 
 lassign [lindex $straps 0] first_x1 first_x2 first_net
-lassign [lindex $straps 1] second_x1 second_x2 second_net
+set second_x1 [lindex $straps 1 0]
 set width   [expr {$first_x2 - $first_x1}]
 set spacing [expr {$second_x1 - $first_x2}]
 set pairs   [expr {[llength $straps] / 2}]
@@ -66,6 +66,8 @@ set core_x [$core xMin]
 define_pdn_grid -name core -voltage_domains CORE -pins $::top_supply_layer
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+
+# pdngen takes the offset to the centre of the first strap.
 foreach partition $partitions {
   set origin [lindex [$partition getLocation] 0]
   set offset [expr {double($origin + $first_x1 + $width / 2 - $core_x) / $dbu}]
@@ -100,6 +102,10 @@ foreach net_name {VDD VSS} {
       foreach partition $partitions {
         set outline [$partition getBBox]
         if {$x1 < [$outline xMin] || $x2 > [$outline xMax]} continue
+        set strap [lsearch -inline -index 0 -integer $straps [expr {$x1 - [$outline xMin]}]]
+        if {$strap eq "" || [lindex $strap 1] != $x2 - [$outline xMin] || [lindex $strap 2] ne $net_name} {
+          error "pdn: $net_name strap at x [expr {double($x1) / $dbu}] um meets no strap of [$partition getName]"
+        }
         if {$y2 <= [$outline yMin] && [$outline yMin] - $y2 < $reach} {
           set y2 [expr {[$outline yMin] + $end_height}]
         } elseif {$y1 >= [$outline yMax] && $y1 - [$outline yMax] < $reach} {
@@ -115,6 +121,10 @@ foreach net_name {VDD VSS} {
       }
     }
   }
+}
+set expected [expr {2 * [llength $partitions] * [llength $straps]}]
+if {$joints != $expected} {
+  error "pdn: $joints straps joined to the partitions, $expected expected"
 }
 puts "pdn: $joints straps joined to the partitions"
 

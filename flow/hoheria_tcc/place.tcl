@@ -6,7 +6,7 @@ source [file dirname [info script]]/setup.tcl
 
 # Chains are ordered by location once the cells have places. Each clock
 # has chains of its own, so no chain crosses between core_clk and axi_clk.
-set lengths [stitch_top_chains $::top_scan_chains $::top_reset_ports 20.0]
+set lengths [stitch_top_chains $::top_scan_chains $::top_reset_ports]
 puts "place: scan chains of [join $lengths { and }] flip-flops"
 
 # The regions guide global placement only. The legalizer stops on a group

@@ -181,6 +181,7 @@ proc chain_output_sink {port_name} {
   return $port
 }
 
+# Buffer cells of the loaded libraries, by name.
 proc buffer_masters {} {
   set names {}
   foreach cell [get_lib_cells */sg13g2_buf_*] {
@@ -189,14 +190,13 @@ proc buffer_masters {} {
   return $names
 }
 
-# Order the flip-flops in stripes of stripe_um that run east and west by
-# turns, south first.
-proc stripe_order {insts stripe_um} {
-  set stripe [micron_to_dbu $stripe_um]
+# Order the flip-flops in stripes of the given height (DBU) above low that
+# run east and west by turns, south first.
+proc stripe_order {insts low stripe} {
   set rows [dict create]
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    dict lappend rows [expr {$y / $stripe}] [list $inst $x]
+    dict lappend rows [expr {($y - $low) / $stripe}] [list $inst $x]
   }
   set ordered {}
   set turn 0
@@ -255,9 +255,11 @@ proc first_stages {reset_ports} {
 }
 
 # Stitch the top's chains, one clock at a time. A clock's scan flip-flops
-# are split by height between its chains, and a chain never ends on a reset
+# are split by height between its chains. Each chain runs east along the
+# south half of its band and back west along the north half, so that both
+# its ends lie near the west-edge scan ports. A chain never ends on a reset
 # synchronizer's first stage.
-proc stitch_top_chains {chains reset_ports stripe_um} {
+proc stitch_top_chains {chains reset_ports} {
   set avoid [first_stages $reset_ports]
   set lengths {}
   dict for {clock ports} $chains {
@@ -275,9 +277,10 @@ proc stitch_top_chains {chains reset_ports stripe_um} {
       error "stitch_top_chains: $total scan flip-flops on $clock for $count chains"
     }
     for {set chain 0} {$chain < $count} {incr chain} {
-      set first [expr {$chain * $total / $count}]
-      set last [expr {($chain + 1) * $total / $count - 1}]
-      set ordered [stripe_order [lmap entry [lrange $flops $first $last] {lindex $entry 0}] $stripe_um]
+      set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+      set low [lindex $band 0 2]
+      set stripe [expr {([lindex $band end 2] - $low) / 2 + 1}]
+      set ordered [stripe_order [lmap entry $band {lindex $entry 0}] $low $stripe]
       if {[lindex $ordered end] in $avoid} {
         set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
       }
