@@ -61,7 +61,7 @@ $(QUADRANT_RESULTS)/1_synth.odb: $(QUADRANT_STAMPS)/synth.sha
 	$(QUADRANT_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # floorplan, macros, power grid
-$(QUADRANT_STAMPS)/floorplan.sha: FORCE $(QUADRANT_RESULTS)/1_synth.odb
+$(QUADRANT_STAMPS)/floorplan.sha: FORCE $(QUADRANT_RESULTS)/1_synth.odb $(RULES_DIR)/rules.sha
 	$(call update_stamp,$@,$(QUADRANT_STAMPS)/synth.sha $(QUADRANT_SETTINGS) \
 	  flow/tcc_quadrant/floorplan.tcl flow/tcc_quadrant/pdn.tcl flow/tcc_quadrant/pin_order.cfg)
 
