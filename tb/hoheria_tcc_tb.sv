@@ -160,23 +160,26 @@ module hoheria_tcc_tb;
   logic [FRAME_BITS-1:0] ser_frame;
   logic                  ser_valid;
 
-  logic [16:0] s_axi_awaddr;
-  logic        s_axi_awvalid;
+  // These inputs are written from class methods. Verilator counts such a
+  // write as no run-time write, so a netlist's gate fed only by them is never
+  // evaluated again; marking them public keeps that logic live.
+  logic [16:0] s_axi_awaddr /*verilator public*/;
+  logic        s_axi_awvalid /*verilator public*/;
   logic        s_axi_awready;
-  logic [31:0] s_axi_wdata;
-  logic [3:0]  s_axi_wstrb;
-  logic        s_axi_wvalid;
+  logic [31:0] s_axi_wdata /*verilator public*/;
+  logic [3:0]  s_axi_wstrb /*verilator public*/;
+  logic        s_axi_wvalid /*verilator public*/;
   logic        s_axi_wready;
   logic [1:0]  s_axi_bresp;
   logic        s_axi_bvalid;
-  logic        s_axi_bready;
-  logic [16:0] s_axi_araddr;
-  logic        s_axi_arvalid;
+  logic        s_axi_bready /*verilator public*/;
+  logic [16:0] s_axi_araddr /*verilator public*/;
+  logic        s_axi_arvalid /*verilator public*/;
   logic        s_axi_arready;
   logic [31:0] s_axi_rdata;
   logic [1:0]  s_axi_rresp;
   logic        s_axi_rvalid;
-  logic        s_axi_rready;
+  logic        s_axi_rready /*verilator public*/;
 
   hoheria_tcc dut (
     .core_clk      (core_clk),
