@@ -14,8 +14,8 @@ The plan was reviewed before design work by engineers who had no part in
 it and read only the requirements and the plan. They worked concrete
 cases through it and reported each fault with its failing case. The plan
 was then fixed. A second reading of the plan added R12 and R13. Each
-finding has a test or run that covers it. The status column says whether
-that test or run exists and passes at the commit that carries this file.
+finding has a test or run that covers it. The status column says whether that
+test or run exists and passes, and names the run record behind it.
 
 2 Findings
 ==========
@@ -46,7 +46,7 @@ each reading. Bench runs are named by their ``+test`` argument.
        pending. The memory clock and read registers are ahead of the gate.
        COEF access needs RUN at 0 and BUSY at 0, else SLVERR.
      - bench ``run_stop``
-     - see README
+     - passes (run b01)
    * - R2
      - serious
      - An AR to coefficient space and an AW setting RUN arrived together.
@@ -55,7 +55,7 @@ each reading. Bench runs are named by their ``+test`` argument.
      - One access at a time. A write presented with a read goes first,
        and COEF is checked against RUN as written by the earlier access.
      - bench ``axi`` (both orders)
-     - see README
+     - passes (run b01)
    * - R3
      - serious
      - ``axi_rst_n`` alone asserted while a gain write was presented to
@@ -70,7 +70,7 @@ each reading. Bench runs are named by their ``+test`` argument.
        The outcome of each reset is stated in the interface document.
      - bench ``reset_core``, ``reset_axi``, ``reset_both``. Recovery and
        removal in the flat timing of both levels.
-     - see README
+     - passes (run b01); flat timing not yet run
    * - R4
      - serious
      - Every flip-flop is a scan flip-flop, the reset synchronizers
@@ -81,7 +81,7 @@ each reading. Bench runs are named by their ``+test`` argument.
        The bypass has its own crossing entry for mode shift.
      - Scan shift simulation of every chain on the final netlist of both
        levels. Crossings check in every mode.
-     - not yet run
+     - not yet run (no final netlist)
    * - R5
      - serious
      - ``LANES`` = 5 overflowed fixed widths: sum_e reached 81,880 and
@@ -94,7 +94,7 @@ each reading. Bench runs are named by their ``+test`` argument.
      - ``scripts/lanes_check.sh`` (lint and a short bench at 3 and 5
        lanes). Bench ``extremes`` with every channel at full energy and
        gain.
-     - see README
+     - passes (run b01, lanes check)
    * - R6
      - serious
      - Rows are 3.78 um, nine Metal5 tracks, so every fourth rail lies on
@@ -107,7 +107,7 @@ each reading. Bench runs are named by their ``+test`` argument.
        the memories fit between reserved tracks.
      - Rule report on every routed database. Grid and IR checks of the
        sign-off run.
-     - not yet run
+     - not yet run (no routed database)
    * - R7
      - minor
      - A 990 um partition pitch put the four partitions at different
@@ -115,7 +115,7 @@ each reading. Bench runs are named by their ``+test`` argument.
        position could continue into the strip for all four.
      - The partition pitch is a multiple of four TopMetal1 track pitches.
      - Rule report on the routed top. Floorplan check in CI.
-     - not yet run
+     - floorplan check passes (run t02); rule report not yet run
    * - R8
      - minor
      - Padding was narrowed to cells with five signal pins, while a nand2
@@ -123,7 +123,7 @@ each reading. Bench runs are named by their ``+test`` argument.
      - Every LEF pin counts, supply pins included.
      - Rule report padding count on every routed database. The rule
        generator lists the padded masters.
-     - not yet run
+     - rule generator lists 61 padded masters; rule report not yet run
    * - R9
      - minor
      - The stage table has 31 register stages with the input register,
@@ -131,7 +131,7 @@ each reading. Bench runs are named by their ``+test`` argument.
      - The latency is 32, counted in edges, at most 36.
      - Every bench run that sees frames checks 32 on each frame and
        prints ``FIGURE latency_cycles``.
-     - see README
+     - passes (run b01)
    * - R10
      - minor
      - Nothing aligned the quadrants' markers. A marker one cycle late
@@ -140,14 +140,14 @@ each reading. Bench runs are named by their ``+test`` argument.
        cycle of a crossing has its cells left out of that crossing, and
        its sticky MARKER_ERR bit is set.
      - bench ``markers``
-     - see README
+     - passes (run b01)
    * - R11
      - minor
      - A window write landing between slot 0 and slot 1 judged one
        crossing against two windows.
      - The window stage copies the limits when slot 0 cells enter it.
      - bench ``window``
-     - see README
+     - passes (run b01)
    * - R12
      - serious
      - With reset asserted asynchronously, a write request pending when
@@ -163,7 +163,7 @@ each reading. Bench runs are named by their ``+test`` argument.
        and the other domain and the memories see a whole request or none.
      - Bench ``reset_axi`` and ``reset_core`` with assertion swept over
        every cycle of a transfer. Flat timing of the reset network.
-     - see README
+     - bench passes (run b01); flat timing not yet run
    * - R13
      - serious
      - ``core_clk`` and ``axi_clk`` enter on separate pins and transfers
@@ -176,4 +176,4 @@ each reading. Bench runs are named by their ``+test`` argument.
        setup and hold uncertainty between the two clocks in every mode.
      - Sign-off timing of the top in both modes, which reads the SDC with
        the extra inter-clock uncertainty.
-     - see README
+     - constraints hold the extra uncertainty; placed timing only (run t02)

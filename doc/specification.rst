@@ -369,6 +369,29 @@ Top strip height          190 um       top cells at about 50% utilization
 Block outline             3,950 x 1,560 four partitions, channels, strip
 ========================= ============ ==========================================
 
+8.4 Measured sizes and the lane count
+-------------------------------------
+
+The first synthesis and placement at ``LANES`` = 4 gave the counts below
+(runs q01 and t02). Logic cells exclude the buffers that synthesis adds.
+
+================ ================== ============ ===========================
+Level            Logic cells, synth Placed cells Placed cells, whole block
+================ ================== ============ ===========================
+tcc_quadrant     19,142             21,522       86,088 (four copies)
+hoheria_tcc      16,260             19,631       19,631
+Block                                            105,719
+================ ================== ============ ===========================
+
+Scaled by the partition's synthesized size at three lanes (12,350 against
+16,353 logic cells in a flat synthesis), the block would place about
+84,000 cells at ``LANES`` = 3, which is nearer the planned 89,000 than
+105,719. ``LANES`` stays at 4 because three lanes give 36 channels per
+crossing and 12 channels per core cycle, which breaks the 48-channel
+function and the throughput of 16 channels per cycle. Five lanes would be
+further from the plan. The excess over the plan lies mainly in the
+ranking (6,394 cells at synthesis) and in buffers added by repair.
+
 9 Clock tree, power and rules
 =============================
 
