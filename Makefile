@@ -41,7 +41,7 @@ lanes:
 
 mutants:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out build/signoff/$$level.mutants; \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants -j 4 --out build/signoff/$$level.mutants; \
 	done
 
 # -----------------------------------------------------------------------------

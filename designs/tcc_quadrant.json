@@ -41,7 +41,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=axi +seed=2",
+      "+test=run_stop +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_axi +seed=5",
+      "+test=reset_both +seed=6",
+      "+test=markers +seed=7",
+      "+test=window +seed=8",
+      "+test=extremes +seed=9"
     ],
     "instance": "dut.u_quadrant0"
   },
