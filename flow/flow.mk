@@ -50,7 +50,7 @@ QUADRANT_ORFS    := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -
                     NUM_CORES=$(FLOW_THREADS) TMPDIR=/tmp
 
 QUADRANT_RTL      = $(shell python3 -c 'import json;print(" ".join(json.load(open("designs/tcc_quadrant.json"))["files"]))')
-QUADRANT_SETTINGS = flow/tcc_quadrant/config.mk flow/tcc_quadrant/setup.tcl $(wildcard flow/lib/*.tcl) \
+QUADRANT_SETTINGS = flow/tcc_quadrant/config.mk flow/tcc_quadrant/setup.tcl $(filter-out flow/lib/top.tcl,$(wildcard flow/lib/*.tcl)) \
                     $(RULES_DIR)/rules.sha
 
 # synthesis
@@ -77,13 +77,71 @@ $(QUADRANT_RESULTS)/3_place.odb: $(QUADRANT_STAMPS)/place.sha
 	  do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(QUADRANT_RESULTS)/3_6_place_repair_timing.odb $@
 
+# clock tree, memory clock lead, repair with the tree
+$(QUADRANT_STAMPS)/cts.sha: FORCE $(QUADRANT_RESULTS)/3_place.odb
+	$(call update_stamp,$@,$(QUADRANT_STAMPS)/place.sha constraints/tcc_quadrant.sdc \
+	  flow/tcc_quadrant/clock.tcl)
+
+$(QUADRANT_RESULTS)/4_cts.odb: $(QUADRANT_STAMPS)/cts.sha
+	$(QUADRANT_ORFS) do-4_1_cts do-4_cts
+
+# global route with repair and antennas, detailed route, fill cells
+$(QUADRANT_STAMPS)/route.sha: FORCE $(QUADRANT_RESULTS)/4_cts.odb
+	$(call update_stamp,$@,$(QUADRANT_STAMPS)/cts.sha flow/tcc_quadrant/route.tcl)
+
+$(QUADRANT_RESULTS)/5_route.odb: $(QUADRANT_STAMPS)/route.sha
+	$(QUADRANT_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, parasitics report and GDS
+$(QUADRANT_STAMPS)/final.sha: FORCE $(QUADRANT_RESULTS)/5_route.odb
+	$(call update_stamp,$@,$(QUADRANT_STAMPS)/route.sha)
+
+$(QUADRANT_RESULTS)/6_final.odb $(QUADRANT_RESULTS)/6_final.gds &: $(QUADRANT_STAMPS)/final.sha
+	$(QUADRANT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 .PHONY: quadrant-rules quadrant-synth quadrant-floorplan quadrant-place quadrant-check quadrant-early \
-        ci-quadrant quadrant-picture
+        ci-quadrant quadrant-picture quadrant-cts quadrant-route quadrant-final quadrant-views \
+        quadrant-route-picture rule-report
 
 quadrant-rules: rules
 quadrant-synth: $(QUADRANT_RESULTS)/1_synth.odb
 quadrant-floorplan: $(QUADRANT_RESULTS)/2_floorplan.odb
 quadrant-place: $(QUADRANT_RESULTS)/3_place.odb
+quadrant-cts: $(QUADRANT_RESULTS)/4_cts.odb
+quadrant-route: $(QUADRANT_RESULTS)/5_route.odb
+quadrant-final: $(QUADRANT_RESULTS)/6_final.odb $(QUADRANT_RESULTS)/6_final.gds
+quadrant-views: $(QUADRANT_WORK)/views/routed_views.sha256
+
+# ============================================================================
+# Views of the routed partition
+# ============================================================================
+
+# LEF, and Liberty and SPEF for each corner, from the final database. Each
+# corner is written in an OpenROAD session of its own.
+QUADRANT_VIEW_DIR    := $(QUADRANT_WORK)/views
+QUADRANT_VIEW_CELLS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+QUADRANT_VIEW_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
+QUADRANT_VIEW_slow   := $(QUADRANT_VIEW_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib $(QUADRANT_VIEW_SRAM)_slow_1p08V_125C.lib
+QUADRANT_VIEW_typ    := $(QUADRANT_VIEW_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib $(QUADRANT_VIEW_SRAM)_typ_1p20V_25C.lib
+QUADRANT_VIEW_fast   := $(QUADRANT_VIEW_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(QUADRANT_VIEW_SRAM)_fast_1p32V_m55C.lib
+QUADRANT_ROUTED_VIEWS  := $(addprefix $(QUADRANT_VIEW_DIR)/,tcc_quadrant.lef tcc_quadrant_slow.lib tcc_quadrant_typ.lib \
+                          tcc_quadrant_fast.lib tcc_quadrant_slow.spef tcc_quadrant_typ.spef tcc_quadrant_fast.spef)
+
+QUADRANT_VIEW_SESSION = env VIEW_DATABASE=$(QUADRANT_RESULTS)/6_final.odb \
+                        VIEW_SDC=$(PROJECT_DIR)/constraints/tcc_quadrant.sdc \
+                        VIEW_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+                        VIEW_DIR=$(QUADRANT_VIEW_DIR) \
+                        openroad -no_init -exit -threads $(FLOW_THREADS)
+
+$(QUADRANT_STAMPS)/final_views.sha: FORCE $(QUADRANT_RESULTS)/6_final.odb
+	$(call update_stamp,$@,$(QUADRANT_STAMPS)/final.sha constraints/tcc_quadrant.sdc flow/tcc_quadrant/views.tcl)
+
+# The record lists the hashes of the views that one run wrote together.
+$(QUADRANT_VIEW_DIR)/routed_views.sha256: $(QUADRANT_STAMPS)/final_views.sha
+	@mkdir -p $(QUADRANT_VIEW_DIR)
+	$(foreach corner,slow typ fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(QUADRANT_VIEW_$(corner))" $(QUADRANT_VIEW_SESSION) \
+	  -log $(QUADRANT_VIEW_DIR)/views_$(corner).log flow/tcc_quadrant/views.tcl &&) true
+	sha256sum $(QUADRANT_ROUTED_VIEWS) > $@
 
 # ============================================================================
 # Checks of the placed partition
@@ -104,6 +162,23 @@ quadrant-early: $(QUADRANT_RESULTS)/3_place.odb
 ci-quadrant: quadrant-check
 
 # ============================================================================
+# Rule report
+# ============================================================================
+
+# Every routed database of both levels, each with its own report. A level
+# whose database is missing fails, and so does the target.
+RULE_REPORT = env RULES_DIR=$(RULES_DIR) PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
+              openroad -no_init -exit -threads $(FLOW_THREADS)
+
+rule-report: $(QUADRANT_RESULTS)/6_final.odb $(RULES_DIR)/rules.tcl
+	@status=0; \
+	for level in tcc_quadrant hoheria_tcc; do \
+	  LEVEL=$$level DATABASE=$(PROJECT_DIR)/build/$$level/results/ihp-sg13g2/$$level/base/6_final.odb \
+	    REPORT=$(PROJECT_DIR)/build/$$level/rule_report.txt $(RULE_REPORT) scripts/rule_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # Layout picture
 # ============================================================================
 
@@ -111,3 +186,8 @@ quadrant-picture: $(QUADRANT_RESULTS)/3_place.odb
 	@mkdir -p $(NOTES_DIR)
 	printf 'read_db %s\nsave_image -resolution 1.0 %s\n' $< $(NOTES_DIR)/tcc_quadrant_place.png > $(NOTES_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(FLOW_THREADS) $(NOTES_DIR)/picture.tcl
+
+quadrant-route-picture: $(QUADRANT_RESULTS)/6_final.odb
+	@mkdir -p $(NOTES_DIR)
+	printf 'read_db %s\nsave_image -resolution 1.0 %s\n' $< $(NOTES_DIR)/tcc_quadrant_route.png > $(NOTES_DIR)/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(FLOW_THREADS) $(NOTES_DIR)/route_picture.tcl

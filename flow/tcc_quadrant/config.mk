@@ -79,7 +79,23 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL  = $(LEVEL_DIR)/place.tcl
 # Clock tree
 # ============================================================================
 
-export PRE_CTS_TCL       = $(LEVEL_DIR)/clock.tcl
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
-export HOLD_SLACK_MARGIN = 0.05
+# clock.tcl runs ahead of the tree and again after it, where it sources the
+# constraints from QUADRANT_SDC, because SDC_FILE is cleared by then.
+export QUADRANT_SDC           = $(PROJECT_DIR)/constraints/tcc_quadrant.sdc
+export PRE_CTS_TCL            = $(LEVEL_DIR)/clock.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Plain fill only, because decap cells break Metal1 spacing on this kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
