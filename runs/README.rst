@@ -7,15 +7,18 @@
 Hoheria-TCC Runs
 ============
 
-Each run that decided something has a record beside this table. Timing is
-setup and hold worst slack at the slow corner in mode func unless the
-record says otherwise, in ns. Area is standard-cell area in um2.
+Each run that decided something has a record beside this table. WNS and TNS
+are setup figures at the slow corner in mode func, and Hold is the worst
+hold slack of the slow and fast corners, all in ns, unless the record says
+otherwise (t01 was read in the flow's own mode). Area is standard-cell
+area in um2.
 
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================
 Run   Level            Stage reached   Commit      WNS     TNS     Hold   Overflow DRC     Area        Record
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================
 b01   both             RTL bench       ef04c1f     n/a     n/a     n/a    n/a      n/a     n/a         b01_bench.rst
-q01   tcc_quadrant     placement       be3a3f3     +0.881  0       +0.001 not run  not run 349,360     q01_quadrant_place.rst
+q01   tcc_quadrant     placement       be3a3f3     +0.881  0       0.000  not run  not run 349,360     q01_quadrant_place.rst
+q02   tcc_quadrant     global route    ec78b7d     +1.052  0       +0.040 3,423    not run 390,800     q02_quadrant_cts.rst
 t01   hoheria_tcc      placement       pre-df97fa5 -0.882  -49.6   n/a    not run  not run 361,069     t02_top_place.rst
-t02   hoheria_tcc      placement       df97fa5     -0.023  -0.023  +0.193 not run  not run 361,069     t02_top_place.rst
+t02   hoheria_tcc      placement       df97fa5     -0.023  -0.023  +0.047 not run  not run 361,069     t02_top_place.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================
