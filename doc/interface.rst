@@ -255,7 +255,8 @@ Register   Bits    Type  Reset  Description
 CTRL       [0]     RW    0      RUN: channel words are accepted
 STATUS     [0]     RO    0      BUSY: a quadrant has a crossing in progress, a word in its
                                 pipeline, or still sees RUN at 1
-STATUS     [7:4]   W1C   0      MARKER_ERR[3:0]: quadrant's marker differed (bit 4 is 0)
+STATUS     [7:4]   W1C   0      MARKER_ERR[3:0]: quadrant's marker differed (bit 4 is 0);
+                                a difference in the cycle of a clear sets the bit again
 WINDOW     [9:0]   RW    0      LOW, lowest weighted time that passes
 WINDOW     [25:16] RW    1023   HIGH, highest weighted time that passes
 INFO       [3:0]   RO    LANES  Lanes per quadrant

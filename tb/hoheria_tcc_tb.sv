@@ -48,6 +48,7 @@ module hoheria_tcc_tb;
   localparam int     RESET_CYCLES      = 8;
   localparam int     CORE_RESET_STAGES = 4;
   localparam int     AXI_RESET_STAGES  = 2;
+  localparam int     SWEEP_CYCLES      = 24;
 
   localparam logic [31:0] INFO_VALUE   = {16'd0, 8'(FRAME_LATENCY), 4'(QUADRANT_COUNT), 4'(LANE_COUNT)};
   localparam logic [11:0] GAIN_RESET   = 12'd1024;
@@ -265,6 +266,7 @@ module hoheria_tcc_tb;
   cycle_t      cycle_queue[$];
   cycle_t      driven;
   bit          auto_traffic;
+  bit          stray_words;
   int          crossings_pushed;
   int          segments[$];
   framer_t     framer;
@@ -1096,6 +1098,14 @@ module hoheria_tcc_tb;
       return !random_ready || ($urandom_range(3, 0) != 0);
     endfunction
 
+    // The slave takes an AXI reset on the second axi edge after the port
+    // falls. The master keeps to its transfer until then, so the reset can
+    // meet every state of a handshake.
+    static function automatic bit axi_reset_taken(int resets_at_start);
+      return axi_reset_count != resets_at_start
+             && core_edge >= first_axi_edge_after(axi_fall_edge) + 2 * (AXI_RESET_STAGES - 1);
+    endfunction
+
     static task automatic axi_idle_outputs();
       s_axi_awaddr  = '0;
       s_axi_awvalid = 1'b0;
@@ -1150,7 +1160,7 @@ module hoheria_tcc_tb;
       #(drive_ns);
       cycle = 0;
       forever begin
-        if (axi_reset_count != resets_at_start) begin
+        if (axi_reset_taken(resets_at_start)) begin
           op.aborted = 1'b1;
           break;
         end
@@ -1173,7 +1183,7 @@ module hoheria_tcc_tb;
         s_axi_rready = r_wait && ready_draw();
 
         @(posedge axi_clk);
-        if (axi_reset_count != resets_at_start) begin
+        if (axi_reset_count != resets_at_start && axi_in_reset(core_edge)) begin
           op.aborted = 1'b1;
           break;
         end
@@ -1226,7 +1236,10 @@ module hoheria_tcc_tb;
 
       s_axi_bready = 1'b0;
       s_axi_rready = 1'b0;
-      if (op.aborted) transfer_aborted(op);
+      if (op.aborted) begin
+        axi_idle_outputs();
+        transfer_aborted(op);
+      end
       if (verbose) begin
         if (op.do_write)
           $display("  write %h = %h/%h: accepted %0d, answered %0d (%0s)%0s", op.waddr, op.wdata, op.wstrb,
@@ -1326,7 +1339,6 @@ module hoheria_tcc_tb;
         axi_reset_low = 1'b1;
         axi_fall_edge = core_edge;
         axi_reset_count++;
-        axi_idle_outputs();
         if (verbose) $display("  AXI reset falls after edge %0d", core_edge);
       end
       #(length_cycles * period_ns);
@@ -1369,12 +1381,22 @@ module hoheria_tcc_tb;
       return words;
     endfunction
 
+    // Idle cycles carry no valid word, or with stray_words valid words of
+    // high energy and no marker, which lie outside every crossing.
     static function automatic cycle_t idle_cycle();
       cycle_t cycle;
       for (int quadrant = 0; quadrant < QUADRANT_COUNT; quadrant++)
         cycle.data[quadrant] = DATA_BITS'({$urandom(), $urandom(), $urandom(), $urandom()});
       cycle.valid  = '0;
       cycle.marker = 4'($urandom_range(15, 0));
+      if (stray_words) begin
+        for (int quadrant = 0; quadrant < QUADRANT_COUNT; quadrant++)
+          for (int lane = 0; lane < LANE_COUNT; lane++)
+            cycle.data[quadrant][WORD_BITS*lane +: WORD_BITS] =
+              make_word(12'($urandom_range(4095, 3072)), 10'($urandom_range(1023, 0)));
+        cycle.valid  = '1;
+        cycle.marker = '0;
+      end
       return cycle;
     endfunction
 
@@ -1495,10 +1517,22 @@ module hoheria_tcc_tb;
         axi_write(gain_address($urandom_range(3, 0), $urandom_range(CHANNEL_COUNT - 1, 0)), 32'(random_gain()));
     endtask
 
+    // Random gains differ between the channels of a quadrant, so a channel
+    // that takes another's gain changes the frames.
     static task automatic write_all_gains(input bit random_values, input logic [11:0] value = 12'd0);
-      for (int quadrant = 0; quadrant < QUADRANT_COUNT; quadrant++)
-        for (int channel = 0; channel < CHANNEL_COUNT; channel++)
-          axi_write(gain_address(quadrant, channel), 32'(random_values ? random_gain() : value));
+      logic [11:0] used[$];
+      logic [11:0] gain;
+      for (int quadrant = 0; quadrant < QUADRANT_COUNT; quadrant++) begin
+        used.delete();
+        for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+          gain = value;
+          if (random_values) begin
+            do gain = random_gain(); while (gain inside {used});
+          end
+          used.push_back(gain);
+          axi_write(gain_address(quadrant, channel), 32'(gain));
+        end
+      end
     endtask
 
     // Coefficients for the chosen segments, gains and window, then RUN
@@ -1800,15 +1834,48 @@ module hoheria_tcc_tb;
       wait_crossings(40);
       check_read(ADDR_STATUS);
       stop_traffic();
+
+      // A lone crossing after idle lanes, with RUN cleared around its slot 0.
+      // Slot 0 is sampled from 4 edges before the write's handshake to 7
+      // after, so one crossing starts on the edge where the quadrants' copy
+      // of RUN falls, and it must still run to its end.
+      for (int lead = 0; lead < 12; lead++) begin
+        set_run(1'b1);
+        wait_core(16);
+        @(posedge axi_clk);
+        fork
+          set_run(1'b0);
+          begin
+            #(period_ns * (lead + 0.6));
+            send(random_crossing());
+          end
+        join
+        wait_drained();
+        wait_not_busy();
+      end
+      set_run(1'b1);
+
+      // stray words after slot 2 and between crossings, then RUN cleared
+      // while they keep arriving
+      stray_words = 1'b1;
+      for (int index = 0; index < 12; index++) send(random_crossing(), $urandom_range(3, 1));
+      wait_drained();
+      check_read(ADDR_STATUS);
+      set_run(1'b0);
+      wait_not_busy();
+      check_read(ADDR_STATUS);
+      stray_words = 1'b0;
     endtask
 
     // ========================================================================
     // Test: resets
     // ========================================================================
 
-    // One round: a transfer of the given kind, and a reset that falls in its
-    // cycle given by delay, at a random phase.
-    static task automatic reset_round(input bit reset_core, input bit reset_axi, input int kind, input int delay);
+    // One round: a transfer of the given kind, and a reset that falls at a
+    // random phase of core cycle fall_cycle after the axi edge before the
+    // transfer. Cycles 0 and 1 lie before its first VALID, so a reset can
+    // meet the edge at which READY would rise.
+    static task automatic reset_round(input bit reset_core, input bit reset_axi, input int kind, input int fall_cycle);
       axi_op_t     op;
       logic [16:0] address;
       int          quadrant;
@@ -1829,7 +1896,8 @@ module hoheria_tcc_tb;
         default: begin
           set_run(1'b0);
           wait_not_busy();
-          op = write_op(coef_bus_address(quadrant, lane, word), random_coef(), 4'hf);
+          if (kind == 4) op = write_op(coef_bus_address(quadrant, lane, word), random_coef(), 4'hf);
+          else op = read_op(coef_bus_address(quadrant, lane, word));
         end
       endcase
 
@@ -1837,9 +1905,7 @@ module hoheria_tcc_tb;
       fork
         axi_run(op);
         begin
-          @(posedge axi_clk);
-          repeat (delay) @(posedge axi_clk);
-          #(period_ns * (phase_fraction() + $urandom_range(1, 0)));
+          #(period_ns * (fall_cycle + phase_fraction()));
           pulse_reset(reset_core, reset_axi);
         end
       join
@@ -1861,19 +1927,15 @@ module hoheria_tcc_tb;
       end
     endtask
 
+    // Transfer kinds 0 to 5: gain write, window write, gain read, window
+    // read, COEF write, COEF read
     static task automatic test_reset(input bit reset_core, input bit reset_axi);
-      int kinds[$];
-      int delays;
-
       start_state(2, 1'b1, 1'b1);
       auto_traffic = 1'b1;
       wait_crossings(20);
 
-      kinds  = '{0, 1, 2, 3, 4};
-      delays = 11;
-      foreach (kinds[kind_index]) begin
-        for (int delay = 0; delay < delays; delay++) begin
-          if (kinds[kind_index] >= 2 && delay > 6) continue;
+      for (int kind = 0; kind < 6; kind++) begin
+        for (int fall_cycle = 0; fall_cycle < SWEEP_CYCLES; fall_cycle++) begin
 
           // random start state with traffic
           if (!cur.run) begin
@@ -1884,7 +1946,7 @@ module hoheria_tcc_tb;
           axi_write(ADDR_WINDOW, random_window());
           wait_core($urandom_range(24, 0));
 
-          reset_round(reset_core, reset_axi, kinds[kind_index], delay);
+          reset_round(reset_core, reset_axi, kind, fall_cycle);
         end
       end
 
@@ -2168,6 +2230,7 @@ module hoheria_tcc_tb;
       pending_change_id    = -1;
       coef_pending         = 1'b0;
       auto_traffic         = 1'b0;
+      stray_words          = 1'b0;
       crossings_pushed     = 0;
       framer               = '0;
       building_active      = 1'b0;
@@ -2237,7 +2300,14 @@ module hoheria_tcc_tb;
       bench::observe_cycle(core_edge, driven);
       #(drive_ns);
       if (cycle_queue.size() == 0 && auto_traffic) bench::push_cycles(bench::random_crossing());
-      next       = (cycle_queue.size() > 0) ? cycle_queue.pop_front() : bench::idle_cycle();
+      // The simulator folds a one-line if and else into a conditional and pops
+      // before the size test, which lost the last queued cycle (slot 2).
+      if (cycle_queue.size() > 0) begin
+        next = cycle_queue[0];
+        cycle_queue.delete(0);
+      end else begin
+        next = bench::idle_cycle();
+      end
       driven     = next;
       dig_data   = next.data;
       dig_valid  = next.valid;
