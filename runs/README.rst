@@ -17,6 +17,7 @@ area in um2.
 Run   Level            Stage reached   Commit      WNS     TNS     Hold   Overflow DRC     Area        Record
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================
 b01   both             RTL bench       ef04c1f     n/a     n/a     n/a    n/a      n/a     n/a         b01_bench.rst
+b02   both             RTL mutants     200f9ad     n/a     n/a     n/a    n/a      n/a     n/a         b02_mutants.rst
 q01   tcc_quadrant     placement       be3a3f3     +0.881  0       0.000  not run  not run 349,360     q01_quadrant_place.rst
 q02   tcc_quadrant     global route    ec78b7d     +1.052  0       +0.040 3,423    not run 390,800     q02_quadrant_cts.rst
 t01   hoheria_tcc      placement       pre-df97fa5 -0.882  -49.6   n/a    not run  not run 361,069     t02_top_place.rst

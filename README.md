@@ -13,9 +13,12 @@ hardened once and placed four times, and the top `hoheria_tcc`.
 ![Placed top level, run t02](runs/pictures/t02_hoheria_tcc_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size (`LANES` = 4, 16 SRAMs). Clock trees, routing, GDS and the full
-sign-off run are not done yet. Figures below come from commit `COMMIT`
-and the runs named in the table.
+size (`LANES` = 4, 16 SRAMs), and the partition has a clock tree. Global
+routing of the partition does not converge yet, so routing, GDS, the top's
+clock tree and the full sign-off run are not done. Each figure below names
+the run that gave it, and runs/README.rst gives the commit of each run.
+The bench and mutant figures were repeated by `.ci/run` on a clean
+checkout of commit 200f9ad.
 
 ## Targets and results
 
@@ -28,10 +31,14 @@ in mode func.
 |---|---|---|---|
 | Channels per core cycle | at least 16 | 16 | b01 |
 | Cycles between frames | at most 3 | 3 | b01 |
-| Latency, every frame | fixed, at most 36 | 32 on every frame of nine runs | b01 |
+| Latency, every frame | fixed, at most 36 | 32 on every frame of nine runs | b01, b02 |
+| Mutants caught, main / control draw | 85% / 70% | 93% / 90% at both levels | b02 |
 | Setup WNS, `tcc_quadrant`, placed | trial bar -0.42 ns; sign-off 0 | +0.881 ns | q01 |
 | Setup WNS, `hoheria_tcc`, placed | trial bar -0.42 ns; sign-off 0 | -0.023 ns (u_rank) | t02 |
 | Hold WNS, placed, slow / fast | 0 | q01 +0.001 / 0.000 ns; t02 +0.193 / +0.047 ns | q01, t02 |
+| Partition after clock tree, setup / hold slow / hold fast | 0 | +1.052 / +0.146 / +0.040 ns | q02 |
+| Memory clock lead over read registers | about 0.5 ns | 0.491 to 0.536 ns | q02 |
+| Partition global route overflow | 0 | 3,423 | q02 |
 | Partition utilization | 52% | 52.0% at floorplan, 53.4% placed | q01 |
 | Partition aspect (height / width) | 1.4 | 1.394 | q01 |
 | Partition pitch | multiple of 4 TopMetal1 pitches | 984.00 um = 75 x 13.12 um | t02 |
@@ -51,7 +58,8 @@ Closed at this commit:
 - Reference model (model/tcc_model.sv) and the full RTL (rtl/), lint clean
   at `LANES` = 3, 4 and 5.
 - Testbench of nine runs (tb/), passing at both levels under
-  `signoff run --only lock,design,bench`.
+  `signoff run --only lock,design,bench`, and the mutant check at both
+  levels.
 - Constraints of both levels in modes func and shift (constraints/).
 - Flow through placement of both levels, with the rule generator, the
   partition and top floorplans, the power grids, scan chains and the
@@ -59,11 +67,13 @@ Closed at this commit:
 
 Open:
 
-- Clock trees, routing, GDS, timing views from the routed partition, and
-  the whole sign-off run at both levels.
-- The mutant check: see signoff/pending.
-- Scan shift simulation, four-state simulation, flat timing, rule report
-  and coverage.
+- Partition routing: global route overflows beside the memory column
+  (run q02). The floorplan must give nets a path past the column.
+- The top's clock tree, routing at both levels, GDS, the routed
+  partition's timing views, and the whole sign-off run at both levels.
+- Scan shift simulation, four-state simulation, flat timing, the rule
+  report on routed databases, and coverage.
+- RTL freeze, which fixes both outlines.
 
 Every open sign-off item stands in signoff/pending with its figure.
 
@@ -75,9 +85,10 @@ make test
 
 It runs Verilator lint, the bench through `signoff run --only
 lock,design,bench` at both levels, and the bench at `LANES` = 3 and 5.
-`.ci/run` runs it and then `make ci-flow`: the partition through
-placement with its checks, the top's synthesis, and `signoff run --early`
-at both levels.
+`.ci/run` runs it, then `make mutants` at both levels, then `make
+ci-flow`: the partition through placement with its checks, the top's
+synthesis, and `signoff run --early` at both levels. It takes about 20
+minutes.
 
 ## Tools
 
