@@ -14,7 +14,7 @@ RTL_FILES    := $(shell python3 -c 'import json;print(" ".join(json.load(open("d
 SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: all test lint bench lanes mutants ci-flow clean
+.PHONY: all test lint bench lanes mutants coverage ci-flow signoff clean
 
 all: test
 
@@ -44,12 +44,33 @@ mutants:
 	  $(SIGNOFF) run signoff/$$level.toml --only mutants -j 4 --out build/signoff/$$level.mutants; \
 	done
 
+coverage:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage --out build/signoff/$$level.coverage; \
+	done
+
 # -----------------------------------------------------------------------------
 # Flow checks of a landing
 # -----------------------------------------------------------------------------
 
 ci-flow: ci-quadrant quadrant-early top-synth
 	$(SIGNOFF) run signoff/hoheria_tcc.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# -----------------------------------------------------------------------------
+# Sign-off of both levels
+# -----------------------------------------------------------------------------
+
+# Both levels are rebuilt to GDS first. Every check runs even after a
+# failure, and the target fails if any did.
+signoff: quadrant-views top-final
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	for check in rule-report flat-timing level-figures scan-flush four-state; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

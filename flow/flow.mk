@@ -70,7 +70,7 @@ $(QUADRANT_RESULTS)/2_floorplan.odb: $(QUADRANT_STAMPS)/floorplan.sha $(RULES_DI
 
 # global placement, repair, detailed placement, timing repair
 $(QUADRANT_STAMPS)/place.sha: FORCE $(QUADRANT_RESULTS)/2_floorplan.odb
-	$(call update_stamp,$@,$(QUADRANT_STAMPS)/floorplan.sha $(QUADRANT_SETTINGS) flow/tcc_quadrant/place.tcl)
+	$(call update_stamp,$@,$(QUADRANT_STAMPS)/floorplan.sha $(QUADRANT_SETTINGS) flow/tcc_quadrant/place.tcl flow/tcc_quadrant/channel.tcl)
 
 $(QUADRANT_RESULTS)/3_place.odb: $(QUADRANT_STAMPS)/place.sha
 	$(QUADRANT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \

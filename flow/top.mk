@@ -8,37 +8,16 @@
 # Partition views
 # ============================================================================
 
-# The top places the partition by an abstract written from the partition's
-# placed database or a later one. Each corner is written in an OpenROAD
-# session of its own, because with several corners loaded every view gets
-# the slow corner's clock-to-output.
-QUADRANT_ABSTRACT_SOURCE ?= 3_place
-QUADRANT_VIEWS           := $(QUADRANT_WORK)/views
-QUADRANT_VIEW_FILES      := $(QUADRANT_VIEWS)/tcc_quadrant.lef \
-                            $(QUADRANT_VIEWS)/tcc_quadrant_slow.lib \
-                            $(QUADRANT_VIEWS)/tcc_quadrant_typ.lib \
-                            $(QUADRANT_VIEWS)/tcc_quadrant_fast.lib
+# The top places the partition by the LEF and the Liberty views of its
+# routed database, which quadrant-views writes one corner to a session.
+QUADRANT_VIEWS      := $(QUADRANT_VIEW_DIR)
+QUADRANT_VIEW_FILES := $(QUADRANT_VIEWS)/tcc_quadrant.lef \
+                       $(QUADRANT_VIEWS)/tcc_quadrant_slow.lib \
+                       $(QUADRANT_VIEWS)/tcc_quadrant_typ.lib \
+                       $(QUADRANT_VIEWS)/tcc_quadrant_fast.lib
 
-CELL_LIB_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-SRAM_LIB_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-SRAM_NAME     := RM_IHPSG13_1P_512x32_c2_bm_bist
-LIBS_slow     := $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/$(SRAM_NAME)_slow_1p08V_125C.lib
-LIBS_typ      := $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB_DIR)/$(SRAM_NAME)_typ_1p20V_25C.lib
-LIBS_fast     := $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_DIR)/$(SRAM_NAME)_fast_1p32V_m55C.lib
-
-VIEW_SESSION   = env PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
-                 VIEW_DATABASE=$(QUADRANT_RESULTS)/$(QUADRANT_ABSTRACT_SOURCE).odb \
-                 VIEW_SDC=$(PROJECT_DIR)/constraints/tcc_quadrant.sdc VIEW_DIR=$(QUADRANT_VIEWS) \
-                 openroad -no_init -exit -threads $(FLOW_THREADS)
-
-$(QUADRANT_STAMPS)/views.sha: FORCE $(QUADRANT_RESULTS)/$(QUADRANT_ABSTRACT_SOURCE).odb
-	$(call update_stamp,$@,$(QUADRANT_RESULTS)/$(QUADRANT_ABSTRACT_SOURCE).odb \
-	  constraints/tcc_quadrant.sdc flow/hoheria_tcc/abstract.tcl)
-
-$(QUADRANT_VIEW_FILES) &: $(QUADRANT_STAMPS)/views.sha
-	@mkdir -p $(QUADRANT_VIEWS)
-	$(foreach corner,slow typ fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(LIBS_$(corner))" $(VIEW_SESSION) \
-	  -log $(QUADRANT_VIEWS)/abstract_$(corner).log flow/hoheria_tcc/abstract.tcl &&) true
+$(QUADRANT_VIEW_FILES) &: $(QUADRANT_VIEW_DIR)/routed_views.sha256
+	@test -s $@
 
 # ============================================================================
 # Top level hoheria_tcc
@@ -57,8 +36,9 @@ TOP_SETTINGS = flow/hoheria_tcc/config.mk flow/hoheria_tcc/setup.tcl $(wildcard 
                $(RULES_DIR)/rules.sha
 
 # synthesis, partition as a black box
+# Only the settings ahead of the floorplan section are synthesis inputs.
 $(TOP_STAMPS)/synth.sha: FORCE
-	$(call update_stamp,$@,$(TOP_RTL) constraints/hoheria_tcc.sdc flow/hoheria_tcc/config.mk \
+	$(call update_stamp,$@,$(TOP_RTL) constraints/hoheria_tcc.sdc <(sed -n '1,/^# Floorplan/p' flow/hoheria_tcc/config.mk) \
 	  flow/hoheria_tcc/synth.tcl)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha
@@ -83,12 +63,36 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha
 	  do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $@
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-check
+# clock tree and repair with the tree
+$(TOP_STAMPS)/cts.sha: FORCE $(TOP_RESULTS)/3_place.odb
+	$(call update_stamp,$@,$(TOP_STAMPS)/place.sha constraints/hoheria_tcc.sdc flow/hoheria_tcc/clock.tcl)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+
+# partition pin antennas, global route with repair, detailed route, fill
+$(TOP_STAMPS)/route.sha: FORCE $(TOP_RESULTS)/4_cts.odb
+	$(call update_stamp,$@,$(TOP_STAMPS)/cts.sha flow/hoheria_tcc/route.tcl)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha
+	$(TOP_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, parasitics and GDS with the partition's GDS merged
+$(TOP_STAMPS)/final.sha: FORCE $(TOP_RESULTS)/5_route.odb $(QUADRANT_RESULTS)/6_final.gds
+	$(call update_stamp,$@,$(TOP_STAMPS)/route.sha $(QUADRANT_RESULTS)/6_final.gds)
+
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds &: $(TOP_STAMPS)/final.sha
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+.PHONY: top-abstract top-synth top-floorplan top-place top-check top-cts top-route top-final
 
 top-abstract: $(QUADRANT_VIEW_FILES)
 top-synth: $(TOP_RESULTS)/1_2_yosys.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 
 # ============================================================================
 # Checks of the placed top

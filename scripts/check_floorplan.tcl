@@ -115,7 +115,8 @@ proc pin_edge {master} {
   return ""
 }
 
-set channel_dbu [expr {round([dict get $target channel_um] * $dbu)}]
+set channel_dbu  [expr {round([dict get $target channel_um] * $dbu)}]
+set corridor_dbu [expr {round($::quadrant_corridor_um * $dbu)}]
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -124,8 +125,9 @@ foreach inst $macros {
     fail "macro $name is rotated ($orient)"
     continue
   }
-  if {[$box xMin] != [$core xMin]} {
-    fail "macro $name is not on the west edge of the core"
+  if {[$box xMin] != [$core xMin] + $corridor_dbu} {
+    fail [format "macro %s stands %.2f um from the west edge of the core, not %.2f" $name \
+            [expr {double([$box xMin] - [$core xMin]) / $dbu}] $::quadrant_corridor_um]
   }
 
   set edge [pin_edge [$inst getMaster]]
@@ -175,6 +177,77 @@ foreach inst $macros {
 }
 if {![llength $macros]} {
   fail "no macro found"
+}
+
+# routing corridor between the column and the west edge, free of cells
+if {[llength $macros]} {
+  set column_low  [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+  set column_high [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]
+  set corridor_blocked 0
+  foreach blockage [$block getBlockages] {
+    set bbox [$blockage getBBox]
+    if {![$blockage isSoft] && [$bbox xMin] <= [$core xMin] && [$bbox xMax] >= [$core xMin] + $corridor_dbu &&
+        [$bbox yMin] <= $column_low && [$bbox yMax] >= $column_high} {
+      set corridor_blocked 1
+    }
+  }
+  if {$corridor_dbu <= 0 || !$corridor_blocked} {
+    fail [format "no blocked routing corridor of %.2f um beside the memory column" $::quadrant_corridor_um]
+  } else {
+    pass [format "routing corridor of %.2f um beside the memory column" $::quadrant_corridor_um]
+  }
+}
+
+# ============================================================================
+# Lane channels
+# ============================================================================
+
+# Each lane's interface cells stand in the channel that its memory faces,
+# from memory edge to memory edge, or east of the column within 20 um of
+# its mouth. Other cells inside the channel may only be buffers and
+# inverters, which repair and the clock tree put on the lane's own nets. A
+# cell counts where its centre lies.
+set mouth    [expr {round(20.0 * $dbu)}]
+set south    [expr {round([dict get $::quadrant_halo_um south] * $dbu)}]
+set north    [expr {round([dict get $::quadrant_halo_um north] * $dbu)}]
+set channels [lane_channels]
+if {[llength $channels] != [llength $macros]} {
+  fail "[llength $channels] lane channels for [llength $macros] memories"
+}
+foreach channel $channels {
+  lassign $channel lane x1 y1 x2 y2
+  set members 0
+  set outside 0
+  set strays 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside [expr {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2}]
+    set library_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    set buffer [expr {$library_cell ne "" && ([get_property $library_cell is_buffer] || [get_property $library_cell is_inverter])}]
+    if {[regexp $::quadrant_interface_pattern [$inst getName] -> owner] && $owner == $lane} {
+      if {$buffer} continue
+      incr members
+      set below [expr {$y1 - $north - $y}]
+      set above [expr {$y - $y2 - $south}]
+      if {$x < $x1 || $x > $x2 + $mouth || max($below, $above) > ($x > $x2 ? $mouth : 0)} {
+        incr outside
+      }
+    } elseif {$inside} {
+      if {!$buffer} {
+        if {!$strays} {
+          puts "first stray cell in the channel of lane $lane: [$inst getName]"
+        }
+        incr strays
+      }
+    }
+  }
+  if {!$members || $outside || $strays} {
+    fail "channel of lane $lane: $members interface cells, $outside outside it, $strays other logic cells in it"
+  } else {
+    pass "channel of lane $lane holds its $members interface cells and no other logic"
+  }
 }
 
 # ============================================================================
@@ -266,6 +339,54 @@ if {!$stitched} {
   fail "chains of [join $lengths {, }] cover [tcl::mathop::+ {*}$lengths] of [llength $flops] scan flip-flops"
 } else {
   pass "[llength $flops] scan flip-flops in chains of [join $lengths { and }]"
+}
+
+# A link crosses a memory when its driver and its scan input lie south and
+# north of it, both within the column's width, where Metal2 to Metal4 are
+# blocked. A link often shares the functional net of the flip-flop before,
+# so only those two points count.
+proc driver_point {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [lrange [[$pin getInst] getLocation] 0 1]
+    }
+  }
+  foreach port [$net getBTerms] {
+    set box [$port getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return ""
+}
+set crossing 0
+foreach inst $flops {
+  set net [[$inst findITerm SCD] getNet]
+  if {$net eq "NULL" || [driver_point $net] eq ""} continue
+  set points [list [driver_point $net] [lrange [$inst getLocation] 0 1]]
+  foreach memory $macros {
+    set box [$memory getBBox]
+    set south 0
+    set north 0
+    foreach point $points {
+      lassign $point x y
+      if {$x >= [$box xMax]} continue
+      if {$y < [$box yMin]} {
+        set south 1
+      } elseif {$y >= [$box yMax]} {
+        set north 1
+      }
+    }
+    if {$south && $north} {
+      if {!$crossing} {
+        puts "first crossing link: [$net getName] over [$memory getName]"
+      }
+      incr crossing
+    }
+  }
+}
+if {$crossing} {
+  fail "$crossing scan links cross a memory"
+} elseif {$stitched} {
+  pass "no scan link crosses a memory"
 }
 
 # ============================================================================

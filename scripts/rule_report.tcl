@@ -232,9 +232,10 @@ set padding_summary "$padded_count placed instances of [llength $::rules::padded
 # Each layer's reserved tracks are counted from the origin of the level
 # that the rule names: the die of this level, or each placed instance of
 # that level here. A shape is on a reserved track when it comes within the
-# keep-out of the track's centre line.
-proc track_hits {rule origin low high} {
-  set keep   [micron_to_dbu [dict get $rule keepout]]
+# keep-out of the track's centre line, which grows with the shape's width
+# as the spacing table does.
+proc track_hits {rule origin low high width} {
+  set keep   [reserved_keepout $rule $width]
   set period [micron_to_dbu [dict get $rule period]]
   set first  [expr {$origin + [micron_to_dbu [dict get $rule offset]]}]
   set index  [expr {int(floor(double($low - $keep - $first) / $period))}]
@@ -368,10 +369,11 @@ dict for {layer rule} $::rules::reserved {
     foreach shape $shapes {
       lassign $shape owner x1 y1 x2 y2
       if {$x2 <= $ax1 || $x1 >= $ax2 || $y2 <= $ay1 || $y1 >= $ay2} continue
+      set width [expr {min($x2 - $x1, $y2 - $y1)}]
       if {$horizontal} {
-        set hit [track_hits $rule $ay1 $y1 $y2]
+        set hit [track_hits $rule $ay1 $y1 $y2 $width]
       } else {
-        set hit [track_hits $rule $ax1 $x1 $x2]
+        set hit [track_hits $rule $ax1 $x1 $x2 $width]
       }
       if {$hit ne ""} {
         exception $key "$owner at ([um $x1] [um $y1]) ([um $x2] [um $y2]) on the track at $hit um in $area_name"

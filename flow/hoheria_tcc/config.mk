@@ -14,9 +14,9 @@ export DESIGN_NICKNAME = hoheria_tcc
 # Libraries
 # ============================================================================
 
-# The partition stands in the top as its abstract, written from its placed
-# database by make top-abstract. Synthesis (TOP_STAGE=synth) reads no view
-# and keeps the partition as a black box with the ports of its RTL.
+# The partition stands in the top as the LEF, Liberty and GDS of its routed
+# database. Synthesis (TOP_STAGE=synth) reads no view and keeps the
+# partition as a black box with the ports of its RTL.
 PARTITION       := tcc_quadrant
 PARTITION_VIEWS := $(PROJECT_DIR)/build/$(PARTITION)/views
 PARTITION_GDS   := $(PROJECT_DIR)/build/$(PARTITION)/results/ihp-sg13g2/$(PARTITION)/base/6_final.gds
@@ -103,3 +103,20 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.05
+
+# clock.tcl runs ahead of the tree and again after it, where it sources the
+# constraints from TOP_SDC, because SDC_FILE is cleared by then.
+export TOP_SDC                = $(PROJECT_DIR)/constraints/hoheria_tcc.sdc
+export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/route.tcl
+export CAP_MARGIN                   = 20
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Plain fill only, because decap cells break Metal1 spacing on this kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -147,10 +147,20 @@ proc supply_shapes {layer} {
   return $shapes
 }
 
+# Keep-out in DBU of a shape of the given width from a reserved track.
+proc reserved_keepout {rule width} {
+  set keep [dict get $rule keepout]
+  foreach {wide wide_keep} [dict get $rule wide] {
+    if {$width >= [micron_to_dbu $wide]} {
+      set keep $wide_keep
+    }
+  }
+  return [micron_to_dbu $keep]
+}
+
 # Supply shapes that come within the keep-out of a reserved track.
 proc reserved_intrusions {layer} {
   set rule [dict get $::rules::reserved $layer]
-  set keep [micron_to_dbu [dict get $rule keepout]]
   set horizontal [expr {[dict get $rule direction] eq "horizontal"}]
   set centres [reserved_centres $layer]
   set period [micron_to_dbu [dict get $rule period]]
@@ -158,6 +168,7 @@ proc reserved_intrusions {layer} {
   set found {}
   foreach shape [supply_shapes $layer] {
     lassign $shape net x1 y1 x2 y2
+    set keep [reserved_keepout $rule [expr {min($x2 - $x1, $y2 - $y1)}]]
     if {$horizontal} {
       set low $y1
       set high $y2

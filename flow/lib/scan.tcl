@@ -73,46 +73,88 @@ proc remove_tied_net {net} {
   odb::dbNet_destroy $net
 }
 
-# Split the scan flip-flops by height into one group a chain, south first,
-# and order each group in stripes that run east and west by turns. The
-# first flip-flop of chain c reads in_ports c, and its last drives
-# out_ports c in place of the tie that the RTL left there.
-proc scan_stitch {in_ports out_ports stripe_um} {
+# Stitch the scan flip-flops band by band, south first. The band edges
+# (DBU, south to north) are the memories' south and north edges, so that
+# no link has to pass over a memory. Each band is cut into an even number
+# of stripes about stripe_um high, run west and east by turns from the
+# east end, so that every band is entered and left at its east end. Chains
+# change at the band edge nearest an even share. The first flip-flop of
+# chain c reads in_ports c, and its last drives out_ports c in place of
+# the tie that the RTL left there.
+proc scan_stitch {in_ports out_ports stripe_um edges} {
   set block [ord::get_db_block]
   set chains [llength $in_ports]
   set stripe [micron_to_dbu $stripe_um]
 
-  set located {}
+  # flip-flops of each band in stitch order
+  set bands {}
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    lappend bands [list $low $high [expr {2 * max(1, int(ceil(double($high - $low) / (2 * $stripe))))}] {}]
+  }
+  set total 0
   foreach inst [scan_flops] {
     if {![$inst isPlaced]} {
       error "scan_stitch: [$inst getName] is not placed"
     }
     lassign [$inst getLocation] x y
-    lappend located [list $inst $x $y]
+    set found -1
+    for {set index 0} {$index < [llength $bands]} {incr index} {
+      lassign [lindex $bands $index] low high
+      if {$y >= $low && ($y < $high || $index == [llength $bands] - 1)} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      error "scan_stitch: [$inst getName] lies outside the bands"
+    }
+    lassign [lindex $bands $found] low high stripes entries
+    set row [expr {min($stripes - 1, ($y - $low) * $stripes / ($high - $low))}]
+    lappend entries [list $inst $x $row]
+    lset bands $found 3 $entries
+    incr total
   }
-  set located [lsort -integer -index 2 [lsort -integer -index 1 $located]]
-  set total [llength $located]
   if {$total < $chains} {
     error "scan_stitch: $total scan flip-flops for $chains chains"
   }
 
-  set lengths {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last [expr {($chain + 1) * $total / $chains - 1}]
-
+  set ordered_bands {}
+  foreach band $bands {
+    lassign $band low high stripes entries
     set ordered {}
-    set rows [dict create]
-    foreach entry [lrange $located $first $last] {
-      dict lappend rows [expr {[lindex $entry 2] / $stripe}] $entry
-    }
-    set turn 0
-    foreach row [lsort -integer [dict keys $rows]] {
-      set order [expr {$turn % 2 ? "-decreasing" : "-increasing"}]
-      foreach entry [lsort -integer $order -index 1 [dict get $rows $row]] {
+    for {set row 0} {$row < $stripes} {incr row} {
+      set order [expr {$row % 2 ? "-increasing" : "-decreasing"}]
+      set in_row [lsearch -all -inline -integer -index 2 $entries $row]
+      foreach entry [lsort -integer $order -index 1 $in_row] {
         lappend ordered [lindex $entry 0]
       }
-      incr turn
+    }
+    lappend ordered_bands $ordered
+  }
+
+  # band index at which each chain starts
+  set prefix {0}
+  foreach ordered $ordered_bands {
+    lappend prefix [expr {[lindex $prefix end] + [llength $ordered]}]
+  }
+  set starts {0}
+  for {set chain 1} {$chain < $chains} {incr chain} {
+    set share [expr {$chain * $total / $chains}]
+    set best [expr {[lindex $starts end] + 1}]
+    for {set index $best} {$index < [llength $ordered_bands]} {incr index} {
+      if {abs([lindex $prefix $index] - $share) < abs([lindex $prefix $best] - $share)} {
+        set best $index
+      }
+    }
+    lappend starts $best
+  }
+  lappend starts [llength $ordered_bands]
+
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set ordered [concat {*}[lrange $ordered_bands [lindex $starts $chain] [expr {[lindex $starts [expr {$chain + 1}]] - 1}]]]
+    if {![llength $ordered]} {
+      error "scan_stitch: chain $chain has no flip-flops"
     }
 
     set in_port [$block findBTerm [lindex $in_ports $chain]]

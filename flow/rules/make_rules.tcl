@@ -24,8 +24,9 @@ proc read_lines {path} {
 # Routing layers
 # ============================================================================
 
-# Every routing layer's direction, pitch, offset, width and the spacing that
-# applies between a minimum-width wire and a shape under 10 um wide.
+# Every routing layer's direction, pitch, offset and minimum width, and its
+# spacing table as pairs of shape width and spacing. A row's spacing is its
+# largest, whatever the parallel run, and a plain SPACING gives one row.
 set layer ""
 set layers {}
 foreach line [read_lines $tech_lef] {
@@ -45,20 +46,21 @@ foreach line [read_lines $tech_lef] {
     OFFSET    { dict set fields offset [lindex $words 1] }
     WIDTH {
       if {$table} {
-        # spacing table row for shapes from 0.39 um up to 10 um wide
-        if {[lindex $words 1] < 10.0} {
-          dict set fields spacing [lindex $words end-1]
-        }
+        set values [regexp -all -inline {[0-9.]+} [lrange $words 2 end]]
+        dict lappend fields spacings [lindex $words 1] [tcl::mathfunc::max {*}$values]
       } elseif {![dict exists $fields width]} {
         dict set fields width [lindex $words 1]
       }
     }
     SPACING {
-      if {![dict exists $fields spacing] && [llength $words] == 3} {
-        dict set fields spacing [lindex $words 1]
+      if {![dict exists $fields spacings] && [llength $words] == 3} {
+        dict set fields spacings [list 0.0 [lindex $words 1]]
       }
     }
-    SPACINGTABLE { set table 1 }
+    SPACINGTABLE {
+      set table 1
+      dict unset fields spacings
+    }
     END {
       if {[lindex $words 1] eq $layer} {
         if {[dict exists $fields type] && [dict get $fields type] eq "ROUTING"} {
@@ -74,11 +76,15 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   if {![dict exists $layers $name]} {
     error "make_rules: $name not found in $tech_lef"
   }
-  foreach field {direction pitch offset width spacing} {
+  foreach field {direction pitch offset width spacings} {
     if {![dict exists $layers $name $field]} {
       error "make_rules: $name has no $field in $tech_lef"
     }
   }
+  if {[lindex [dict get $layers $name spacings] 0] != 0.0} {
+    error "make_rules: the spacing table of $name has no row for minimum-width shapes"
+  }
+  dict set layers $name spacing [lindex [dict get $layers $name spacings] 1]
 }
 
 # ============================================================================
@@ -132,16 +138,30 @@ if {![llength $scan]} {
 # ============================================================================
 
 # Track k of a layer lies at offset + k x pitch from the die origin, and
-# every track with k a multiple of four is reserved. A shape must keep half
-# a minimum wire width plus the spacing away from the track's centre line,
-# so that the chip's own wire still fits there.
+# every track with k a multiple of four is reserved. The chip must be able
+# to route a minimum-width wire on the track, so a shape keeps half that
+# width plus the spacing that the table asks between the two shapes away
+# from the centre line. A minimum-width wire needs the first row's spacing
+# (keepout). A wider shape needs the spacing of its own width's row (wide,
+# pairs of shape width and keep-out).
+#
+# Metal5: width 0.20 um, spacing 0.21 um up to 0.39 um wide, 0.24 um from
+# there and 0.60 um from 10 um. The keep-out is 0.10 + 0.21 = 0.31 um. A
+# wire on the next track, 0.42 um away, ends 0.42 - 0.10 = 0.32 um from the
+# centre line, so three tracks in four stay free for the partition. Straps
+# keep 0.34 um, or 0.70 um from 10 um wide.
 proc reserved_entry {layers name level every} {
   set fields [dict get $layers $name]
   set pitch  [dict get $fields pitch]
-  set keep   [expr {[dict get $fields width] / 2.0 + [dict get $fields spacing]}]
+  set half   [expr {[dict get $fields width] / 2.0}]
+  set wide   {}
+  foreach {width spacing} [lrange [dict get $fields spacings] 2 end] {
+    lappend wide $width [format %.3f [expr {$half + $spacing}]]
+  }
   return [list level $level direction [dict get $fields direction] \
             pitch $pitch offset [dict get $fields offset] period [expr {$every * $pitch}] \
-            keepout [format %.3f $keep]]
+            spacing [dict get $fields spacing] keepout [format %.3f [expr {$half + [dict get $fields spacing]}]] \
+            wide $wide]
 }
 
 set reserved [dict create]

@@ -2,7 +2,7 @@
 # clock.tcl : partition clock tree, memory clock lead and repair
 # ============================================================================
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/channel.tcl
 
 # Clock nets from the clock pin to the last buffer level route on the trunk
 # layers of the rules only, so the tree is estimated with their resistance.
@@ -31,9 +31,12 @@ estimate_parasitics -placement
 # of delay buffers. The memory read (6.8 ns clock to output at the slow
 # corner) binds, so each memory clock pin is moved up its chain until it
 # leads the registers that capture its read data by about 0.5 ns, and the
-# buffers left without a load are removed. Two memories whose chains share
-# their upper part can end on one net, which then has to pass the memory
-# between their pins.
+# buffers left without a load are removed. The climb stops below a net
+# that also leads to another memory, because such a net would have to
+# cross a memory between the two channels. Where the private part of the
+# chain is too late, a new tree buffer at the mouth of the channel drives
+# the memory alone, fed from a tree net of the right arrival whose pins lie
+# east of the column or in this channel.
 set memory_lead 0.5
 
 proc late_arrival {pin} {
@@ -49,7 +52,108 @@ proc input_net {inst} {
   return "NULL"
 }
 
-foreach memory [get_cells -hierarchical -filter "is_memory == 1" *] {
+# the memory clock pin that the clock reaches, not the tied BIST clock
+proc memory_clock_pin {memory} {
+  foreach pin [get_pins -of_objects $memory -filter "is_clock"] {
+    if {[late_arrival $pin] > -1e9} {
+      return $pin
+    }
+  }
+  error "clock: [get_full_name $memory] has no clock pin on the tree"
+}
+
+# the buffer driving a net, or "" at a port or a gate
+proc buffer_driver {net} {
+  set driver [lindex [sta::net_driver_pins $net] 0]
+  if {$driver eq "" || [$driver is_top_level_port] || ![get_property [$driver instance] is_buffer]} {
+    return ""
+  }
+  return $driver
+}
+
+# A net that only buffers separate from the clock port. Nets behind a
+# clock gate are refused, because the memories run on the free clock.
+proc ungated {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set library_cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
+    if {$library_cell eq "" || ![get_property $library_cell is_buffer]} {
+      return 0
+    }
+    set net [input_net [$driver getInst]]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+}
+
+# Tree nets that can feed a buffer at (x, y) without crossing a memory, as
+# {net arrival distance}: driven by a tree buffer on the free clock, with
+# room for one more load, and every pin east of column_east or between low
+# and high.
+proc lead_feeds {x y column_east low high} {
+  set feeds {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net "NULL"
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+    if {$net eq "NULL" || [llength [$net getITerms]] > 8 || ![ungated $net]} continue
+    set clear 1
+    foreach pin [$net getITerms] {
+      lassign [[$pin getInst] getLocation] px py
+      if {$px < $column_east && ($py < $low || $py > $high)} {
+        set clear 0
+      }
+    }
+    if {!$clear} continue
+    lassign [$inst getLocation] px py
+    set driver [get_pins [$inst getName]/[[[$net getFirstOutput] getMTerm] getName]]
+    lappend feeds [list $net [late_arrival $driver] [expr {abs($px - $x) + abs($py - $y)}]]
+  }
+  return $feeds
+}
+
+# the feed whose arrival plus the buffer delay comes nearest the target,
+# the nearest one among those within 20 ps of it
+proc best_feed {feeds target delay} {
+  set best ""
+  foreach feed $feeds {
+    set error [expr {abs([lindex $feed 1] + $delay - $target)}]
+    if {$best eq "" || $error < [lindex $best 0] - 0.02 ||
+        ($error < [lindex $best 0] + 0.02 && [lindex $feed 2] < [lindex $best 1 2])} {
+      set best [list $error $feed]
+    }
+  }
+  return [lindex $best 1 0]
+}
+
+set memories [get_cells -hierarchical -filter "is_memory == 1" *]
+
+# how many memory clock paths pass each net
+set users [dict create]
+foreach memory $memories {
+  set net [get_nets -of_objects [memory_clock_pin $memory]]
+  while {1} {
+    dict incr users [get_full_name $net]
+    set driver [buffer_driver $net]
+    if {$driver eq ""} break
+    set net [get_nets -of_objects [get_pins -of_objects [$driver instance] -filter "direction == input"]]
+  }
+}
+
+set block [ord::get_db_block]
+set copies 0
+foreach memory $memories {
   set name [get_full_name $memory]
 
   set read_data [get_pins -of_objects $memory -filter "direction == output"]
@@ -61,36 +165,58 @@ foreach memory [get_cells -hierarchical -filter "is_memory == 1" *] {
   set register_mean [expr {[tcl::mathop::+ {*}[lmap pin $register_clocks {late_arrival $pin}]] / [llength $register_clocks]}]
   set target [expr {$register_mean - $memory_lead}]
 
-  # the memory clock pin that the clock reaches, not the tied BIST clock
-  set clock_pin ""
-  foreach pin [get_pins -of_objects $memory -filter "is_clock"] {
-    if {[late_arrival $pin] > -1e9} {
-      set clock_pin $pin
-    }
-  }
-  if {$clock_pin eq ""} {
-    error "clock: $name has no clock pin on the tree"
-  }
+  set clock_pin [memory_clock_pin $memory]
   set before [late_arrival $clock_pin]
 
   # Climb the buffers above the pin to the first net that is early enough,
-  # through nets that can take one more load.
+  # through nets that can take one more load and serve this memory alone.
   set net [get_nets -of_objects $clock_pin]
   set chosen $net
   while {1} {
-    set driver [lindex [sta::net_driver_pins $net] 0]
-    if {[$driver is_top_level_port] || ![get_property [$driver instance] is_buffer]} break
+    set driver [buffer_driver $net]
+    if {$driver eq ""} break
+    if {[late_arrival $driver] <= $target} break
     set upper [get_nets -of_objects [get_pins -of_objects [$driver instance] -filter "direction == input"]]
     set upper_driver [lindex [sta::net_driver_pins $upper] 0]
     if {$upper_driver eq "" || [llength [get_pins -of_objects $upper]] > 8} break
+    if {[dict get $users [get_full_name $upper]] > 1} break
     set net $upper
     set chosen $upper
-    if {[late_arrival $upper_driver] <= $target} break
   }
 
   set db_pin [sta::sta_to_db_pin $clock_pin]
   set old_net [$db_pin getNet]
   set new_net [sta::sta_to_db_net $chosen]
+
+  # new buffer at the channel mouth where the private chain is too late
+  set late [expr {[late_arrival [lindex [sta::net_driver_pins $chosen] 0]] > $target + 0.1}]
+  set lead_buffer ""
+  if {$late} {
+    set memory_box [[sta::sta_to_db_inst $memory] getBBox]
+    set column_east [expr {[$memory_box xMax] + [micron_to_dbu [dict get $::quadrant_halo_um east]]}]
+    set x [expr {$column_east + [micron_to_dbu 2.0]}]
+    set y [expr {[$memory_box yMin] - [micron_to_dbu 12.0]}]
+    set low [expr {[$memory_box yMin] - [micron_to_dbu $::quadrant_channel_um]}]
+    set feeds [lead_feeds $x $y $column_east $low [$memory_box yMin]]
+    set feed [best_feed $feeds $target 0.12]
+    if {$feed ne ""} {
+      set master [[[$feed getFirstOutput] getInst] getMaster]
+      set lead_buffer [odb::dbInst_create $block $master clkbuf_lead_$copies]
+      set new_net [odb::dbNet_create $block clknet_lead_$copies]
+      $new_net setSigType CLOCK
+      foreach pin [$lead_buffer getITerms] {
+        if {[$pin isInputSignal]} {
+          $pin connect $feed
+        } elseif {[$pin isOutputSignal]} {
+          $pin connect $new_net
+        }
+      }
+      $lead_buffer setLocation $x $y
+      $lead_buffer setPlacementStatus PLACED
+      incr copies
+    }
+  }
+
   if {$new_net ne $old_net} {
     $db_pin disconnect
     $db_pin connect $new_net
@@ -109,9 +235,29 @@ foreach memory [get_cells -hierarchical -filter "is_memory == 1" *] {
 
   estimate_parasitics -placement
   set after [late_arrival $clock_pin]
+
+  # second pick with the buffer delay as measured
+  if {$lead_buffer ne "" && abs($after - $target) > 0.05} {
+    set input ""
+    foreach pin [$lead_buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        set input $pin
+      }
+    }
+    set feed_output [[$input getNet] getFirstOutput]
+    set delay [expr {$after - [late_arrival [get_pins [[$feed_output getInst] getName]/[[$feed_output getMTerm] getName]]]}]
+    set feed [best_feed [lead_feeds $x $y $column_east $low [$memory_box yMin]] $target $delay]
+    if {$feed ne "" && $feed ne [$input getNet]} {
+      $input disconnect
+      $input connect $feed
+      estimate_parasitics -placement
+      set after [late_arrival $clock_pin]
+    }
+  }
   puts [format "clock: %s at %.3f ns, was %.3f, read registers at %.3f, lead %.3f" \
           $name $after $before $register_mean [expr {$register_mean - $after}]]
 }
+global_connect
 
 # ============================================================================
 # Repair with the tree
@@ -120,6 +266,7 @@ foreach memory [get_cells -hierarchical -filter "is_memory == 1" *] {
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+clear_channels
 check_placement -verbose
 global_connect
 

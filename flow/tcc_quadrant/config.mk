@@ -94,6 +94,11 @@ export HOLD_SLACK_MARGIN      = 0.05
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/route.tcl
+
+# The shared write-data nets run to all four channels. Extracted, they
+# came out up to 14 % over the estimate of global routing, so repair keeps
+# a margin under the 300 fF limit.
+export CAP_MARGIN                   = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -61,11 +61,14 @@ puts [format "floorplan: cells %.0f um2, memories %.0f um2, core %.2f x %.2f um,
 # Memory column
 # ============================================================================
 
-# Column along the west edge, centred on the height, one memory a lane band
-# from south to north. Each stands with its pin edge to the south, so that
-# it faces the channel below it. Origins sit on the reserved Metal5 period,
-# which gives every memory the same pattern of reserved tracks.
+# Column one routing corridor away from the west edge, centred on the
+# height, one memory a lane band from south to north. Each stands with its
+# pin edge to the south, so that it faces the channel below it. Origins sit
+# on the reserved Metal5 period, which gives every memory the same pattern
+# of reserved tracks.
 set core        [$block getCoreArea]
+set corridor    [micron_to_dbu $::quadrant_corridor_um]
+set column_x    [expr {[$core xMin] + $corridor}]
 set period      [micron_to_dbu [dict get $::rules::reserved Metal5 period]]
 set channel     [micron_to_dbu $::quadrant_channel_um]
 set master      [[lindex $memories 0] getMaster]
@@ -97,10 +100,10 @@ foreach memory $memories {
   set y [expr {$column_y + $index * ($mem_height + $channel)}]
   set y [expr {round(double($y) / $period) * $period}]
   $memory setOrient $orient
-  $memory setLocation [$core xMin] $y
+  $memory setLocation $column_x $y
   $memory setPlacementStatus FIRM
   puts [format "floorplan: %s %s at (%.2f, %.2f)" [$memory getName] $orient \
-          [expr {double([$core xMin]) / $dbu}] [expr {double($y) / $dbu}]]
+          [expr {double($column_x) / $dbu}] [expr {double($y) / $dbu}]]
   incr index
 }
 
@@ -108,18 +111,38 @@ foreach memory $memories {
 # Keep-outs
 # ============================================================================
 
-# Hard placement blockages around each memory. The pin edge keeps only a
-# few microns, so that the read registers can sit close to the data pins.
+# Hard placement blockages around each memory, out to the west edge. The
+# pin edge keeps only a few microns, so that the read registers can sit
+# close to the data pins.
 foreach memory $memories {
   set box [$memory getBBox]
-  set x1 [expr {max([$core xMin], [$box xMin] - [micron_to_dbu [dict get $::quadrant_halo_um west]])}]
+  set x1 [$core xMin]
   set y1 [expr {max([$core yMin], [$box yMin] - [micron_to_dbu [dict get $::quadrant_halo_um south]])}]
   set x2 [expr {min([$core xMax], [$box xMax] + [micron_to_dbu [dict get $::quadrant_halo_um east]])}]
   set y2 [expr {min([$core yMax], [$box yMax] + [micron_to_dbu [dict get $::quadrant_halo_um north]])}]
   odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 }
 
-set column_east [expr {[$core xMin] + $mem_width + [micron_to_dbu [dict get $::quadrant_halo_um east]]}]
+set column_east [expr {$column_x + $mem_width + [micron_to_dbu [dict get $::quadrant_halo_um east]]}]
+
+# The corridor stays free of cells over the full height. Metal2 and Metal4
+# cannot cross a memory, so nets between channels pass it here.
+odb::dbBlockage_create $block [$core xMin] [$core yMin] $column_x [$core yMax]
+
+# ============================================================================
+# Lane channels
+# ============================================================================
+
+# Global placement keeps every cell out of the channels. Once it is done,
+# place.tcl lifts these blockages and moves each lane's memory interface
+# registers into its channel, so that the channel mouths carry only that
+# lane's nets.
+foreach channel [lane_channels] {
+  lassign $channel lane x1 y1 x2 y2
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  puts [format "floorplan: channel of lane %d (%.2f %.2f) (%.2f %.2f)" $lane \
+          [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+}
 
 # ============================================================================
 # Pins

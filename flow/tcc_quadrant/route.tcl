@@ -19,15 +19,15 @@ set_routing_layers -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
 # ============================================================================
 
 # The floorplan blocks each reserved track one minimum wire wide, and the
-# router then keeps only the minimum spacing (0.21 um) to it, which lets a
-# wire onto the neighbouring track inside the rule's keep-out. Each
-# obstruction is widened so that the router's own spacing ends exactly at
-# the keep-out.
+# router keeps its minimum spacing to that, which ends exactly at the
+# keep-out of the rule. The blockage is drawn again here from the rule, so
+# that a changed rule cannot leave an old width behind. The other three
+# tracks of each period stay on the 0.42 um grid.
 set layer   [$tech findLayer Metal5]
 set rule    [dict get $::rules::reserved Metal5]
-set half    [expr {[micron_to_dbu [dict get $rule keepout]] - [$layer getSpacing]}]
+set half    [expr {[micron_to_dbu [dict get $rule keepout]] - [micron_to_dbu [dict get $rule spacing]]}]
 set die     [$block getDieArea]
-set widened 0
+set blocked 0
 
 foreach obstruction [$block getObstructions] {
   if {[[$obstruction getBBox] getTechLayer] eq $layer} {
@@ -38,30 +38,35 @@ foreach centre [reserved_centres Metal5] {
   set low  [expr {max([$die yMin], $centre - $half)}]
   set high [expr {min([$die yMax], $centre + $half)}]
   odb::dbObstruction_create $block $layer [$die xMin] $low [$die xMax] $high
-  incr widened
+  incr blocked
 }
-puts [format "route: %d reserved Metal5 tracks blocked %.3f um wide" $widened [expr {2.0 * $half / [$block getDbUnitsPerMicron]}]]
-
-# Metal5 tracks on the 0.42 um grid would leave only one track in four
-# clear of the keep-outs. Two tracks a period fit instead, each a minimum
-# wire clear of the keep-out on its side, so the layer is given those. The
-# global router counts only the first pattern, so it sees half of them.
-set period  [micron_to_dbu [dict get $rule period]]
-set first   [expr {[micron_to_dbu [dict get $rule keepout]] + [$layer getWidth] / 2}]
-set second  [expr {$period - $first}]
-set grid    [$block findTrackGrid $layer]
-set columns [$grid getGridPatternX 0]
-odb::dbTrackGrid_destroy $grid
-set grid [odb::dbTrackGrid_create $block $layer]
-$grid addGridPatternX {*}$columns
-foreach offset [list $first $second] {
-  set start [expr {[$die yMin] + $offset}]
-  $grid addGridPatternY $start [expr {([$die yMax] - $start) / $period + 1}] $period
-}
-puts [format "route: Metal5 tracks at %.2f and %.2f um in every %.2f um" \
-        [expr {double($first) / [$block getDbUnitsPerMicron]}] [expr {double($second) / [$block getDbUnitsPerMicron]}] \
-        [expr {double($period) / [$block getDbUnitsPerMicron]}]]
+puts [format "route: %d reserved Metal5 tracks blocked %.3f um wide" $blocked [expr {2.0 * $half / [$block getDbUnitsPerMicron]}]]
 
 # Metal3 carries the routes out of the memory channels, so it keeps more of
 # its tracks than the placement setting allows.
 set_global_routing_layer_adjustment Metal3 0.3
+
+# ============================================================================
+# Corridor
+# ============================================================================
+
+# The corridor west of the memory column holds no cells, so Metal2 and
+# Metal4 keep all their tracks there for the nets between channels.
+set core   [$block getCoreArea]
+set dbu    [$block getDbUnitsPerMicron]
+set west   [expr {double([$core xMin]) / $dbu}]
+set bottom [expr {double([$core yMin]) / $dbu}]
+set top    [expr {double([$core yMax]) / $dbu}]
+foreach name {Metal2 Metal4} {
+  set_global_routing_region_adjustment [list $west $bottom [expr {$west + $::quadrant_corridor_um}] $top] \
+    -layer $name -adjustment 0.0
+}
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# Antenna repair at global route places its diodes without the padding, and
+# the stage's check_placement then stops the run. Detailed route repairs
+# antennas instead.
+unset -nocomplain ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)

@@ -1,0 +1,71 @@
+# ============================================================================
+# route.tcl : top routing layers and partition pin antennas
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+set trunk_layers $::rules::clock_layers
+set_routing_layers -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
+
+# ============================================================================
+# Partition pin antennas
+# ============================================================================
+
+# The partition's abstract carries no antenna values, so the router cannot
+# see the gates behind its inputs or the gate area that its outputs drive.
+# A diode is put beside each partition input and beside each gate that a
+# partition output drives, then legalized. The router's own repair counts
+# these diodes like any other.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+if {$diode eq "NULL"} {
+  error "route: sg13g2_antennanp is not loaded"
+}
+set index 0
+set places {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $::top_partition} continue
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$pin isInputSignal]} {
+      set box [$pin getBBox]
+      lappend places [list $net [$box xMin] [$box yMin]]
+    } elseif {[$pin isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {$sink eq $pin || ![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+        lassign [[$sink getInst] getLocation] x y
+        lappend places [list $net $x $y]
+      }
+    }
+  }
+}
+set core [$block getCoreArea]
+foreach place $places {
+  lassign $place net x y
+  set cell [odb::dbInst_create $block $diode partition_antenna_$index]
+  [$cell findITerm A] connect $net
+  set x [expr {max([$core xMin], min([$core xMax] - [$diode getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$diode getHeight], $y))}]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  incr index
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "route: $index antenna diodes at partition pins"
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# Antenna repair at global route places its diodes without the padding, and
+# the stage's check_placement then stops the run. Detailed route repairs
+# antennas instead.
+unset -nocomplain ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
