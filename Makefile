@@ -20,6 +20,7 @@ all: test
 
 include flow/flow.mk
 include flow/top.mk
+include tb/checks.mk
 
 # -----------------------------------------------------------------------------
 # Functional tests

@@ -21,7 +21,7 @@
   "reset": {
     "port": "rst_sync_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "hoheria_tcc_tb",

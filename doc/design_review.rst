@@ -81,7 +81,8 @@ each reading. Bench runs are named by their ``+test`` argument.
        The bypass has its own crossing entry for mode shift.
      - Scan shift simulation of every chain on the final netlist of both
        levels. Crossings check in every mode.
-     - not yet run (no final netlist)
+     - partition flush passes on its final netlist (run q03); top only on
+       its placed netlist (run c01), crossings pass at the partition (run q03)
    * - R5
      - serious
      - ``LANES`` = 5 overflowed fixed widths: sum_e reached 81,880 and
@@ -107,7 +108,8 @@ each reading. Bench runs are named by their ``+test`` argument.
        the memories fit between reserved tracks.
      - Rule report on every routed database. Grid and IR checks of the
        sign-off run.
-     - not yet run (no routed database)
+     - partition grid and IR checks pass (run q03); rule report and the
+       top not yet run
    * - R7
      - minor
      - A 990 um partition pitch put the four partitions at different
@@ -176,4 +178,5 @@ each reading. Bench runs are named by their ``+test`` argument.
        setup and hold uncertainty between the two clocks in every mode.
      - Sign-off timing of the top in both modes, which reads the SDC with
        the extra inter-clock uncertainty.
-     - constraints hold the extra uncertainty; placed timing only (run t02)
+     - constraints hold the extra uncertainty; the top's tree left
+       axi_clk 2 ns short of core_clk (run t03), open

@@ -10,7 +10,8 @@ Hoheria-TCC Runs
 Each run that decided something has a record beside this table. WNS and TNS
 are setup figures at the slow corner in mode func, and Hold is the worst
 hold slack of the slow and fast corners, all in ns, unless the record says
-otherwise (t01 was read in the flow's own mode). Area is standard-cell
+otherwise (t01 was read in the flow's own mode, and t03 is the flow's own
+estimate after the tree). Area is standard-cell
 area in um2.
 
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================
@@ -22,4 +23,7 @@ q01   tcc_quadrant     placement       be3a3f3     +0.881  0       0.000  not ru
 q02   tcc_quadrant     global route    ec78b7d     +1.052  0       +0.040 3,423    not run 390,800     q02_quadrant_cts.rst
 t01   hoheria_tcc      placement       pre-df97fa5 -0.882  -49.6   n/a    not run  not run 361,069     t02_top_place.rst
 t02   hoheria_tcc      placement       df97fa5     -0.023  -0.023  +0.047 not run  not run 361,069     t02_top_place.rst
+q03   tcc_quadrant     sign-off        f1801dd     -0.283  -0.283  +0.011 0        0       398,667     q03_quadrant_route.rst
+t03   hoheria_tcc      global route    f1801dd     -1.67   -84.24  +0.05  no end   not run 427,389     t03_top_cts.rst
+c01   both             RTL checks      this record n/a     n/a     n/a    n/a      n/a     n/a         c01_checks.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

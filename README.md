@@ -10,14 +10,17 @@ frame, 32 core cycles after the crossing arrives. The core runs at
 over AXI4-Lite. The block has two levels: the partition `tcc_quadrant`,
 hardened once and placed four times, and the top `hoheria_tcc`.
 
-![Placed top level, run t02](runs/pictures/t02_hoheria_tcc_place.png)
+![Routed partition, run q03](runs/pictures/q03_tcc_quadrant_route.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size (`LANES` = 4, 16 SRAMs), and the partition has a clock tree. Global
-routing of the partition does not converge yet, so routing, GDS, the top's
-clock tree and the full sign-off run are not done. Each figure below names
-the run that gave it, and runs/README.rst gives the commit of each run.
-The bench and mutant figures were repeated by `.ci/run` on a clean
+**Status: not signed off.** The partition `tcc_quadrant` is routed to GDS
+with its timing views, and its whole sign-off run ends SIGNOFF OPEN: DRC,
+LVS, antenna, IR drop, gate-level simulation and equivalence pass, and one
+setup path (-0.283 ns) and one register clock pin's slew (235 ps) stand in
+signoff/pending (run q03). The top has a clock tree on the routed
+partition's views, but its global route did not converge (run t03), so
+the top has no routed database, GDS or sign-off run yet. Each figure below
+names the run that gave it, and runs/README.rst gives the commit of each
+run. The bench and mutant figures were repeated by `.ci/run` on a clean
 checkout of commit 200f9ad.
 
 ## Targets and results
@@ -36,19 +39,26 @@ in mode func.
 | Setup WNS, `tcc_quadrant`, placed | trial bar -0.42 ns; sign-off 0 | +0.881 ns | q01 |
 | Setup WNS, `hoheria_tcc`, placed | trial bar -0.42 ns; sign-off 0 | -0.023 ns (u_rank) | t02 |
 | Hold WNS, placed, slow / fast | 0 | q01 +0.001 / 0.000 ns; t02 +0.193 / +0.047 ns | q01, t02 |
-| Partition after clock tree, setup / hold slow / hold fast | 0 | +1.052 / +0.146 / +0.040 ns | q02 |
-| Memory clock lead over read registers | about 0.5 ns | 0.491 to 0.536 ns | q02 |
-| Partition global route overflow | 0 | 3,423 | q02 |
-| Partition utilization | 52% | 52.0% at floorplan, 53.4% placed | q01 |
-| Partition aspect (height / width) | 1.4 | 1.394 | q01 |
+| Partition after clock tree, flow estimate, setup / hold | 0 | +0.06 / +0.05 ns | q03 |
+| Partition sign-off setup / hold, func | 0 | -0.283 / +0.011 ns | q03 |
+| Partition clock slew | at most 150 ps | 235 ps at one pin, typical corner | q03 |
+| Memory clock lead over read registers | about 0.5 ns | 0.445 to 0.523 ns | q03 |
+| Partition global route overflow / detailed route violations | 0 / 0 | 0 / 0 | q03 |
+| Partition DRC, LVS, antenna | clean | clean | q03 |
+| Top after clock tree, flow estimate, setup | 0 | -1.67 ns (axi_clk tree 2 ns short of core_clk) | t03 |
+| Top global route | 0 overflow | no end after 2 h 20 min | t03 |
+| Line / branch coverage, RTL | at least 90% / 90% | 100% / 98.9% at the top | c01 |
+| Scan flush, partition final netlist | every chain whole | chains of 1,286 and 1,503 | q03 |
+| Four-state reset simulation, control outputs | no X or Z | 9 ports known | c01 |
+| Partition utilization | 52% | 52.0% at floorplan, 53.5% placed | q03 |
+| Partition aspect (height / width) | 1.4 | 1.394 (957.12 x 1334.34 um die) | q03 |
 | Partition pitch | multiple of 4 TopMetal1 pitches | 984.00 um = 75 x 13.12 um | t02 |
 | Channels between partitions | at most 30 um | 26.88 um | t02 |
 | Placed cells, partition | planned 19,000, limit 38,000 | 21,522 and 4 SRAMs | q01 |
 | Placed cells, top | planned 13,000, limit 26,000 | 19,631 | t02 |
 | Placed cells, whole block | about 89,000 | 105,719 | q01, t02 |
-| Static IR drop | 2.0% partition, 1.0% top | not measured | |
-| Rule report exceptions | 0 | not run (no routed database) | |
-| Sign-off | SIGNOFF PASS at both levels | not run | |
+| Static IR drop | 2.0% partition, 1.0% top | partition passes, top not run | q03 |
+| Sign-off | SIGNOFF PASS at both levels | partition OPEN (2 pending), top not run | q03 |
 
 ## Closed and open
 
@@ -58,21 +68,27 @@ Closed at this commit:
 - Reference model (model/tcc_model.sv) and the full RTL (rtl/), lint clean
   at `LANES` = 3, 4 and 5.
 - Testbench of nine runs (tb/), passing at both levels under
-  `signoff run --only lock,design,bench`, and the mutant check at both
-  levels.
+  `signoff run --only lock,design,bench`, the mutant check and line and
+  branch coverage at both levels.
 - Constraints of both levels in modes func and shift (constraints/).
-- Flow through placement of both levels, with the rule generator, the
-  partition and top floorplans, the power grids, scan chains and the
-  placement checks (flow/, scripts/).
+- Partition flow to GDS and routed views, with the memory channels, the
+  routing corridor, the clock tree with memory clock lead, and its whole
+  sign-off run (run q03).
+- Flow of the top through its clock tree, with partition pin antennas.
+- Scan flush of the partition's final netlist and the four-state reset
+  simulation, each seen to fail on a broken copy (tb/scan, tb/xprop).
 
 Open:
 
-- Partition routing: global route overflows beside the memory column
-  (run q02). The floorplan must give nets a path past the column.
-- The top's clock tree, routing at both levels, GDS, the routed
-  partition's timing views, and the whole sign-off run at both levels.
-- Scan shift simulation, four-state simulation, flat timing, the rule
-  report on routed databases, and coverage.
+- Partition: one setup path into lane 3's clock gate (-0.283 ns) and one
+  clock pin's slew (235 ps), to be repaired by ECO on the routed database.
+- Top: the axi_clk tree must be delayed by the core_clk tree's insertion
+  before hold repair, the scan enable needs the shift frequency in the
+  flow constraints, then global and detailed route, GDS and the whole
+  sign-off run (run t03).
+- Flat timing across the hierarchy, the rule report on the routed top, the
+  top's scan flush on a final netlist, and `make signoff` complete at both
+  levels.
 - RTL freeze, which fixes both outlines.
 
 Every open sign-off item stands in signoff/pending with its figure.
@@ -85,16 +101,18 @@ make test
 
 It runs Verilator lint, the bench through `signoff run --only
 lock,design,bench` at both levels, and the bench at `LANES` = 3 and 5.
-`.ci/run` runs it, then `make mutants` at both levels, then `make
+`.ci/run` runs it, then `make mutants` and `make coverage` at both
+levels, the four-state reset simulation with its negative run, and `make
 ci-flow`: the partition through placement with its checks, the top's
-synthesis, and `signoff run --early` at both levels. It takes about 20
-minutes.
+synthesis, and `signoff run --early` at both levels. It takes about 25
+minutes. `make signoff` rebuilds both levels to GDS and runs the whole
+sign-off at both levels and the project's own checks.
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off, together
 with OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
+`read_slang`, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 Make `build/` a link to a cache folder before a long run; everything under
 it is rebuilt from the committed files.
 
