@@ -90,6 +90,24 @@ the flow's estimate after global route (+0.009 ns) hid it. The clock slew
 miss is one channel register whose tree buffer stands outside the channel.
 Both are listed as pending and need a routed ECO.
 
+Rule report
+===========
+
+The project's rule report on the final database counts 1,134
+exceptions. No shape lies on a reserved Metal5 or TopMetal1 track. The
+clock trunk exceptions are Metal2 and Metal3 pieces (pin access and short
+jogs) of the 292 trunk nets, which the router was free to use, and the
+padding exceptions are antenna diodes that detailed route put flush
+against padded cells.
+
+.. code-block:: text
+
+   Rule                       Exceptions
+   clock_trunk_layers               1094
+   padding                            40
+   reserved_Metal5                     0
+   reserved_TopMetal1                  0
+
 Scan flush
 ==========
 

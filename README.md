@@ -57,6 +57,7 @@ in mode func.
 | Placed cells, partition | planned 19,000, limit 38,000 | 21,522 and 4 SRAMs | q01 |
 | Placed cells, top | planned 13,000, limit 26,000 | 19,631 | t02 |
 | Placed cells, whole block | about 89,000 | 105,719 | q01, t02 |
+| Rule report exceptions, partition | 0 | 1,134 (1,094 clock trunk pieces on Metal2/Metal3, 40 padding by antenna diodes, 0 reserved tracks) | q03 |
 | Static IR drop | 2.0% partition, 1.0% top | partition passes, top not run | q03 |
 | Sign-off | SIGNOFF PASS at both levels | partition OPEN (2 pending), top not run | q03 |
 
@@ -82,6 +83,9 @@ Open:
 
 - Partition: one setup path into lane 3's clock gate (-0.283 ns) and one
   clock pin's slew (235 ps), to be repaired by ECO on the routed database.
+  The rule report finds 1,094 clock trunk pieces on Metal2 and Metal3 and
+  40 antenna diodes against padded cells: the trunk nets need a layer
+  restriction in detailed route, and antenna repair needs the padding.
 - Top: the axi_clk tree must be delayed by the core_clk tree's insertion
   before hold repair, the scan enable needs the shift frequency in the
   flow constraints, then global and detailed route, GDS and the whole
