@@ -82,7 +82,14 @@ The placement item asked for the stale pending row to be removed, and the
 rtl item found that the partition's design description called its reset
 port synchronous, while the partition's registers take the already
 synchronized reset on their asynchronous pins. Both descriptions were
-corrected, and the run was repeated with ``--record``.
+corrected, and the run was repeated with ``--record``. It ended as below,
+with the figures in runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  ir     drop/VSS 0.115 % (at most 2), drop/VDD 0.083 %
+   PASS  clocks port_skew/func/slow_1p08V_125C/core_clk 0.25462 ns (at most 0.5), mean 2.099
+   SIGNOFF OPEN tcc_quadrant (not signed off): 26 passed; open: slack, clocks
 
 The setup miss is one path to lane 3's clock gate enable. The gate's clock
 arrives ahead of the lane's registers, so its enable has less time, and

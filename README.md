@@ -58,8 +58,10 @@ in mode func.
 | Placed cells, top | planned 13,000, limit 26,000 | 19,631 | t02 |
 | Placed cells, whole block | about 89,000 | 105,719 | q01, t02 |
 | Rule report exceptions, partition | 0 | 1,134 (1,094 clock trunk pieces on Metal2/Metal3, 40 padding by antenna diodes, 0 reserved tracks) | q03 |
-| Static IR drop | 2.0% partition, 1.0% top | partition passes, top not run | q03 |
-| Sign-off | SIGNOFF PASS at both levels | partition OPEN (2 pending), top not run | q03 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.115% (VSS), 0.083% (VDD) from its TopMetal1 pins; top not run | q03 |
+| Partition clock insertion / skew, slow | skew at most 0.5 ns | mean 2.099 ns, 0.255 ns | q03 |
+| Partition power, workload, typical | none | 17.05 mW | q03 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (26 passed, slack and clocks pending, figures in runs/signoff.csv); top not run | q03 |
 
 ## Closed and open
 
