@@ -178,5 +178,6 @@ each reading. Bench runs are named by their ``+test`` argument.
        setup and hold uncertainty between the two clocks in every mode.
      - Sign-off timing of the top in both modes, which reads the SDC with
        the extra inter-clock uncertainty.
-     - constraints hold the extra uncertainty; the top's tree left
-       axi_clk 2 ns short of core_clk (run t03), open
+     - constraints hold the extra uncertainty; the axi_clk root is
+       delayed to the core_clk registers after the tree, within 42 ps
+       (run t04); sign-off timing of the top not yet run

@@ -25,5 +25,6 @@ t01   hoheria_tcc      placement       pre-df97fa5 -0.882  -49.6   n/a    not ru
 t02   hoheria_tcc      placement       df97fa5     -0.023  -0.023  +0.047 not run  not run 361,069     t02_top_place.rst
 q03   tcc_quadrant     sign-off        f1801dd     -0.283  -0.283  +0.011 0        0       398,667     q03_quadrant_route.rst
 t03   hoheria_tcc      global route    f1801dd     -1.67   -84.24  +0.05  no end   not run 427,389     t03_top_cts.rst
+t04   hoheria_tcc      global route    this record -0.83   -3.03   +0.04  no end   not run n/a         t04_top_axi_balance.rst
 c01   both             RTL checks      this record n/a     n/a     n/a    n/a      n/a     n/a         c01_checks.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

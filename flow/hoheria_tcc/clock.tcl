@@ -27,6 +27,48 @@ source $::env(TOP_SDC)
 estimate_parasitics -placement
 
 # ============================================================================
+# axi_clk delayed to core_clk
+# ============================================================================
+
+# The core_clk tree is balanced against the partitions' insertion delay,
+# about 2 ns at the slow corner, while the axi_clk tree has no partition
+# load and stays short. The two clocks cross with single-cycle paths, so
+# buffers are put at the axi_clk root until its registers' mean arrival
+# is within 50 ps of the core_clk registers'. Buffers of the tree's own
+# kind keep the balance at the fast corner as well.
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::top_partition} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival < -1e9 || $arrival > 1e9} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    error "clock: no timed register clock pin on $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+set port [[ord::get_db_block] findBTerm axi_clk]
+set root [get_nets [[$port getNet] getName]]
+set port_box [$port getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set location [list [expr {double([$port_box xMax]) / $dbu + 5.0}] [expr {double([$port_box yMin]) / $dbu}]]
+set core_arrival [mean_register_arrival core_clk]
+for {set count 0} {$count < 80} {incr count} {
+  set axi_arrival [mean_register_arrival axi_clk]
+  if {$core_arrival - $axi_arrival < 0.05} break
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $root -location $location \
+    -buffer_name axi_clk_delay_$count -net_name axi_clk_delayed_$count
+  estimate_parasitics -placement
+}
+puts [format "clock: %d buffers at the axi_clk root, axi_clk registers at %.3f ns, core_clk registers at %.3f ns" \
+        $count [mean_register_arrival axi_clk] $core_arrival]
+
+# ============================================================================
 # Repair with the tree
 # ============================================================================
 

@@ -17,7 +17,7 @@ with its timing views, and its whole sign-off run ends SIGNOFF OPEN: DRC,
 LVS, antenna, IR drop, gate-level simulation and equivalence pass, and one
 setup path (-0.283 ns) and one register clock pin's slew (235 ps) stand in
 signoff/pending (run q03). The top has a clock tree on the routed
-partition's views, but its global route did not converge (run t03), so
+partition's views, but its global route did not converge (runs t03 and t04), so
 the top has no routed database, GDS or sign-off run yet. Each figure below
 names the run that gave it, and runs/README.rst gives the commit of each
 run. The bench and mutant figures were repeated by `.ci/run` on a clean
@@ -45,8 +45,9 @@ in mode func.
 | Memory clock lead over read registers | about 0.5 ns | 0.445 to 0.523 ns | q03 |
 | Partition global route overflow / detailed route violations | 0 / 0 | 0 / 0 | q03 |
 | Partition DRC, LVS, antenna | clean | clean | q03 |
-| Top after clock tree, flow estimate, setup | 0 | -1.67 ns (axi_clk tree 2 ns short of core_clk) | t03 |
-| Top global route | 0 overflow | no end after 2 h 20 min | t03 |
+| Top after clock tree, flow estimate, setup | 0 | -0.83 ns (scan enable at 120 MHz); -1.67 ns before axi_clk was balanced | t04, t03 |
+| axi_clk against core_clk registers after the tree | within 100 ps | +0.042 ns (26 root buffers) | t04 |
+| Top global route | 0 overflow | no end (strip overflows horizontally, 174 um high) | t03, t04 |
 | Line / branch coverage, RTL | at least 90% / 90% | 100% / 98.9% at the top | c01 |
 | Scan flush, partition final netlist | every chain whole | chains of 1,286 and 1,503 | q03 |
 | Four-state reset simulation, control outputs | no X or Z | 9 ports known | c01 |
@@ -88,10 +89,11 @@ Open:
   The rule report finds 1,094 clock trunk pieces on Metal2 and Metal3 and
   40 antenna diodes against padded cells: the trunk nets need a layer
   restriction in detailed route, and antenna repair needs the padding.
-- Top: the axi_clk tree must be delayed by the core_clk tree's insertion
-  before hold repair, the scan enable needs the shift frequency in the
-  flow constraints, then global and detailed route, GDS and the whole
-  sign-off run (run t03).
+- Top: the strip overflows horizontally in global route (run t04), so
+  its height or its Metal3 adjustment must change; the scan enable needs
+  the shift frequency in the flow constraints; then detailed route, GDS
+  and the whole sign-off run. The axi_clk root is now delayed to the
+  core_clk registers (run t04).
 - Flat timing across the hierarchy, the rule report on the routed top, the
   top's scan flush on a final netlist, and `make signoff` complete at both
   levels.
