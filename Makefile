@@ -21,6 +21,7 @@ all: test
 include flow/flow.mk
 include flow/top.mk
 include tb/checks.mk
+include flow/checks.mk
 
 # -----------------------------------------------------------------------------
 # Functional tests

@@ -115,6 +115,23 @@ against padded cells.
    reserved_Metal5                     0
    reserved_TopMetal1                  0
 
+Level figures
+=============
+
+``make level-figures`` reads the final database (the top has none, so the
+target fails there). Utilization counts cells and memories against the
+core, as the placement check does. The tree and repair after placement
+took it from 53.5% to 57.1%, past the 52% +- 2 of the specification, so
+the outline must be sized from the final cell area at freeze.
+
+.. code-block:: text
+
+   utilization %             57.077  (cells + macros) / core        52.00 +- 2.00  FAIL
+   aspect                     1.394  outline height / width          1.40 +- 0.05  pass
+   core_clk   flops        2789    1.895    2.353    2.099    0.458  (slow, min max mean skew)
+   core_clk   flops        2789    0.836    1.096    0.931    0.259  (fast)
+   IR drop worst %            0.115  share of this level            at most 2.00  pass
+
 Scan flush
 ==========
 

@@ -1,0 +1,195 @@
+# ============================================================================
+# checks.mk : flat timing and figures of both levels
+# ============================================================================
+
+# Read after flow.mk and top.mk. Neither target builds a database: a
+# missing input fails the check.
+
+FLAT_DIR      := $(PROJECT_DIR)/build/flat
+FLAT_THREADS  ?= 3
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+FLAT_PARTITION_DATABASE ?= $(QUADRANT_RESULTS)/6_final.odb
+FLAT_PARTITION_VIEWS    ?= $(QUADRANT_VIEW_DIR)
+FLAT_TOP_DATABASE       ?= $(TOP_RESULTS)/6_final.odb
+FLAT_TOP_SPEF           ?= $(TOP_RESULTS)/6_final.spef
+FLAT_SIGNOFF_DIR        ?= $(PROJECT_DIR)/build/signoff
+
+# FLAT_DEVELOPMENT=1 times the placed top without parasitics. Its figures
+# only show that the session runs and must never stand as a result.
+FLAT_DEVELOPMENT ?= 0
+ifeq ($(FLAT_DEVELOPMENT),1)
+FLAT_TOP_DATABASE := $(TOP_RESULTS)/3_place.odb
+endif
+
+FLAT_LIBS_slow := $(QUADRANT_VIEW_slow)
+FLAT_LIBS_fast := $(QUADRANT_VIEW_fast)
+
+# ============================================================================
+# Netlists
+# ============================================================================
+
+# 6_final.v leaves out the antenna diodes, whose pins the SPEF names, so
+# each level's netlist is written again from its database with only the
+# fill cells left out.
+define FLAT_NETLIST_TCL
+if {![file isfile $$::env(FLAT_DATABASE)]} {
+  error "netlist: $$::env(FLAT_DATABASE) is missing"
+}
+read_db $$::env(FLAT_DATABASE)
+set fill {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$$lib getMasters] {
+    if {[$$master getType] eq "CORE_SPACER"} {
+      lappend fill [$$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $$fill $$::env(FLAT_NETLIST)
+endef
+
+FLAT_NETLIST_SESSION = openroad -no_init -no_splash -exit -threads $(FLAT_THREADS) $(FLAT_DIR)/netlist.tcl
+
+.PHONY: flat-netlists
+flat-netlists:
+	$(shell mkdir -p $(FLAT_DIR))$(file > $(FLAT_DIR)/netlist.tcl,$(FLAT_NETLIST_TCL))
+	rm -f $(FLAT_DIR)/tcc_quadrant.v $(FLAT_DIR)/hoheria_tcc.v
+	FLAT_DATABASE=$(FLAT_PARTITION_DATABASE) FLAT_NETLIST=$(FLAT_DIR)/tcc_quadrant.v \
+	  $(FLAT_NETLIST_SESSION)
+	FLAT_DATABASE=$(FLAT_TOP_DATABASE) FLAT_NETLIST=$(FLAT_DIR)/hoheria_tcc.v \
+	  $(FLAT_NETLIST_SESSION)
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# One sta session for each mode and corner. Every session runs, and the
+# target fails if any could not time the design. Negative slack is
+# reported, not failed, because sign-off of each level judges it.
+FLAT_SESSION = env SDC=$(PROJECT_DIR)/constraints/hoheria_tcc.sdc \
+               TOP_NETLIST=$(FLAT_DIR)/hoheria_tcc.v TOP_SPEF=$(FLAT_TOP_SPEF) \
+               DEVELOPMENT=$(FLAT_DEVELOPMENT) \
+               sta -no_init -no_splash -exit -threads $(FLAT_THREADS) $(PROJECT_DIR)/scripts/flat_timing.tcl
+
+FLAT_COLUMNS := '%-6s %-5s %9s %10s %9s %10s %15s %15s %15s %15s %15s %15s  %s\n'
+
+# $(call flat_run,MODE,CORNER)
+define flat_run
+SIGNOFF_MODE=$(1) CORNER=$(2) LIBS="$(FLAT_LIBS_$(2))" PARTITION_NETLIST=$(FLAT_DIR)/tcc_quadrant.v \
+  PARTITION_SPEF=$(FLAT_PARTITION_VIEWS)/tcc_quadrant_$(2).spef \
+  REPORT=$(FLAT_DIR)/$(1)_$(2).rpt ROW=$(FLAT_DIR)/$(1)_$(2).row \
+  $(FLAT_SESSION) > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || status=1; \
+grep -E '^flat timing:|^Error' $(FLAT_DIR)/$(1)_$(2).log || echo "flat timing: $(1) $(2) did not run"; \
+[ -s $(FLAT_DIR)/$(1)_$(2).row ] || echo "$(1) $(2) not timed, see $(1)_$(2).log" > $(FLAT_DIR)/$(1)_$(2).row;
+endef
+
+.PHONY: flat-timing flat-timing-negative
+flat-timing: flat-netlists
+	@status=0; \
+	rm -f $(FLAT_DIR)/*.row; \
+	$(call flat_run,func,slow) \
+	$(call flat_run,func,fast) \
+	$(call flat_run,shift,slow) \
+	$(call flat_run,shift,fast) \
+	{ printf $(FLAT_COLUMNS) mode corner setup "setup TNS" hold "hold TNS" \
+	    "partition setup" "partition hold" "boundary setup" "boundary hold" "top setup" "top hold" \
+	    "top parasitics"; \
+	  cat $(FLAT_DIR)/func_slow.row $(FLAT_DIR)/func_fast.row $(FLAT_DIR)/shift_slow.row \
+	    $(FLAT_DIR)/shift_fast.row; } > $(FLAT_DIR)/summary.txt; \
+	cat $(FLAT_DIR)/summary.txt; \
+	exit $$status
+
+# Each broken input must stop the session with its own message: a SPEF
+# that does not exist, and a partition netlist with a cell that no
+# library defines.
+FLAT_NEGATIVE_DIR := $(FLAT_DIR)/negative
+
+flat-timing-negative: flat-netlists
+	@mkdir -p $(FLAT_NEGATIVE_DIR)
+	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nand2_9 /' $(FLAT_DIR)/tcc_quadrant.v > $(FLAT_NEGATIVE_DIR)/tcc_quadrant.v
+	grep -q sg13g2_nand2_9 $(FLAT_NEGATIVE_DIR)/tcc_quadrant.v
+	! SIGNOFF_MODE=func CORNER=slow LIBS="$(FLAT_LIBS_slow)" PARTITION_NETLIST=$(FLAT_DIR)/tcc_quadrant.v \
+	  PARTITION_SPEF=$(FLAT_NEGATIVE_DIR)/absent.spef \
+	  REPORT=$(FLAT_NEGATIVE_DIR)/spef.rpt ROW=$(FLAT_NEGATIVE_DIR)/spef.row \
+	  $(FLAT_SESSION) > $(FLAT_NEGATIVE_DIR)/spef.log 2>&1
+	grep -q 'absent.spef is missing' $(FLAT_NEGATIVE_DIR)/spef.log
+	! SIGNOFF_MODE=func CORNER=slow LIBS="$(FLAT_LIBS_slow)" PARTITION_NETLIST=$(FLAT_NEGATIVE_DIR)/tcc_quadrant.v \
+	  PARTITION_SPEF=$(FLAT_PARTITION_VIEWS)/tcc_quadrant_slow.spef \
+	  REPORT=$(FLAT_NEGATIVE_DIR)/link.rpt ROW=$(FLAT_NEGATIVE_DIR)/link.row \
+	  $(FLAT_SESSION) > $(FLAT_NEGATIVE_DIR)/link.log 2>&1
+	grep -q 'sg13g2_nand2_9 not found' $(FLAT_NEGATIVE_DIR)/link.log
+	grep -q 'does not link' $(FLAT_NEGATIVE_DIR)/link.log
+	@echo "flat timing negative: both broken inputs were refused"
+
+# ============================================================================
+# Level figures
+# ============================================================================
+
+# Outline and IR drop are read once a level, with the slow corner's
+# session, and clock arrivals at both corners.
+FIGURES_SESSION = openroad -no_init -no_splash -exit -threads $(FLAT_THREADS) $(PROJECT_DIR)/scripts/level_figures.tcl
+
+FIGURES_tcc_quadrant = LEVEL=tcc_quadrant DATABASE=$(FLAT_PARTITION_DATABASE) \
+                       SDC=$(PROJECT_DIR)/constraints/tcc_quadrant.sdc \
+                       LIMITS=$(PROJECT_DIR)/signoff/tcc_quadrant.limits.toml \
+                       SIGNOFF_REPORT=$(FLAT_SIGNOFF_DIR)/tcc_quadrant/report.json
+FIGURES_hoheria_tcc  = LEVEL=hoheria_tcc DATABASE=$(FLAT_TOP_DATABASE) \
+                       SDC=$(PROJECT_DIR)/constraints/hoheria_tcc.sdc \
+                       LIMITS=$(PROJECT_DIR)/signoff/hoheria_tcc.limits.toml \
+                       SIGNOFF_REPORT=$(FLAT_SIGNOFF_DIR)/hoheria_tcc/report.json \
+                       PARTITION_REPORT=$(FLAT_SIGNOFF_DIR)/tcc_quadrant/report.json
+
+FIGURES_LIBS_tcc_quadrant_slow = $(QUADRANT_VIEW_slow)
+FIGURES_LIBS_tcc_quadrant_fast = $(QUADRANT_VIEW_fast)
+FIGURES_LIBS_hoheria_tcc_slow  = $(firstword $(QUADRANT_VIEW_slow)) $(FLAT_PARTITION_VIEWS)/tcc_quadrant_slow.lib
+FIGURES_LIBS_hoheria_tcc_fast  = $(firstword $(QUADRANT_VIEW_fast)) $(FLAT_PARTITION_VIEWS)/tcc_quadrant_fast.lib
+FIGURES_SPEF_tcc_quadrant_slow = $(FLAT_PARTITION_VIEWS)/tcc_quadrant_slow.spef
+FIGURES_SPEF_tcc_quadrant_fast = $(FLAT_PARTITION_VIEWS)/tcc_quadrant_fast.spef
+FIGURES_SPEF_hoheria_tcc_slow  = $(FLAT_TOP_SPEF)
+FIGURES_SPEF_hoheria_tcc_fast  = $(FLAT_TOP_SPEF)
+FIGURES_SECTIONS_slow          = outline clocks ir
+FIGURES_SECTIONS_fast          = clocks
+
+# $(call figures_run,LEVEL,CORNER)
+define figures_run
+rm -f $(FLAT_DIR)/figures_$(1)_$(2).txt; \
+env $(FIGURES_$(1)) CORNER=$(2) LIBS="$(FIGURES_LIBS_$(1)_$(2))" SPEF=$(FIGURES_SPEF_$(1)_$(2)) \
+  SECTIONS="$(FIGURES_SECTIONS_$(2))" OUT=$(FLAT_DIR)/figures_$(1)_$(2).txt \
+  $(FIGURES_SESSION) > $(FLAT_DIR)/figures_$(1)_$(2).log 2>&1 || status=1; \
+grep -E '^level figures:|^Error' $(FLAT_DIR)/figures_$(1)_$(2).log || echo "level figures: $(1) $(2) did not run"; \
+[ -s $(FLAT_DIR)/figures_$(1)_$(2).txt ] || \
+  { echo "level $(1), corner $(2): not measured"; grep '^Error' $(FLAT_DIR)/figures_$(1)_$(2).log; } \
+  > $(FLAT_DIR)/figures_$(1)_$(2).txt;
+endef
+
+.PHONY: level-figures level-figures-negative
+level-figures:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	$(call figures_run,tcc_quadrant,slow) \
+	$(call figures_run,tcc_quadrant,fast) \
+	$(call figures_run,hoheria_tcc,slow) \
+	$(call figures_run,hoheria_tcc,fast) \
+	cat $(FLAT_DIR)/figures_tcc_quadrant_slow.txt $(FLAT_DIR)/figures_tcc_quadrant_fast.txt \
+	  $(FLAT_DIR)/figures_hoheria_tcc_slow.txt $(FLAT_DIR)/figures_hoheria_tcc_fast.txt \
+	  > $(FLAT_DIR)/level_figures.txt; \
+	exit $$status
+
+# A database of other proportions must fail the partition's outline
+# targets, and a missing sign-off report must stop the session.
+FIGURES_NEGATIVE_DIR := $(FLAT_DIR)/negative
+
+level-figures-negative:
+	@mkdir -p $(FIGURES_NEGATIVE_DIR)
+	! env $(FIGURES_tcc_quadrant) DATABASE=$(TOP_RESULTS)/3_place.odb SPEF=$(FIGURES_SPEF_tcc_quadrant_slow) \
+	  CORNER=slow LIBS="$(FIGURES_LIBS_hoheria_tcc_slow)" SECTIONS=outline \
+	  OUT=$(FIGURES_NEGATIVE_DIR)/outline.txt $(FIGURES_SESSION) > $(FIGURES_NEGATIVE_DIR)/outline.log 2>&1
+	grep -E '^  aspect .*FAIL$$' $(FIGURES_NEGATIVE_DIR)/outline.log
+	! env $(FIGURES_tcc_quadrant) SIGNOFF_REPORT=$(FIGURES_NEGATIVE_DIR)/absent.json SPEF=$(FIGURES_SPEF_tcc_quadrant_slow) \
+	  CORNER=slow LIBS="$(FIGURES_LIBS_tcc_quadrant_slow)" SECTIONS=ir \
+	  OUT=$(FIGURES_NEGATIVE_DIR)/ir.txt $(FIGURES_SESSION) > $(FIGURES_NEGATIVE_DIR)/ir.log 2>&1
+	grep -q 'absent.json is missing' $(FIGURES_NEGATIVE_DIR)/ir.log
+	@echo "level figures negative: both broken inputs were refused"

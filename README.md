@@ -51,7 +51,7 @@ in mode func.
 | Line / branch coverage, RTL | at least 90% / 90% | 100% / 98.9% at the top | c01 |
 | Scan flush, partition final netlist | every chain whole | chains of 1,286 and 1,503 | q03 |
 | Four-state reset simulation, control outputs | no X or Z | 9 ports known | c01 |
-| Partition utilization | 52% | 52.0% at floorplan, 53.5% placed | q03 |
+| Partition utilization, (cells + memories) / core | 52% +- 2 | 52.0% at floorplan, 53.5% placed, 57.1% final (miss) | q03 |
 | Partition aspect (height / width) | 1.4 | 1.394 (957.12 x 1334.34 um die) | q03 |
 | Partition pitch | multiple of 4 TopMetal1 pitches | 984.00 um = 75 x 13.12 um | t02 |
 | Channels between partitions | at most 30 um | 26.88 um | t02 |
@@ -94,9 +94,14 @@ Open:
   the shift frequency in the flow constraints; then detailed route, GDS
   and the whole sign-off run. The axi_clk root is now delayed to the
   core_clk registers (run t04).
-- Flat timing across the hierarchy, the rule report on the routed top, the
-  top's scan flush on a final netlist, and `make signoff` complete at both
-  levels.
+- Partition utilization is 57.1% on the final database against 52% +- 2
+  (`make level-figures`, run q03): the outline must be sized from the
+  final cell area at freeze.
+- Flat timing across the hierarchy (scripts/flat_timing.tcl, run only on
+  development inputs so far), the rule report on the routed top, the
+  top's scan flush and level figures on a final netlist, and `make
+  signoff` complete at both levels. Until the top is routed, `make
+  signoff` fails at the top and at these checks.
 - RTL freeze, which fixes both outlines.
 
 Every open sign-off item stands in signoff/pending with its figure.
