@@ -119,6 +119,15 @@ if {$mode ne "shift"} {
   set_output_delay {*}$axi_outside  -min 0.0 $axi_scan_outputs
 }
 
+# scan_en changes only in shift mode, whose 40 ns period leaves 24 ns after
+# its 16 ns input budget, and func mode holds it at 0. The flow times it at
+# the func period with no input delay, so that repair does not buffer its
+# fanout into the four partitions for a 3.3 ns budget that it never has
+# (run t04: -0.83 ns into u_quadrant3). Sign-off times it in shift mode.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
+}
+
 # ============================================================================
 # Port budgets, shift
 # ============================================================================

@@ -54,8 +54,9 @@ QUADRANT_SETTINGS = flow/tcc_quadrant/config.mk flow/tcc_quadrant/setup.tcl $(fi
                     $(RULES_DIR)/rules.sha
 
 # synthesis
+# Only the settings ahead of the floorplan section are synthesis inputs.
 $(QUADRANT_STAMPS)/synth.sha: FORCE
-	$(call update_stamp,$@,$(QUADRANT_RTL) constraints/tcc_quadrant.sdc flow/tcc_quadrant/config.mk)
+	$(call update_stamp,$@,$(QUADRANT_RTL) constraints/tcc_quadrant.sdc <(sed -n '1,/^# Floorplan/p' flow/tcc_quadrant/config.mk))
 
 $(QUADRANT_RESULTS)/1_synth.odb: $(QUADRANT_STAMPS)/synth.sha
 	$(QUADRANT_ORFS) do-yosys-canonicalize do-yosys do-1_synth

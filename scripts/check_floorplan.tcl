@@ -76,6 +76,14 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+# The outline is sized for the final area of cells and memories (tree,
+# hold buffers and repair included) where the level's settings give one;
+# level_figures.tcl measures the final database itself.
+set placed [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+puts [format "info utilization at placement %.1f%%" $placed]
+if {[info exists ::quadrant_final_area_um2] && $::quadrant_final_area_um2 > 0} {
+  set area [expr {max($area, $::quadrant_final_area_um2 * $dbu * $dbu)}]
+}
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 lassign [dict get $target utilization] goal tolerance
 if {abs($utilization - $goal) <= $tolerance} {

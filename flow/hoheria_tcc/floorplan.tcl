@@ -166,28 +166,25 @@ if {[llength [dict get $order E]]} {
 # Placement groups
 # ============================================================================
 
-# Each group stands in a region of the strip at its own place, as wide as
-# its area needs at the group utilization within its band. The dividers
-# take the south band, next to the cell_ pins, and window, ranking and
-# formatter the north band, next to the frame pins.
-set strip_middle [expr {$strip_y + int(round($strip_rows * $::top_south_band)) * $row_height}]
-set core_x1      $margin_x
-set core_x2      [expr {$die_width - $margin_x}]
-set die_middle   [expr {$die_width / 2}]
-set regions      {}
+# Each group stands in a region over the strip's full height, as wide as
+# its area needs at its own utilization. Run t04 had the ranking's group
+# in a 68 um band across 2,855 um of the strip, and global route overflowed
+# there first (x 1,250 to 2,250 um), so no group is split into bands. The
+# middle group keeps the middle, under the frame pins. The others take the
+# place nearest their wish, a divider above its partition's cell_ pins,
+# and give way outward from the middle where two would overlap.
+set core_x1    $margin_x
+set core_x2    [expr {$die_width - $margin_x}]
+set die_middle [expr {$die_width / 2}]
+set strip_um   [expr {($core_top - $strip_y) / double($dbu)}]
 
-foreach {name place band modules} $::top_groups {
+set wishes {}
+foreach {name place utilization modules} $::top_groups {
   lassign [module_cells $modules] cells area
   if {![llength $cells]} {
     error "floorplan: group $name holds no cell"
   }
-  switch $band {
-    full  { lassign [list $strip_y $core_top] y1 y2 }
-    south { lassign [list $strip_y $strip_middle] y1 y2 }
-    north { lassign [list $strip_middle $core_top] y1 y2 }
-    default { error "floorplan: unknown band $band of group $name" }
-  }
-  set width [expr {round($area / $::top_group_utilization / (($y2 - $y1) / double($dbu)) * $dbu)}]
+  set width [expr {round($area / $utilization / $strip_um * $dbu)}]
   switch -glob $place {
     west {
       set centre [expr {$core_x1 + $width / 2}]
@@ -204,16 +201,52 @@ foreach {name place band modules} $::top_groups {
       error "floorplan: unknown place $place of group $name"
     }
   }
-  set x1 [expr {max($core_x1, min($centre - $width / 2, $core_x2 - $width))}]
-  set x2 [expr {$x1 + $width}]
-  foreach {other box} $regions {
-    lassign $box ox1 oy1 ox2 oy2
-    if {$x1 < $ox2 && $x2 > $ox1 && $y1 < $oy2 && $y2 > $oy1} {
-      error "floorplan: group $name overlaps group $other"
-    }
+  dict set wishes $name [dict create place $place cells $cells area $area width $width centre $centre]
+}
+
+set anchors [dict keys [dict filter $wishes script {name wish} {expr {[dict get $wish place] eq "middle"}}]]
+if {[llength $anchors] != 1} {
+  error "floorplan: [llength $anchors] middle groups, one expected"
+}
+set anchor [lindex $anchors 0]
+set anchor_centre [dict get $wishes $anchor centre]
+set anchor_width  [dict get $wishes $anchor width]
+set boxes [dict create $anchor [list [expr {$anchor_centre - $anchor_width / 2}] [expr {$anchor_centre - $anchor_width / 2 + $anchor_width}]]]
+
+# west of the middle, nearest first, each ending at most where the last began
+set limit [lindex [dict get $boxes $anchor] 0]
+set west_side [lsort -integer -decreasing -index 1 [lmap name [dict keys $wishes] {
+  if {$name eq $anchor || [dict get $wishes $name centre] >= $anchor_centre} continue
+  list $name [dict get $wishes $name centre]}]]
+foreach entry $west_side {
+  set name  [lindex $entry 0]
+  set width [dict get $wishes $name width]
+  set x2    [expr {min([dict get $wishes $name centre] - $width / 2 + $width, $limit)}]
+  dict set boxes $name [list [expr {$x2 - $width}] $x2]
+  set limit [expr {$x2 - $width}]
+}
+# east of the middle, nearest first, each beginning at least where the last ended
+set limit [lindex [dict get $boxes $anchor] 1]
+set east_side [lsort -integer -increasing -index 1 [lmap name [dict keys $wishes] {
+  if {$name eq $anchor || [dict get $wishes $name centre] < $anchor_centre} continue
+  list $name [dict get $wishes $name centre]}]]
+foreach entry $east_side {
+  set name  [lindex $entry 0]
+  set width [dict get $wishes $name width]
+  set x1    [expr {max([dict get $wishes $name centre] - $width / 2, $limit)}]
+  dict set boxes $name [list $x1 [expr {$x1 + $width}]]
+  set limit [expr {$x1 + $width}]
+}
+
+foreach name [dict keys $wishes] {
+  lassign [dict get $boxes $name] x1 x2
+  if {$x1 < $core_x1 || $x2 > $core_x2} {
+    error [format "floorplan: group %s at %.2f to %.2f um leaves the core" $name \
+             [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}]]
   }
-  lappend regions $name [list $x1 $y1 $x2 $y2]
-  make_group $name $cells [list $x1 $y1 $x2 $y2]
-  puts [format "floorplan: group %s, %d cells, %.0f um2, (%.2f, %.2f) to (%.2f, %.2f)" $name [llength $cells] $area \
-          [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+  make_group $name [dict get $wishes $name cells] [list $x1 $strip_y $x2 $core_top]
+  puts [format "floorplan: group %s, %d cells, %.0f um2, (%.2f, %.2f) to (%.2f, %.2f), %.0f um from its wish" $name \
+          [llength [dict get $wishes $name cells]] [dict get $wishes $name area] \
+          [expr {double($x1) / $dbu}] [expr {double($strip_y) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($core_top) / $dbu}] \
+          [expr {abs(($x1 + $x2) / 2 - [dict get $wishes $name centre]) / double($dbu)}]]
 }

@@ -18,25 +18,31 @@ set ::top_margin_um         {4.8 3.78}
 set ::top_channel_um        {10.0 30.0}
 set ::top_south_rows        8
 set ::top_halo_rows         1
-set ::top_strip_utilization 0.50
+# The strip is sized from the top's cell area at 35% over the whole core
+# width, so that the groups at their utilizations fit side by side. At
+# 50% (174 um, run t04) and 40% (212 um, run t05b) global route did not
+# converge; at 35% (242 um, run t05c) it did.
+set ::top_strip_utilization 0.35
 set ::top_north_span_um     520.0
 set ::top_pin_order         [file dirname [info script]]/pin_order.cfg
 set ::top_top_layer         TopMetal1
 set ::top_supply_layer      TopMetal1
 
 # Placement groups of the strip: name, place along the strip (west end,
-# above a partition's cell_ pins, or the middle), band across it (full
-# height, south band or north band) and module instances.
+# above a partition's cell_ pins, or the middle), cell utilization of its
+# region and module instances. With the middle group at 55%, global route
+# overflowed over the whole of it, by about 40% of the horizontal capacity
+# once the detours into the partitions are counted (run t05a), because the
+# ranking compares every pair of twelve 26-bit sums. At 35% it still
+# overflowed (run t05b); it stands at 30% (run t05c).
 set ::top_groups {
-  west   west   full  {u_axil_slave u_regfile u_core_reset u_axi_reset}
-  cell0  cell:0 south {u_divider0}
-  cell1  cell:1 south {u_divider1}
-  cell2  cell:2 south {u_divider2}
-  cell3  cell:3 south {u_divider3}
-  middle middle north {u_window u_rank u_formatter}
+  west   west   0.55 {u_axil_slave u_regfile u_core_reset u_axi_reset}
+  cell0  cell:0 0.55 {u_divider0}
+  cell1  cell:1 0.55 {u_divider1}
+  cell2  cell:2 0.55 {u_divider2}
+  cell3  cell:3 0.55 {u_divider3}
+  middle middle 0.30 {u_window u_rank u_formatter}
 }
-set ::top_group_utilization 0.60
-set ::top_south_band        0.60
 
 # ============================================================================
 # Scan

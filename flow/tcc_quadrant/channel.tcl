@@ -10,8 +10,9 @@
 # interface cell out of it. Buffers that repair or the tree put on these
 # nets stand outside the channel.
 #
-# Each cell is put on the channel row, top row first, where it lands
-# nearest the memory pin it serves. Neighbours keep a gap of
+# Each cell is put on the free site of a channel row, top row first, that
+# lands nearest the memory pin it serves, east or west of the cells
+# already there. Neighbours keep a gap of
 # 2 * pad_sites + 2 sites, which covers the padding of padded masters on
 # both sides and leaves room if repair resizes a cell in place.
 
@@ -30,6 +31,25 @@ proc channel_target_x {inst} {
     }
   }
   return $x
+}
+
+proc snap_up {x origin step} {
+  return [expr {$origin + int(ceil(double($x - $origin) / $step)) * $step}]
+}
+
+proc snap_down {x origin step} {
+  return [expr {$origin + int(floor(double($x - $origin) / $step)) * $step}]
+}
+
+# whether x1 to x2 overlaps none of the spans
+proc span_free {spans x1 x2} {
+  foreach span $spans {
+    lassign $span a b
+    if {$x1 < $b && $x2 > $a} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc pack_channels {} {
@@ -65,8 +85,10 @@ proc pack_channels {} {
     if {![llength $rows]} {
       error "pack_channels: the channel of lane $lane holds no row"
     }
-    set first  [expr {$origin + int(ceil(double($x1 - $origin) / $step)) * $step}]
-    set cursor [lrepeat [llength $rows] $first]
+    set first [snap_up $x1 $origin $step]
+    set last  [expr {$x2}]
+    # occupied spans of each row, gap included on both sides
+    set spans [lrepeat [llength $rows] {}]
 
     set order {}
     foreach inst [dict get $members $lane] {
@@ -74,21 +96,24 @@ proc pack_channels {} {
     }
     foreach entry [lsort -integer -index 1 $order] {
       lassign $entry inst target
-      set width [[$inst getMaster] getWidth]
-      set target [expr {min($target, $x2 - $width)}]
+      set width  [[$inst getMaster] getWidth]
+      set target [snap_up [expr {max($first, min($target, $last - $width))}] $origin $step]
       set best ""
       for {set r 0} {$r < [llength $rows]} {incr r} {
-        set low [lindex $cursor $r]
-        set x [expr {max($low, $target)}]
-        set x [expr {$origin + int(ceil(double($x - $origin) / $step)) * $step}]
-        if {$x + $width > $x2 && $x - $step >= $low} {
-          incr x -$step
+        # the free site nearest the target, east or west of the spans in the way
+        set candidates [list $target]
+        foreach span [lindex $spans $r] {
+          lassign $span a b
+          lappend candidates [snap_up $b $origin $step] [snap_down [expr {$a - $width}] $origin $step]
         }
-        if {$x + $width > $x2} continue
-        # cost: distance from the pin, plus one row height for each row down
-        set cost [expr {abs($x - $target) + $r * [$site getHeight]}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $r $x]
+        foreach x $candidates {
+          if {$x < $first || $x + $width > $last} continue
+          if {![span_free [lindex $spans $r] $x [expr {$x + $width}]]} continue
+          # cost: distance from the pin, plus one row height for each row down
+          set cost [expr {abs($x - $target) + $r * [$site getHeight]}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $r $x]
+          }
         }
       }
       if {$best eq ""} {
@@ -99,7 +124,7 @@ proc pack_channels {} {
       $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus LOCKED
-      lset cursor $r [expr {$x + $width + $gap}]
+      lset spans $r [concat [lindex $spans $r] [list [list [expr {$x - $gap}] [expr {$x + $width + $gap}]]]]
       incr total
     }
     puts "pack_channels: [llength [dict get $members $lane]] interface cells locked in the channel of lane $lane"

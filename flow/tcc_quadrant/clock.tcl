@@ -24,6 +24,82 @@ source $::env(QUADRANT_SDC)
 estimate_parasitics -placement
 
 # ============================================================================
+# Registers on trunk nets
+# ============================================================================
+
+# The tree builder hangs a few registers on nets that also drive further
+# tree buffers. Such a net spans the branch: in run q03 the channel
+# register g_lane[3].u_lane/coef_word[3] sat on a level-4 net 430 um wide
+# and saw 235 ps of clock slew. Each such register moves to the output net
+# of the nearest buffer that the same net drives, where that buffer has
+# room for one more load below the fanout limit of 8. It then sits one
+# buffer level lower, as the other registers of the branch do.
+proc tree_buffer {inst} {
+  if {![string match clkbuf_* [$inst getName]]} {
+    return 0
+  }
+  set library_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  return [expr {$library_cell ne "" && [get_property $library_cell is_buffer]}]
+}
+
+proc output_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc move_trunk_sinks {} {
+  set moved 0
+  set kept  {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![tree_buffer $inst]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    set children {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set load [$pin getInst]
+      if {[tree_buffer $load]} {
+        lappend children $load
+      } elseif {[string match {sg13g2_*df*} [[$load getMaster] getName]]} {
+        lappend sinks $pin
+      }
+    }
+    if {![llength $children] || ![llength $sinks]} continue
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] sx sy
+      set best ""
+      foreach child $children {
+        set child_net [output_net $child]
+        if {$child_net eq "NULL" || [llength [$child_net getITerms]] - 1 >= 8} continue
+        lassign [$child getLocation] cx cy
+        set distance [expr {abs($cx - $sx) + abs($cy - $sy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $child_net]
+        }
+      }
+      if {$best eq ""} {
+        lappend kept [[$sink getInst] getName]
+        continue
+      }
+      $sink disconnect
+      $sink connect [lindex $best 1]
+      incr moved
+    }
+  }
+  puts "clock: $moved registers moved from trunk nets to a leaf net, [llength $kept] kept"
+  foreach name $kept {
+    puts "clock: no leaf net with room for $name"
+  }
+}
+move_trunk_sinks
+estimate_parasitics -placement
+
+# ============================================================================
 # Memory clock lead
 # ============================================================================
 

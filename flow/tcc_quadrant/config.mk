@@ -88,6 +88,10 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.05
+# Sign-off read -0.283 ns on a clock-gate enable where the flow's estimate
+# after global route read +0.009 ns (run q03), so repair after the tree and
+# after global route keeps 0.2 ns of setup margin.
+export SETUP_SLACK_MARGIN     = 0.2
 
 # ============================================================================
 # Routing

@@ -42,7 +42,8 @@ set memories [lsort -dictionary -command {apply {{a b} {string compare [$a getNa
 set site        [[lindex [$block getRows] 0] getSite]
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
-set core_area   [expr {($cell_area + $memory_area) / $::quadrant_utilization}]
+set sized_area  [expr {max($cell_area + $memory_area, $::quadrant_final_area_um2)}]
+set core_area   [expr {$sized_area / $::quadrant_utilization}]
 set core_width  [expr {round(sqrt($core_area / $::quadrant_aspect) / $site_width) * $site_width}]
 set core_height [expr {round($::quadrant_aspect * $core_width / $row_height) * $row_height}]
 lassign $::quadrant_margin_um margin_x margin_y
@@ -54,8 +55,8 @@ initialize_floorplan -site [$site getName] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 make_level_tracks $::quadrant_supply_layer
 
-puts [format "floorplan: cells %.0f um2, memories %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-        $cell_area $memory_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, memories %.0f um2, sized for %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+        $cell_area $memory_area $sized_area $core_width $core_height $die_width $die_height]
 
 # ============================================================================
 # Memory column

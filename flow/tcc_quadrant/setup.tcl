@@ -14,6 +14,14 @@ load_rules
 
 set ::quadrant_utilization   0.52
 set ::quadrant_aspect        1.4
+
+# Outline at RTL freeze. The tree, hold buffers and repair after placement
+# add about 3.6 points of utilization (run q03: 53.5% placed, 57.08% final
+# on a core of 947.52 x 1326.78 um), so the outline is sized from the
+# final area of cells and memories that run q03 measured, 717,540 um2, and
+# not from the netlist at the floorplan. Set to 0, the outline follows the
+# netlist's own area at the floorplan.
+set ::quadrant_final_area_um2 717540.0
 set ::quadrant_margin_um     {4.8 3.78}
 set ::quadrant_halo_um       {south 4.0 east 10.0 north 10.0}
 
