@@ -3,9 +3,9 @@
    design_review.rst : review findings and their coverage
    ===========================================================================
 
-==========================
+=========================
 Hoheria-TCC Design Review
-==========================
+=========================
 
 1 Scope
 =======

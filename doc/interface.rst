@@ -3,9 +3,9 @@
    interface.rst : ports, registers and frames of Hoheria-TCC
    ===========================================================================
 
-=============================
+=====================
 Hoheria-TCC Interface
-=============================
+=====================
 
 Hoheria-TCC receives channel words from four digitizer quadrants on its
 south edge and sends one 128-bit trigger frame per bunch crossing to the

@@ -3,9 +3,9 @@
    specification.rst : Hoheria-TCC design specification
    ===========================================================================
 
-=================================
+================================
 Hoheria-TCC Design Specification
-=================================
+================================
 
 1 Design
 ========
@@ -357,17 +357,17 @@ synchronizers at the west end, each divider above its partition's
 The first estimate before synthesis is given below. Both outlines are
 fixed from measured areas at RTL freeze.
 
-========================= ============ ==========================================
-Quantity                  Estimate     Derivation
-========================= ============ ==========================================
-Partition cells           350,000 um2  first estimate
-Partition memories        318,880 um2  4 x 79,720 um2
-Partition core            1.29 mm2     (cells + memories) / 0.52
-Partition outline         960 x 1,340  height 1.4 x width
-Memory column height      925 um       4 x 191.34 um and 3 channels of 50 um
-Top strip height          190 um       top cells at about 50% utilization
+========================= ============= ==========================================
+Quantity                  Estimate      Derivation
+========================= ============= ==========================================
+Partition cells           350,000 um2   first estimate
+Partition memories        318,880 um2   4 x 79,720 um2
+Partition core            1.29 mm2      (cells + memories) / 0.52
+Partition outline         960 x 1,340   height 1.4 x width
+Memory column height      925 um        4 x 191.34 um and 3 channels of 50 um
+Top strip height          190 um        top cells at about 50% utilization
 Block outline             3,950 x 1,560 four partitions, channels, strip
-========================= ============ ==========================================
+========================= ============= ==========================================
 
 8.4 Measured sizes and the lane count
 -------------------------------------

@@ -3,9 +3,9 @@
    README.rst : table of runs
    ===========================================================================
 
-============
+================
 Hoheria-TCC Runs
-============
+================
 
 Each run that decided something has a record beside this table. WNS and TNS
 are setup figures at the slow corner in mode func, and Hold is the worst

@@ -3,9 +3,9 @@
    b01_bench.rst : first passing bench at both levels
    ===========================================================================
 
-=============================
+=========================
 Run b01: bench on the RTL
-=============================
+=========================
 
 The testbench was written from the specification and the interface
 document, with the reference model, and run through ``make bench``

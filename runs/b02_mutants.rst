@@ -3,9 +3,9 @@
    b02_mutants.rst : mutant check at both levels
    ===========================================================================
 
-================================
+===============================
 Run b02: mutants at both levels
-================================
+===============================
 
 ``make mutants`` (``signoff run --only mutants`` at both levels, 4
 threads) on the bench of commit 200f9ad. Three faults were found and

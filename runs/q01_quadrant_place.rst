@@ -3,9 +3,9 @@
    q01_quadrant_place.rst : first placement of the partition
    ===========================================================================
 
-=====================================
+=======================================
 Run q01: tcc_quadrant through placement
-=====================================
+=======================================
 
 The first synthesis and placement of the partition at ``LANES`` = 4, with
 scan flip-flops, clock gates, 5% derates and 250 ps setup uncertainty.

@@ -3,9 +3,9 @@
    q02_quadrant_cts.rst : partition clock tree and first global route
    ===========================================================================
 
-===============================================
+=================================================
 Run q02: tcc_quadrant clock tree and global route
-===============================================
+=================================================
 
 The partition of run q01 through the clock tree and into global route,
 with the files of commit ec78b7d. Command ``make quadrant-route`` with 8

@@ -3,9 +3,9 @@
    q03_quadrant_route.rst : partition floorplan rework, routing and sign-off
    ===========================================================================
 
-=====================================================
+===================================================
 Run q03: tcc_quadrant routed, to GDS and signed off
-=====================================================
+===================================================
 
 The partition with the floorplan of commit f1801dd, from placement to the
 routed views, then the whole sign-off run. Commands ``make quadrant-check``
@@ -46,21 +46,21 @@ The table below compares the figures with run q02. Timing at the flow's
 stages is its own estimate with the flow constraints (scan enable free at
 120 MHz), and sign-off's figures are in mode func.
 
-============================== =============== =================
-Item                           q02             q03
-============================== =============== =================
-Global route overflow          3,423           0
-Metal5 resources               71,054          187,547
-Detailed route violations      not reached     0 (after 4 passes)
-Antenna violations             not reached     0
-Setup after the tree, flow     +1.052          +0.06
-Setup after global route, flow not reached     +0.009
-Sign-off setup, func slow      not run         -0.283
-Sign-off hold                  not run         +0.011
-Cells (no fill)                22,733          23,122
-Cell area (um2)                390,800         398,667
+============================== ================ =================
+Item                           q02              q03
+============================== ================ =================
+Global route overflow          3,423            0
+Metal5 resources               71,054           187,547
+Detailed route violations      not reached      0 (after 4 passes)
+Antenna violations             not reached      0
+Setup after the tree, flow     +1.052           +0.06
+Setup after global route, flow not reached      +0.009
+Sign-off setup, func slow      not run          -0.283
+Sign-off hold                  not run          +0.011
+Cells (no fill)                22,733           23,122
+Cell area (um2)                390,800          398,667
 Die (um)                       957.12 x 1334.34 same
-============================== =============== =================
+============================== ================ =================
 
 The memory clocks lead their read registers by 0.45 to 0.52 ns after the
 tree (lane 0: 1.696 ns against 2.220 ns).

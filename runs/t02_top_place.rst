@@ -3,9 +3,9 @@
    t02_top_place.rst : top level through placement
    ===========================================================================
 
-=====================================
+======================================
 Run t02: hoheria_tcc through placement
-=====================================
+======================================
 
 The top level with four copies of the partition, placed from the
 partition's abstract of run q01 (LEF and Liberty written from its placed

@@ -3,9 +3,9 @@
    t03_top_cts.rst : top on the routed partition, clock tree and global route
    ===========================================================================
 
-==================================================
+================================================
 Run t03: hoheria_tcc clock tree and global route
-==================================================
+================================================
 
 The top with the files of commit f1801dd, placed on the routed views of
 run q03 (LEF, and Liberty of each corner written in a session of its

@@ -3,9 +3,9 @@
    t04_top_axi_balance.rst : top with axi_clk balanced to core_clk
    ===========================================================================
 
-=====================================================
+======================================================
 Run t04: hoheria_tcc with axi_clk balanced to core_clk
-=====================================================
+======================================================
 
 The top of run t03 from its placed database, with the ``axi_clk`` root
 delayed after the tree (flow/hoheria_tcc/clock.tcl of the commit that
