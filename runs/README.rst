@@ -27,4 +27,7 @@ q03   tcc_quadrant     sign-off        f1801dd     -0.283  -0.283  +0.011 0     
 t03   hoheria_tcc      global route    f1801dd     -1.67   -84.24  +0.05  no end   not run 427,389     t03_top_cts.rst
 t04   hoheria_tcc      global route    this record -0.83   -3.03   +0.04  no end   not run n/a         t04_top_axi_balance.rst
 c01   both             RTL checks      this record n/a     n/a     n/a    n/a      n/a     n/a         c01_checks.rst
+t05a  hoheria_tcc      global route    pre-c2ee29f +0.09   0       +0.03  no end   not run n/a         t05_top_strip.rst
+t05b  hoheria_tcc      global route    pre-c2ee29f +0.03   0       +0.04  no end   not run n/a         t05_top_strip.rst
+t05c  hoheria_tcc      detailed route  c2ee29f     +0.07   0       +0.04  0        0       n/a         t05_top_strip.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================
