@@ -392,6 +392,35 @@ function and the throughput of 16 channels per cycle. Five lanes would be
 further from the plan. The excess over the plan lies mainly in the
 ranking (6,394 cells at synthesis) and in buffers added by repair.
 
+8.5 Outlines at RTL freeze
+--------------------------
+
+RTL freeze is declared on the RTL of commit be3a3f3, which no run has
+since called on to change: the top's routing was closed by its floorplan
+(run t05), and the partition's misses by the flow. Coverage stays in the
+continuous integration from freeze on.
+
+The partition outline is sized from the final area of run q03, 717,540
+um2 of cells and memories (57.08% of that run's core), at 52% and a
+height of 1.4 times the width. Run q04 on this outline ended at 51.86%.
+The top strip is sized from the top's own cell area (331,810 um2 after
+scan) at 35% across the core width, because the ranking's region needs
+room for its wires: at 50% and 40% global route did not converge (runs
+t04 and t05). Each divider, the west group and the middle group stand
+over the strip's full height, the middle group at 30% and the others at
+55%.
+
+================ ===================== ================================== ============
+Level            Die (um)              Core (um)                          die_area_um2
+================ ===================== ================================== ============
+tcc_quadrant     1002.24 x 1398.60     (4.80, 3.78) to (997.44, 1394.82)  1.40173e6
+hoheria_tcc      4098.72 x 1678.32     (4.80, 3.78) to (4093.92, 1674.54) 6.87897e6
+================ ===================== ================================== ============
+
+The top's partitions stand at a pitch of 1,023.36 um (78 TopMetal1
+pitches of 13.12 um) with channels of 21.12 um, and its strip is 62 rows
+(234.36 um) high.
+
 9 Clock tree, power and rules
 =============================
 

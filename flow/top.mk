@@ -56,7 +56,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha $(RULES_DIR)/rules.t
 
 # global placement, repair, detailed placement, timing repair
 $(TOP_STAMPS)/place.sha: FORCE $(TOP_RESULTS)/2_floorplan.odb
-	$(call update_stamp,$@,$(TOP_STAMPS)/floorplan.sha $(TOP_SETTINGS) flow/hoheria_tcc/place.tcl)
+	$(call update_stamp,$@,$(TOP_STAMPS)/floorplan.sha $(TOP_SETTINGS) flow/hoheria_tcc/place.tcl flow/hoheria_tcc/resize.tcl)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \

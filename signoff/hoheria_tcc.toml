@@ -38,15 +38,24 @@ sdc  = ["constraints/hoheria_tcc.sdc"]
 # -----------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds both resets inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["core_rst_n", "axi_rst_n"]
-reason = "outside reset pins, synchronized for assertion and release by two stages in their own domain"
+modes  = ["func"]
+reason = "outside reset pins, synchronized for assertion and release by two stages in their own domain; in shift mode test_mode bypasses the synchronizers and the tester holds both resets inactive"
+
+# -----------------------------------------------------------------------------
+# Ports without logic
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so the low bit of each response is 0 (Hoheria-TCC Interface, section 1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words and address bits [1:0] are ignored (Hoheria-TCC Interface, section 3.1)"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

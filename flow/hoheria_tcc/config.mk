@@ -93,6 +93,7 @@ export PRE_GLOBAL_PLACE_TCL               = $(LEVEL_DIR)/setup.tcl
 export POST_GLOBAL_PLACE_TCL              = $(LEVEL_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL               = $(LEVEL_DIR)/setup.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL   = $(LEVEL_DIR)/setup.tcl
+export PRE_RESIZE_TCL                     = $(LEVEL_DIR)/resize.tcl
 
 # ============================================================================
 # Clock tree
@@ -102,7 +103,12 @@ export PRE_CTS_TCL            = $(LEVEL_DIR)/clock.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 0.05
+# Sign-off of run t06 found hold misses up to -0.074 ns at the fast corner
+# and -0.028 ns at the typical one where the flow's estimate left +0.03,
+# and a reset port path at -0.127 ns where it left +0.03, so repair keeps
+# 0.1 ns of hold and 0.15 ns of setup margin.
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.15
 
 # clock.tcl runs ahead of the tree and again after it, where it sources the
 # constraints from TOP_SDC, because SDC_FILE is cleared by then.
@@ -114,7 +120,9 @@ export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/route.tcl
-export CAP_MARGIN                   = 20
+# Sign-off of run t06 read up to 350 fF against 300 fF on fanout buffers
+# that repair had left at a 20% margin, so it keeps 30%.
+export CAP_MARGIN                   = 30
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
