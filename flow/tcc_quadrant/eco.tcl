@@ -1,9 +1,9 @@
 # ============================================================================
-# eco.tcl : repair round on the routed partition database
+# eco.tcl : repair round on the routed partition database (trial, not in the flow)
 # ============================================================================
 
-# The flow sources this file after the final stage has copied 5_route.odb
-# to 6_1_fill.odb (POST_DENSITY_FILL_TCL), with the routed database loaded.
+# Written to run after the final stage has copied 5_route.odb to
+# 6_1_fill.odb (POST_DENSITY_FILL_TCL), with the routed database loaded.
 # It repairs what sign-off found on the routed partition and the flow's
 # estimates did not show (run q04: hold -0.0009 ns from cfg_addr[8] at the
 # fast corner, slew 0.663 ns at one memory address pin at the slow corner),
@@ -15,6 +15,14 @@
 #     completes them incrementally, and detailed route finishes them;
 #   - fill cells again, supplies joined, and 6_1_fill.odb written over the
 #     stage's copy.
+#
+# Run q05 tried it on a copy of run q04's database. With the extracted
+# parasitics it found the same two misses as sign-off (hold 0.00 ns, one
+# slew violation) and added 25 buffers, but detailed route refused the
+# stored wires of nets on off-grid memory and port pins (DRT-1010) and,
+# with those nets routed again as well, began with 156,653 violations, so
+# the round was stopped. The config does not source this file; the two
+# misses stand in signoff/pending.
 
 source [file dirname [info script]]/setup.tcl
 
