@@ -70,7 +70,9 @@ each reading. Bench runs are named by their ``+test`` argument.
        The outcome of each reset is stated in the interface document.
      - bench ``reset_core``, ``reset_axi``, ``reset_both``. Recovery and
        removal in the flat timing of both levels.
-     - passes (run b01); flat timing not yet run
+     - bench passes (run b01); flat timing of both levels (run t07)
+       finds no recovery or removal miss, and 17 fast-corner hold misses
+       between the clocks, listed as open
    * - R4
      - serious
      - Every flip-flop is a scan flip-flop, the reset synchronizers
@@ -81,8 +83,9 @@ each reading. Bench runs are named by their ``+test`` argument.
        The bypass has its own crossing entry for mode shift.
      - Scan shift simulation of every chain on the final netlist of both
        levels. Crossings check in every mode.
-     - partition flush passes on its final netlist (run q03); top only on
-       its placed netlist (run c01), crossings pass at the partition (run q03)
+     - flush passes on the final netlists of the partition (run q04,
+       chains of 1,307 and 1,482) and the top (run t07, 11 chains, 14,601
+       flip-flops); crossings pass at both levels (runs q04, t07)
    * - R5
      - serious
      - ``LANES`` = 5 overflowed fixed widths: sum_e reached 81,880 and
@@ -108,8 +111,9 @@ each reading. Bench runs are named by their ``+test`` argument.
        the memories fit between reserved tracks.
      - Rule report on every routed database. Grid and IR checks of the
        sign-off run.
-     - partition grid and IR checks pass (run q03); rule report and the
-       top not yet run
+     - grid and IR checks pass at both levels (runs q04, t07: 0.096%
+       and 0.066%); the rule report finds no shape on a reserved track at
+       either level
    * - R7
      - minor
      - A 990 um partition pitch put the four partitions at different
@@ -117,7 +121,8 @@ each reading. Bench runs are named by their ``+test`` argument.
        position could continue into the strip for all four.
      - The partition pitch is a multiple of four TopMetal1 track pitches.
      - Rule report on the routed top. Floorplan check in CI.
-     - floorplan check passes (run t02); rule report not yet run
+     - floorplan check passes (run t02); the rule report on the routed
+       top finds no shape on a reserved TopMetal1 track (run t07)
    * - R8
      - minor
      - Padding was narrowed to cells with five signal pins, while a nand2
@@ -125,7 +130,9 @@ each reading. Bench runs are named by their ``+test`` argument.
      - Every LEF pin counts, supply pins included.
      - Rule report padding count on every routed database. The rule
        generator lists the padded masters.
-     - rule generator lists 61 padded masters; rule report not yet run
+     - rule generator lists 61 padded masters; the rule report finds 24
+       (partition, run q04) and 21 (top, run t07) antenna diodes against
+       padded cells, listed as open
    * - R9
      - minor
      - The stage table has 31 register stages with the input register,
@@ -165,7 +172,8 @@ each reading. Bench runs are named by their ``+test`` argument.
        and the other domain and the memories see a whole request or none.
      - Bench ``reset_axi`` and ``reset_core`` with assertion swept over
        every cycle of a transfer. Flat timing of the reset network.
-     - bench passes (run b01); flat timing not yet run
+     - bench passes (run b01); flat timing of the reset network (run
+       t07) finds no recovery or removal miss
    * - R13
      - serious
      - ``core_clk`` and ``axi_clk`` enter on separate pins and transfers
@@ -179,5 +187,7 @@ each reading. Bench runs are named by their ``+test`` argument.
      - Sign-off timing of the top in both modes, which reads the SDC with
        the extra inter-clock uncertainty.
      - constraints hold the extra uncertainty; the axi_clk root is
-       delayed to the core_clk registers after the tree, within 42 ps
-       (run t04); sign-off timing of the top not yet run
+       delayed to the core_clk registers after the tree (runs t04, t07);
+       sign-off timing of the top (run t07) reads the extra uncertainty
+       and finds 17 hold misses from axi_clk to core_clk at the fast
+       corner, where the delay chain leaves axi_clk 0.217 ns early; open

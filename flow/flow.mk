@@ -102,7 +102,7 @@ $(QUADRANT_RESULTS)/6_final.odb $(QUADRANT_RESULTS)/6_final.gds &: $(QUADRANT_ST
 
 .PHONY: quadrant-rules quadrant-synth quadrant-floorplan quadrant-place quadrant-check quadrant-early \
         ci-quadrant quadrant-picture quadrant-cts quadrant-route quadrant-final quadrant-views \
-        quadrant-route-picture rule-report
+        quadrant-route-picture rule-report rule-report-negative
 
 quadrant-rules: rules
 quadrant-synth: $(QUADRANT_RESULTS)/1_synth.odb
@@ -178,6 +178,20 @@ rule-report: $(QUADRANT_RESULTS)/6_final.odb $(RULES_DIR)/rules.tcl
 	    REPORT=$(PROJECT_DIR)/build/$$level/rule_report.txt $(RULE_REPORT) scripts/rule_report.tcl || status=1; \
 	done; \
 	exit $$status
+
+# The report must fail on the partition's database before routing, whose
+# clock trunk nets have no wires, and on a database that is missing.
+RULE_NEGATIVE_DIR := $(PROJECT_DIR)/build/checks/negative
+
+rule-report-negative:
+	@mkdir -p $(RULE_NEGATIVE_DIR)
+	! LEVEL=tcc_quadrant DATABASE=$(QUADRANT_RESULTS)/4_cts.odb REPORT=$(RULE_NEGATIVE_DIR)/rule_cts.txt \
+	  $(RULE_REPORT) scripts/rule_report.tcl > $(RULE_NEGATIVE_DIR)/rule_cts.log 2>&1
+	grep -q 'is not routed' $(RULE_NEGATIVE_DIR)/rule_cts.txt
+	! LEVEL=tcc_quadrant DATABASE=$(RULE_NEGATIVE_DIR)/absent.odb REPORT=$(RULE_NEGATIVE_DIR)/rule_absent.txt \
+	  $(RULE_REPORT) scripts/rule_report.tcl > $(RULE_NEGATIVE_DIR)/rule_absent.log 2>&1
+	grep -q 'absent.odb is not readable' $(RULE_NEGATIVE_DIR)/rule_absent.log
+	@echo "rule report negative: both broken inputs were refused"
 
 # ============================================================================
 # Layout picture

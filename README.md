@@ -10,101 +10,101 @@ frame, 32 core cycles after the crossing arrives. The core runs at
 over AXI4-Lite. The block has two levels: the partition `tcc_quadrant`,
 hardened once and placed four times, and the top `hoheria_tcc`.
 
-![Routed partition, run q03](runs/pictures/q03_tcc_quadrant_route.png)
+![Routed top, run t07](runs/pictures/t07_hoheria_tcc_route.png)
 
-**Status: not signed off.** The partition `tcc_quadrant` is routed to GDS
-with its timing views, and its whole sign-off run ends SIGNOFF OPEN: DRC,
-LVS, antenna, IR drop, gate-level simulation and equivalence pass, and one
-setup path (-0.283 ns) and one register clock pin's slew (235 ps) stand in
-signoff/pending (run q03). The top has a clock tree on the routed
-partition's views, but its global route did not converge (runs t03 and t04), so
-the top has no routed database, GDS or sign-off run yet. Each figure below
-names the run that gave it, and runs/README.rst gives the commit of each
-run. The bench and mutant figures were repeated by `.ci/run` on a clean
-checkout of commit 200f9ad.
+**Status: not signed off. RTL frozen.** Both levels are routed to GDS on
+their outlines at RTL freeze (doc/specification.rst, section 8.5). The
+partition `tcc_quadrant` ends its whole sign-off run SIGNOFF OPEN: 26
+checks pass, DRC and LVS among them, and two misses stand in
+signoff/pending, a hold miss of 0.9 ps and one memory pin's slew (run
+q04). The top `hoheria_tcc` ran every sign-off check but DRC and the
+RTL-level checks (run t07): 20 pass, LVS among them, setup (-0.155 ns),
+hold (-0.086 ns at the fast corner), slew and capacitance on partition
+output nets stand in signoff/pending, and levels stays open until the
+partition passes. DRC of the top ran only in
+the whole run of t06, the previous layout. Each figure below names the run
+that gave it; runs/README.rst gives the commit of each run. The flow
+settings of both levels are those of commit 1605f17, the commit behind
+runs q04 and t07 (q04 ran with commit c2ee29f, whose partition flow is
+the same). The bench and mutant figures were repeated by `.ci/run` on a
+clean checkout of commit 9da0f70.
 
 ## Targets and results
 
 The targets are the specification's (doc/specification.rst, section 11).
-Placed timing is at the slow corner with scan flip-flops, clock gates, 5%
-derates, 250 ps setup uncertainty, ideal clocks and placement parasitics,
-in mode func.
+Sign-off timing is in mode func, per corner, with the partition timed by
+its Liberty views at the top; flat timing reads both levels' netlists and
+parasitics (`make flat-timing`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Channels per core cycle | at least 16 | 16 | b01 |
-| Cycles between frames | at most 3 | 3 | b01 |
+| Channels per core cycle | at least 16 | 16 | b01, q04 |
+| Cycles between frames | at most 3 | 3 | b01, q04 |
 | Latency, every frame | fixed, at most 36 | 32 on every frame of nine runs | b01, b02 |
 | Mutants caught, main / control draw | 85% / 70% | 93% / 90% at both levels | b02 |
-| Setup WNS, `tcc_quadrant`, placed | trial bar -0.42 ns; sign-off 0 | +0.881 ns | q01 |
-| Setup WNS, `hoheria_tcc`, placed | trial bar -0.42 ns; sign-off 0 | -0.023 ns (u_rank) | t02 |
-| Hold WNS, placed, slow / fast | 0 | q01 +0.001 / 0.000 ns; t02 +0.193 / +0.047 ns | q01, t02 |
-| Partition after clock tree, flow estimate, setup / hold | 0 | +0.06 / +0.05 ns | q03 |
-| Partition sign-off setup / hold, func | 0 | -0.283 / +0.011 ns | q03 |
-| Partition clock slew | at most 150 ps | 235 ps at one pin, typical corner | q03 |
-| Memory clock lead over read registers | about 0.5 ns | 0.445 to 0.523 ns | q03 |
-| Partition global route overflow / detailed route violations | 0 / 0 | 0 / 0 | q03 |
-| Partition DRC, LVS, antenna | clean | clean | q03 |
-| Top after clock tree, flow estimate, setup | 0 | -0.83 ns (scan enable at 120 MHz); -1.67 ns before axi_clk was balanced | t04, t03 |
-| axi_clk against core_clk registers after the tree | within 100 ps | +0.042 ns (26 root buffers) | t04 |
-| Top global route | 0 overflow | no end (strip overflows horizontally, 174 um high) | t03, t04 |
-| Line / branch coverage, RTL | at least 90% / 90% | 100% / 98.9% at the top | c01 |
-| Scan flush, partition final netlist | every chain whole | chains of 1,286 and 1,503 | q03 |
+| Line / branch coverage, RTL | at least 90% / 90% | 100% / 98.9% at the top, 100% / 100% at the partition | c01 |
+| Partition sign-off setup / hold | 0 | +0.244 / -0.0009 ns (2 endpoints, fast corner) | q04 |
+| Partition clock slew | at most 150 ps | met | q04 |
+| Partition electrical | Liberty limits | one memory address pin at 0.663 ns against 0.595 ns | q04 |
+| Partition DRC, LVS, antenna, IR drop | clean, 2.0% | clean, clean, clean, 0.096% | q04 |
+| Partition utilization, (cells + memories) / core | 52% +- 2 | 51.86% final | q04 |
+| Partition aspect (height / width) | 1.4 | 1.395 (1002.24 x 1398.60 um die) | q04 |
+| Partition clock insertion / skew, slow | skew at most 0.5 ns | mean 1.883 ns, 0.237 ns | q04 |
+| Memory clock lead over read registers | about 0.5 ns | 0.410 to 0.575 ns | q04 |
+| Partition power, workload, typical | none | 17.04 mW | q04 |
+| Top global route overflow / detailed route violations | 0 / 0 | 0 / 0 (strip 234.36 um) | t05, t07 |
+| Top sign-off setup / hold | 0 | -0.155 ns (2 endpoints) / -0.086 ns (17, fast corner) | t07 |
+| Top slew / capacitance | 2.507 ns / 300 fF | 2.695 ns at 10 pins / 336 fF at 1 pin | t07 |
+| Top IR drop | 1.0% | 0.066% (both levels 0.162%) | t07 |
+| Top LVS / DRC | clean | LVS clean (t07); DRC not run on t07, see t06 in runs/t07_top_route.rst | t07, t06 |
+| Top power, workload, typical | none | 25.66 mW | t07 |
+| axi_clk against core_clk registers | within 100 ps | -0.126 ns slow, -0.217 ns fast (miss) | t07 |
+| Top clock insertion / skew, core_clk flops, slow | none | 3.985 ns, 0.368 ns | t07 |
+| Flat timing, func, setup / hold | 0 | +0.156 / +0.046 ns slow; +2.046 / -0.110 ns fast | t07 |
+| Scan flush, final netlists | every chain whole | partition 1,307 and 1,482; top 11 chains, 14,601 flip-flops | q04, t07 |
 | Four-state reset simulation, control outputs | no X or Z | 9 ports known | c01 |
-| Partition utilization, (cells + memories) / core | 52% +- 2 | 52.0% at floorplan, 53.5% placed, 57.1% final (miss) | q03 |
-| Partition aspect (height / width) | 1.4 | 1.394 (957.12 x 1334.34 um die) | q03 |
-| Partition pitch | multiple of 4 TopMetal1 pitches | 984.00 um = 75 x 13.12 um | t02 |
-| Channels between partitions | at most 30 um | 26.88 um | t02 |
-| Placed cells, partition | planned 19,000, limit 38,000 | 21,522 and 4 SRAMs | q01 |
-| Placed cells, top | planned 13,000, limit 26,000 | 19,631 | t02 |
-| Placed cells, whole block | about 89,000 | 105,719 | q01, t02 |
-| Rule report exceptions, partition | 0 | 1,134 (1,094 clock trunk pieces on Metal2/Metal3, 40 padding by antenna diodes, 0 reserved tracks) | q03 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.115% (VSS), 0.083% (VDD) from its TopMetal1 pins; top not run | q03 |
-| Partition clock insertion / skew, slow | skew at most 0.5 ns | mean 2.099 ns, 0.255 ns | q03 |
-| Partition power, workload, typical | none | 17.05 mW | q03 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (26 passed, slack and clocks pending, figures in runs/signoff.csv); top not run | q03 |
+| Rule report exceptions | 0 | partition 680, top 1,017 (clock trunk pieces on Metal2/Metal3 and antenna diodes against padded cells; none on a reserved track) | q04, t07 |
+| Partition pitch | multiple of 4 TopMetal1 pitches | 1023.36 um = 78 x 13.12 um | t07 |
+| Channels between partitions | at most 30 um | 21.12 um | t07 |
+| Cells, partition / top, final, no fill | planned 19,000 / 13,000 | 23,062 / 22,900 | q04, t07 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (figures in runs/signoff.csv); top not whole | q04, t07 |
 
 ## Closed and open
 
 Closed at this commit:
 
-- Specification, interface and review table (doc/).
-- Reference model (model/tcc_model.sv) and the full RTL (rtl/), lint clean
-  at `LANES` = 3, 4 and 5.
-- Testbench of nine runs (tb/), passing at both levels under
-  `signoff run --only lock,design,bench`, the mutant check and line and
-  branch coverage at both levels.
-- Constraints of both levels in modes func and shift (constraints/).
-- Partition flow to GDS and routed views, with the memory channels, the
-  routing corridor, the clock tree with memory clock lead, and its whole
-  sign-off run (run q03).
-- Flow of the top through its clock tree, with partition pin antennas.
-- Scan flush of the partition's final netlist and the four-state reset
-  simulation, each seen to fail on a broken copy (tb/scan, tb/xprop).
+- Specification, interface and review table (doc/), reference model,
+  RTL (frozen, section 8.5 of the specification), testbench of nine runs,
+  mutants and coverage at both levels, all in CI.
+- Constraints of both levels in modes func and shift.
+- Partition flow to GDS and routed views on the frozen outline, with the
+  memory channels, the clock tree with memory clock lead and registers
+  kept off trunk nets, and its whole sign-off run (run q04).
+- Top flow to GDS on the partition's views (run t07): strip sized for the
+  ranking's wiring (run t05), axi_clk root balanced at the slow corner,
+  partition pin antennas, test_mode buffered.
+- Project checks run on both final databases: rule report, flat timing,
+  level figures, scan flush, four-state reset simulation, each with a
+  negative target that must fail on a broken input (rule-report-negative,
+  flat-timing-negative, level-figures-negative, scan-flush-negative,
+  four-state-negative).
 
-Open:
+Open (each sign-off miss stands in signoff/pending with its figure):
 
-- Partition: one setup path into lane 3's clock gate (-0.283 ns) and one
-  clock pin's slew (235 ps), to be repaired by ECO on the routed database.
-  The rule report finds 1,094 clock trunk pieces on Metal2 and Metal3 and
-  40 antenna diodes against padded cells: the trunk nets need a layer
-  restriction in detailed route, and antenna repair needs the padding.
-- Top: the strip overflows horizontally in global route (run t04), so
-  its height or its Metal3 adjustment must change; the scan enable needs
-  the shift frequency in the flow constraints; then detailed route, GDS
-  and the whole sign-off run. The axi_clk root is now delayed to the
-  core_clk registers (run t04).
-- Partition utilization is 57.1% on the final database against 52% +- 2
-  (`make level-figures`, run q03): the outline must be sized from the
-  final cell area at freeze.
-- Flat timing across the hierarchy (scripts/flat_timing.tcl, run only on
-  development inputs so far), the rule report on the routed top, the
-  top's scan flush and level figures on a final netlist, and `make
-  signoff` complete at both levels. Until the top is routed, `make
-  signoff` fails at the top and at these checks.
-- RTL freeze, which fixes both outlines.
-
-Every open sign-off item stands in signoff/pending with its figure.
+- Partition: 0.9 ps hold on cfg_addr[8] and one memory pin's slew. The
+  ECO round on the routed database (flow/tcc_quadrant/eco.tcl) finds and
+  repairs both, but its detailed route did not converge (run q05), so the
+  flow does not use it.
+- Top: setup -0.155 ns into the ranking, fast-corner hold between the
+  clocks (the delay chain at the axi_clk root must be balanced at both
+  corners), slew and capacitance on partition output nets with antenna
+  diodes, and DRC not run on t07. The check levels stays open until the
+  partition passes.
+- Rule report: clock trunk nets use Metal2 and Metal3 near pins (656 and
+  996 pieces), because detailed route has no layer limit for a net, and
+  antenna diodes stand against padded cells (24 and 21).
+- `make signoff` as one command from a clean checkout: the targets exist
+  and ran stage by stage here, but not as one call.
 
 ## Test command
 
