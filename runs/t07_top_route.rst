@@ -14,7 +14,8 @@ t06, the same flow before the margins and the ``test_mode`` repair of
 commit 1605f17 (commit c2ee29f), went to GDS first, and its sign-off
 findings are the causes below. Sign-off of t07 ran every check but DRC
 and the RTL-level checks (bench, coverage, mutants), which run t06's
-whole sign-off run covers for the same RTL.
+whole sign-off run covered for the same RTL (bench, coverage and mutants
+passed there; its DRC had not ended, see below).
 
 Changes from t06 and their causes
 =================================
@@ -131,9 +132,11 @@ netlist and parasitics; the top's nominal SPEF at both corners):
 Not checked
 ===========
 
-- DRC of t07: the top's DRC run takes over an hour (the partition's took
-  54 to 65 minutes), so it ran only in the whole sign-off run of t06,
-  whose outcome is in the README.
+- DRC of the top. The whole sign-off run of t06 started its DRC at
+  19:06 (four of its six decks at once, about 5 GB each); none of those
+  decks had ended after 110 minutes, when the session's work was landed,
+  so the top has no DRC result. The partition's DRC took 54 to 65
+  minutes.
 - The stricter antenna deck of the kit for the partition pins.
 - ``make signoff`` as one command: the levels were built and judged by
   the runs named here, the top in a separate work tree.

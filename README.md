@@ -21,8 +21,8 @@ q04). The top `hoheria_tcc` ran every sign-off check but DRC and the
 RTL-level checks (run t07): 20 pass, LVS among them, setup (-0.155 ns),
 hold (-0.086 ns at the fast corner), slew and capacitance on partition
 output nets stand in signoff/pending, and levels stays open until the
-partition passes. DRC of the top ran only in
-the whole run of t06, the previous layout. Each figure below names the run
+partition passes. The top has no DRC result: the DRC of t06's whole
+sign-off run had not ended after 110 minutes. Each figure below names the run
 that gave it; runs/README.rst gives the commit of each run. The flow
 settings of both levels are those of commit 1605f17, the commit behind
 runs q04 and t07 (q04 ran with commit c2ee29f, whose partition flow is
@@ -56,7 +56,7 @@ parasitics (`make flat-timing`).
 | Top sign-off setup / hold | 0 | -0.155 ns (2 endpoints) / -0.086 ns (17, fast corner) | t07 |
 | Top slew / capacitance | 2.507 ns / 300 fF | 2.695 ns at 10 pins / 336 fF at 1 pin | t07 |
 | Top IR drop | 1.0% | 0.066% (both levels 0.162%) | t07 |
-| Top LVS / DRC | clean | LVS clean (t07); DRC not run on t07, see t06 in runs/t07_top_route.rst | t07, t06 |
+| Top LVS / DRC | clean | LVS clean (t07); DRC without result (t06's run had not ended after 110 minutes) | t07, t06 |
 | Top power, workload, typical | none | 25.66 mW | t07 |
 | axi_clk against core_clk registers | within 100 ps | -0.126 ns slow, -0.217 ns fast (miss) | t07 |
 | Top clock insertion / skew, core_clk flops, slow | none | 3.985 ns, 0.368 ns | t07 |
@@ -98,7 +98,7 @@ Open (each sign-off miss stands in signoff/pending with its figure):
 - Top: setup -0.155 ns into the ranking, fast-corner hold between the
   clocks (the delay chain at the axi_clk root must be balanced at both
   corners), slew and capacitance on partition output nets with antenna
-  diodes, and DRC not run on t07. The check levels stays open until the
+  diodes, and DRC, which has no result yet. The check levels stays open until the
   partition passes.
 - Rule report: clock trunk nets use Metal2 and Metal3 near pins (656 and
   996 pieces), because detailed route has no layer limit for a net, and
