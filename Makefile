@@ -62,17 +62,36 @@ ci-flow: ci-quadrant quadrant-early top-synth
 # Sign-off of both levels
 # -----------------------------------------------------------------------------
 
-# Both levels are rebuilt to GDS first. Every check runs even after a
-# failure, and the target fails if any did.
-signoff: quadrant-views top-final
+# Both levels are rebuilt to GDS first. The partition's sign-off runs beside
+# the top's flow (two jobs), and the top's follows it, since the top's
+# levels check reads the partition's report. Every check runs even after a
+# failure; each level's exit status is kept, and the target fails if any
+# sign-off run or project check did.
+SIGNOFF_STATUS := build/signoff/status
+
+signoff:
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/*
+	$(MAKE) --no-print-directory -j2 signoff-hoheria_tcc
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 || { echo "signoff: $$level did not pass"; status=1; }; \
 	done; \
 	for check in rule-report flat-timing level-figures scan-flush four-state; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+.PHONY: signoff-tcc_quadrant signoff-hoheria_tcc
+
+signoff-tcc_quadrant: quadrant-views
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; $(SIGNOFF) run signoff/tcc_quadrant.toml --out build/signoff/tcc_quadrant || status=$$?; \
+	  echo $$status > $(SIGNOFF_STATUS)/tcc_quadrant
+
+signoff-hoheria_tcc: top-final signoff-tcc_quadrant
+	status=0; $(SIGNOFF) run signoff/hoheria_tcc.toml --out build/signoff/hoheria_tcc || status=$$?; \
+	  echo $$status > $(SIGNOFF_STATUS)/hoheria_tcc
 
 clean:
 	rm -rf build/*

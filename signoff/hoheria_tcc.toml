@@ -12,6 +12,13 @@ synth = "build/hoheria_tcc/results/ihp-sg13g2/hoheria_tcc/base/1_2_yosys.v"
 odb   = "build/hoheria_tcc/results/ihp-sg13g2/hoheria_tcc/base/6_final.odb"
 gds   = "build/hoheria_tcc/results/ihp-sg13g2/hoheria_tcc/base/6_final.gds"
 
+# The kit's extra rules are left out, as at a release of a design of over
+# 10,000 cells: with them the top's DRC had not ended after 110 minutes
+# (run t06), against 54 to 65 minutes for one partition. The partition's
+# own sign-off runs them.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

@@ -34,8 +34,13 @@ estimate_parasitics -placement
 # about 2 ns at the slow corner, while the axi_clk tree has no partition
 # load and stays short. The two clocks cross with single-cycle paths, so
 # buffers are put at the axi_clk root until its registers' mean arrival
-# is within 50 ps of the core_clk registers'. Buffers of the tree's own
-# kind keep the balance at the fast corner as well.
+# is 0.1 ns past the core_clk registers' in this estimate. The estimate
+# puts the core_clk registers early: sign-off of run t07, balanced here to
+# within 50 ps, read the core_clk port registers' mean 0.19 ns after the
+# axi_clk ones at the slow corner and 0.18 ns at the fast one, because the
+# core_clk trunk nets detour round the partitions and came out up to 2.6
+# times their estimated capacitance. Each sg13g2_buf_4 of the chain adds
+# about 0.12 ns at the slow corner and 0.05 ns at the fast one (run t07).
 proc mean_register_arrival {clock} {
   set total 0.0
   set count 0
@@ -60,7 +65,7 @@ set location [list [expr {double([$port_box xMax]) / $dbu + 5.0}] [expr {double(
 set core_arrival [mean_register_arrival core_clk]
 for {set count 0} {$count < 80} {incr count} {
   set axi_arrival [mean_register_arrival axi_clk]
-  if {$core_arrival - $axi_arrival < 0.05} break
+  if {$axi_arrival - $core_arrival > 0.1} break
   insert_buffer -buffer_cell sg13g2_buf_4 -net $root -location $location \
     -buffer_name axi_clk_delay_$count -net_name axi_clk_delayed_$count
   estimate_parasitics -placement

@@ -87,7 +87,11 @@ export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 0.05
+# Sign-off read -0.0009 ns of hold at the fast corner on an input port
+# path (cfg_addr[8] to u_cfg/coef_addr[8]) where repair had kept 0.05 ns in
+# its own estimate (run q04), and the partition's hold inside the top reads
+# a few picoseconds worse than alone, so repair keeps 0.08 ns.
+export HOLD_SLACK_MARGIN      = 0.08
 # Sign-off read -0.283 ns on a clock-gate enable where the flow's estimate
 # after global route read +0.009 ns (run q03), so repair after the tree and
 # after global route keeps 0.2 ns of setup margin.
@@ -103,6 +107,10 @@ export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/route.tcl
 # came out up to 14 % over the estimate of global routing, so repair keeps
 # a margin under the 300 fF limit.
 export CAP_MARGIN                   = 20
+# Sign-off read 0.663 ns against the memory address pins' 0.595 ns limit at
+# the slow corner (run q04, A_ADDR[5] of lane 0's coefficient memory) on a
+# net that repair had not seen over it, so repair aims 20% under each limit.
+export SLEW_MARGIN                  = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
