@@ -61,7 +61,8 @@
       "+test=reset_both +seed=6",
       "+test=markers +seed=7",
       "+test=window +seed=8",
-      "+test=extremes +seed=9"
+      "+test=extremes +seed=9",
+      "+test=gates_open +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,7 +47,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha
 	cp $@ $(TOP_RESULTS)/1_synth.v
 
 # floorplan, partitions, pins, power grid
-$(TOP_STAMPS)/floorplan.sha: FORCE $(TOP_RESULTS)/1_2_yosys.v $(QUADRANT_VIEW_FILES)
+$(TOP_STAMPS)/floorplan.sha: FORCE $(TOP_RESULTS)/1_2_yosys.v $(QUADRANT_VIEW_FILES) $(RULES_DIR)/rules.sha
 	$(call update_stamp,$@,$(TOP_STAMPS)/synth.sha $(TOP_SETTINGS) $(QUADRANT_VIEW_FILES) \
 	  flow/hoheria_tcc/floorplan.tcl flow/hoheria_tcc/pdn.tcl flow/hoheria_tcc/pin_order.cfg)
 

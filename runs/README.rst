@@ -34,4 +34,5 @@ q04   tcc_quadrant     sign-off        c2ee29f     +0.244  0       -0.001 0     
 q05   tcc_quadrant     ECO, stopped    9da0f70     n/a     n/a     0.000  n/a      156,653 n/a         q04_quadrant_freeze.rst
 t06   hoheria_tcc      sign-off        c2ee29f     -0.127  -0.127  -0.074 0        0       n/a         t07_top_route.rst
 t07   hoheria_tcc      no-DRC sign-off 1605f17     -0.155  -0.229  -0.086 0        0       432,631     t07_top_route.rst
+b03   both             RTL mutants     this record n/a     n/a     n/a    n/a      n/a     n/a         b03_mutant_survivors.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

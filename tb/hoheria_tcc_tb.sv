@@ -149,8 +149,6 @@ module hoheria_tcc_tb;
   logic        axi_clk;
   logic        core_rst_n;
   logic        axi_rst_n;
-  logic        scan_en;
-  logic        test_mode;
   logic [10:0] scan_in;
   logic [10:0] scan_out;
 
@@ -164,6 +162,8 @@ module hoheria_tcc_tb;
   // These inputs are written from class methods. Verilator counts such a
   // write as no run-time write, so a netlist's gate fed only by them is never
   // evaluated again; marking them public keeps that logic live.
+  logic        scan_en /*verilator public*/;
+  logic        test_mode /*verilator public*/;
   logic [16:0] s_axi_awaddr /*verilator public*/;
   logic        s_axi_awvalid /*verilator public*/;
   logic        s_axi_awready;
@@ -2201,6 +2201,64 @@ module hoheria_tcc_tb;
     endtask
 
     // ========================================================================
+    // Test: clock gates held open by test_mode
+    // ========================================================================
+
+    // The bench takes every gain of the quadrant as written.
+    static task automatic take_gains(input int quadrant, input logic [11:0] gain);
+      while (changes.size() > 0) wait_core(1);
+      for (int channel = 0; channel < CHANNEL_COUNT; channel++) base_config.gains[quadrant][channel] = gain;
+      cur = base_config;
+    endtask
+
+    // The gain bank's write enable is its clock gates. With test_mode at 1
+    // every gate is open, so one gain write in that mode loads every gain of
+    // its quadrant. Other quadrants and WINDOW are rewritten before use.
+    // scan_en stays 0, because in the scan-inserted netlist it turns every
+    // flip-flop to shift.
+    static task automatic gates_open_round(input int quadrant, input int written);
+      logic [11:0] gain;
+
+      gain = random_gain();
+      for (int channel = 0; channel < CHANNEL_COUNT; channel++)
+        axi_write(gain_address(quadrant, channel), 32'(~gain ^ 12'(channel)));
+      check_quadrant_gains(quadrant);
+
+      test_mode = 1'b1;
+      wait_core(2);
+      axi_write(gain_address(quadrant, written), {16'($urandom_range(65535, 0)), 4'd0, gain});
+      wait_core(2);
+      test_mode = 1'b0;
+      wait_core(2);
+
+      take_gains(quadrant, gain);
+      check_quadrant_gains(quadrant);
+    endtask
+
+    static task automatic test_gates_open();
+      int written;
+
+      wait_not_busy();
+      for (int quadrant = 0; quadrant < QUADRANT_COUNT; quadrant++) begin
+        written = $urandom_range(CHANNEL_COUNT - 1, 0);
+        gates_open_round(quadrant, written);
+        gates_open_round(quadrant, (written + $urandom_range(CHANNEL_COUNT - 1, 1)) % CHANNEL_COUNT);
+      end
+
+      // functional mode again
+      write_all_gains(1'b1);
+      for (int quadrant = 0; quadrant < QUADRANT_COUNT; quadrant++) check_quadrant_gains(quadrant);
+      axi_write(ADDR_WINDOW, random_window());
+      check_read(ADDR_WINDOW);
+      choose_segments(2);
+      load_coefficients(1'b1);
+      set_run(1'b1);
+      auto_traffic = 1'b1;
+      wait_crossings(20);
+      stop_traffic();
+    endtask
+
+    // ========================================================================
     // Run control
     // ========================================================================
 
@@ -2381,6 +2439,7 @@ module hoheria_tcc_tb;
       "markers":     bench::test_markers();
       "window":      bench::test_window();
       "extremes":    bench::test_extremes();
+      "gates_open":  bench::test_gates_open();
       default:       bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_run();
