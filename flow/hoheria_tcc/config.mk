@@ -105,14 +105,13 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off of run t06 found hold misses up to -0.074 ns at the fast corner
 # where the flow's estimate left +0.03, and run t07, with 0.1 ns kept,
-# still -0.086 ns on axi_clk to core_clk paths: the estimate after
-# placement put a core_clk register's clock 0.20 ns earlier than extraction
-# did (1.73 against 1.93 ns at the fast corner, u_regfile/cfg_req[2]), since
-# the trunk nets of the tree detour round the partitions on Metal4 and
-# Metal5 and came out up to 2.6 times their estimated capacitance. Repair
-# therefore keeps 0.25 ns of hold margin. Setup: run t07 read -0.155 ns into
-# u_rank where the flow's final estimate read +0.13 ns, so 0.35 ns is kept.
-export HOLD_SLACK_MARGIN      = 0.25
+# still -0.086 ns on axi_clk to core_clk paths, where the estimate after
+# placement put the capturing clock 0.20 ns early (clock.tcl). With the
+# axi_clk root delayed for that, repair keeps 0.15 ns of hold margin; 0.25
+# ns took 4,191 hold buffers, and global route then overflowed (run t08).
+# Setup: run t07 read -0.155 ns into u_rank where the flow's final estimate
+# read +0.13 ns, so 0.35 ns is kept.
+export HOLD_SLACK_MARGIN      = 0.15
 export SETUP_SLACK_MARGIN     = 0.35
 
 # clock.tcl runs ahead of the tree and again after it, where it sources the
@@ -127,11 +126,8 @@ export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
 export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/route.tcl
 # Sign-off of run t06 read up to 350 fF against 300 fF on fanout buffers
 # that repair had left at a 20% margin, and run t07 336 fF at 30%, so it
-# keeps 40%. Run t07 read 2.695 ns against 2.507 ns of slew on partition
-# output nets, which carry the antenna diodes put at the partition pins, so
-# repair aims half way under each slew limit.
+# keeps 40%.
 export CAP_MARGIN                   = 40
-export SLEW_MARGIN                  = 50
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
