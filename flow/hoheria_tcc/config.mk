@@ -113,6 +113,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # read +0.13 ns, so 0.35 ns is kept.
 export HOLD_SLACK_MARGIN      = 0.15
 export SETUP_SLACK_MARGIN     = 0.35
+# Repair removed the buffers of the ports scan_out[1] and scan_out[2], which
+# then met logic directly (run t10), so it removes no buffer.
+export SKIP_BUFFER_REMOVAL    = 1
 
 # clock.tcl runs ahead of the tree and again after it, where it sources the
 # constraints from TOP_SDC, because SDC_FILE is cleared by then.

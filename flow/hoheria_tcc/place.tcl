@@ -22,4 +22,44 @@ foreach region [$block getRegions] {
 }
 puts "place: $removed placement regions removed after global placement"
 
+# ============================================================================
+# Partition output buffers
+# ============================================================================
+
+# A partition output drives the top through its view's output cell alone.
+# Repair left such nets unbuffered across the strip, up to 427 fF and
+# 2.757 ns of slew against 2.507 ns (cfg_rdata[63] from u_quadrant1 to
+# u_regfile, run t10), so each output whose loads lie over 100 um away gets
+# a buffer at its pin, and repair sizes and buffers the net from there.
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $::top_partition} continue
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {![$pin isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far 0
+    foreach sink [$net getITerms] {
+      if {$sink eq $pin} continue
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > 100 * $dbu} {
+        set far 1
+      }
+    }
+    if {!$far} continue
+    set top_net [get_nets -quiet [$net getName]]
+    if {[llength $top_net] != 1} {
+      error "place: partition output net [$net getName] not found by the timer"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $top_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name partition_output_$buffered -net_name partition_output_net_$buffered
+    incr buffered
+  }
+}
+puts "place: $buffered partition outputs buffered at their pins"
+
 estimate_parasitics -placement

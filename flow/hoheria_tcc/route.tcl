@@ -67,8 +67,8 @@ puts "route: $index antenna diodes at partition pins"
 
 # Run t07 read 2.695 ns of slew against 2.507 ns on partition output nets,
 # which carry the diodes above, so the repair after global route aims half
-# way under each slew limit. At placement the same margin added 3,054
-# buffers on 754 nets (run t08), so it is set here only.
+# way under each slew limit. Set for every stage, it added 324 buffers to
+# the repair after placement (run t08), so it is set here only.
 set ::env(SLEW_MARGIN) 50
 
 # ============================================================================
