@@ -31,6 +31,7 @@ puts "place: $removed placement regions removed after global placement"
 # 2.757 ns of slew against 2.507 ns (cfg_rdata[63] from u_quadrant1 to
 # u_regfile, run t10), so each output whose loads lie over 100 um away gets
 # a buffer at its pin, and repair sizes and buffers the net from there.
+estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 set buffered 0
 foreach inst [$block getInsts] {
