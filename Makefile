@@ -69,6 +69,10 @@ ci-flow: ci-quadrant quadrant-early top-synth
 # sign-off run or project check did.
 SIGNOFF_STATUS := build/signoff/status
 
+# RECORD=1 writes each level's figures into runs/signoff.csv, against which
+# later runs are held.
+SIGNOFF_RECORD := $(if $(RECORD),--record)
+
 signoff:
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/*
@@ -86,11 +90,11 @@ signoff:
 
 signoff-tcc_quadrant: quadrant-views
 	@mkdir -p $(SIGNOFF_STATUS)
-	status=0; $(SIGNOFF) run signoff/tcc_quadrant.toml --out build/signoff/tcc_quadrant || status=$$?; \
+	status=0; $(SIGNOFF) run signoff/tcc_quadrant.toml $(SIGNOFF_RECORD) --out build/signoff/tcc_quadrant || status=$$?; \
 	  echo $$status > $(SIGNOFF_STATUS)/tcc_quadrant
 
 signoff-hoheria_tcc: top-final signoff-tcc_quadrant
-	status=0; $(SIGNOFF) run signoff/hoheria_tcc.toml --out build/signoff/hoheria_tcc || status=$$?; \
+	status=0; $(SIGNOFF) run signoff/hoheria_tcc.toml $(SIGNOFF_RECORD) --out build/signoff/hoheria_tcc || status=$$?; \
 	  echo $$status > $(SIGNOFF_STATUS)/hoheria_tcc
 
 clean:
