@@ -35,4 +35,8 @@ q05   tcc_quadrant     ECO, stopped    9da0f70     n/a     n/a     0.000  n/a   
 t06   hoheria_tcc      sign-off        c2ee29f     -0.127  -0.127  -0.074 0        0       n/a         t07_top_route.rst
 t07   hoheria_tcc      no-DRC sign-off 1605f17     -0.155  -0.229  -0.086 0        0       432,631     t07_top_route.rst
 b03   both             RTL mutants     this record n/a     n/a     n/a    n/a      n/a     n/a         b03_mutant_survivors.rst
+t08   hoheria_tcc      global route    e987e36     n/a     n/a     n/a    22       not run n/a         t08_top_margins.rst
+t09   hoheria_tcc      detailed route  db9ffa6     n/a     n/a     +0.01  0        0       n/a         t08_top_margins.rst
+q06   tcc_quadrant     sign-off        db9ffa6     +0.210  0       +0.041 0        0       398,595     s01_make_signoff.rst
+t10   hoheria_tcc      sign-off        db9ffa6     -0.069  -0.069  -0.001 0        0       445,096     s01_make_signoff.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

@@ -73,3 +73,14 @@ next run without it), and the hold margin 4,191 hold buffers after the tree
 The flow of commit db9ffa6 keeps 0.15 ns of hold margin and sets the slew
 margin only for the repair after global route, where the diodes are in
 place.
+
+Run t09
+=======
+
+The same top with the flow of commit db9ffa6, on the same views. Repair
+after the tree put 1,653 hold buffers, global route ended with no
+overflow, and detailed route with no violation and no antenna violation
+(6 threads, 54 minutes from the floorplan to the routed database). Its
+repair after global route could not hold every endpoint to the 0.15 ns
+margin (RSZ-0064, worst +0.014 ns at capture_sum_et[14]). It was not
+signed off; run t10 signed off the same flow on the partition of run q06.
