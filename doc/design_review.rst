@@ -187,7 +187,8 @@ each reading. Bench runs are named by their ``+test`` argument.
      - Sign-off timing of the top in both modes, which reads the SDC with
        the extra inter-clock uncertainty.
      - constraints hold the extra uncertainty; the axi_clk root is
-       delayed to the core_clk registers after the tree (runs t04, t07);
-       sign-off timing of the top (run t07) reads the extra uncertainty
-       and finds 17 hold misses from axi_clk to core_clk at the fast
-       corner, where the delay chain leaves axi_clk 0.217 ns early; open
+       delayed past the core_clk registers' estimated arrival after the
+       tree (runs t04, t10); sign-off timing of the top (run t10) reads
+       the extra uncertainty and finds no hold miss between the clocks,
+       but axi_clk registers still lead by 0.124 ns at the fast corner;
+       open
