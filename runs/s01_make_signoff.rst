@@ -38,9 +38,19 @@ electrical, under which nothing failed any more:
    PASS  drc          3 of 3 items passed, 3580 s
    SIGNOFF FAIL tcc_quadrant (not signed off): 26 passed; failed: slack, electrical
 
-Commit d8d24cc removed the two rows. A second sign-off run of the same
-database was stopped in its DRC when the next run began, so the
-partition's SIGNOFF PASS is not yet shown by a whole run.
+Commit d8d24cc removed the two rows. ``make signoff RECORD=1`` of commit
+0e15ae4 in the same clone (run t11, below) left the partition's database
+and views as they were (every stamp unchanged) and ran its whole sign-off
+again, run q07:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3383 s
+   SIGNOFF PASS tcc_quadrant: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+
+lock and record read N/A there: the clone has no locked limits beside
+it, and the run wrote runs/signoff.csv itself. ``signoff run --only lock``
+in the working checkout passes at both levels.
 
 The table below compares q06 with q04.
 
@@ -128,6 +138,4 @@ clock trunk pieces on Metal2 or Metal3, 29 padding) and 1,038 in the top
 Not checked
 ===========
 
-- The partition's verdict with the stale rows removed (the second run was
-  stopped).
 - The kit's extra DRC rules at the top, left out as at a release.

@@ -19,7 +19,8 @@ whole sign-off at both levels and the project's checks in 143 minutes.
 The partition `tcc_quadrant` passed every check that judges the design,
 DRC and LVS among them, with setup +0.210 ns and hold +0.041 ns; its
 verdict was FAIL only because signoff/pending still held two rows under
-which nothing failed, which commit d8d24cc removed. The top `hoheria_tcc`
+which nothing failed. With those rows removed, its whole sign-off run on
+the same database ends **SIGNOFF PASS** (run q07, commit 0e15ae4). The top `hoheria_tcc`
 routed clean and passed DRC (without the kit's extra rules, as at a
 release) and LVS; setup -0.069 ns (one endpoint), hold -0.001 ns (one
 endpoint, fast corner), slew on ten pins of unbuffered partition output
@@ -66,7 +67,7 @@ parasitics (`make flat-timing`).
 | Partition pitch | multiple of 4 TopMetal1 pitches | 1023.36 um = 78 x 13.12 um | t07 |
 | Channels between partitions | at most 30 um | 21.12 um | t07 |
 | Cells, partition / top, final, no fill | planned 19,000 / 13,000 | 23,110 / 23,648 | q06, t10 |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL on two stale pending rows only; top FAIL (levels, record), slack and electrical open | q06, t10 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top FAIL (levels, record), slack and electrical open | q07, t10 |
 
 ## Closed and open
 
@@ -81,7 +82,7 @@ Closed at this commit:
 - `make signoff` as one command from a clean checkout (runs q06 and t10).
   The partition's sign-off runs beside the top's flow, and the top's after
   both.
-- Partition to GDS and views, with every design check passing (run q06).
+- Partition to GDS and views, SIGNOFF PASS (runs q06 and q07).
 - Top to GDS on the partition's views with DRC and LVS clean (run t10),
   the axi_clk root delayed for the core_clk tree's extracted delay.
 - Project checks on both final databases: rule report, flat timing,
@@ -90,8 +91,6 @@ Closed at this commit:
 
 Open (each sign-off miss stands in signoff/pending with its figure):
 
-- Partition: a whole sign-off run with the stale pending rows removed,
-  which should give SIGNOFF PASS; the second run was stopped in its DRC.
 - Top: setup -0.069 ns into the ranking, hold -0.001 ns from a partition
   output, slew on partition output nets and the two scan_out port
   buffers. Commits d4c5225 and 7a9df0a buffer partition outputs at their
