@@ -40,4 +40,5 @@ t09   hoheria_tcc      detailed route  db9ffa6     n/a     n/a     +0.01  0     
 q06   tcc_quadrant     sign-off        db9ffa6     +0.210  0       +0.041 0        0       398,595     s01_make_signoff.rst
 t10   hoheria_tcc      sign-off        db9ffa6     -0.069  -0.069  -0.001 0        0       445,096     s01_make_signoff.rst
 q07   tcc_quadrant     sign-off PASS   0e15ae4     +0.210  0       +0.041 0        0       398,595     s01_make_signoff.rst
+t11   hoheria_tcc      route, stopped  0e15ae4     n/a     n/a     n/a    0        45      n/a         s01_make_signoff.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

@@ -139,3 +139,22 @@ Not checked
 ===========
 
 - The kit's extra DRC rules at the top, left out as at a release.
+
+Top, run t11
+============
+
+``make signoff RECORD=1`` of commit 0e15ae4 in the same clone rebuilt the
+top from its floorplan with the partition outputs buffered at their pins
+(296 buffers) and no buffer removal in repair, beside the partition's
+sign-off run q07. The axi_clk root took 28 buffers again, repair put 1,561
+hold buffers after the tree, and global route ended with no overflow;
+the repair after it estimated setup +0.385 ns and could not hold every
+endpoint to the 0.15 ns hold margin (RSZ-0064, worst +0.123 ns).
+
+Detailed route reached 0 violations, and global route's antenna repair
+had put 80 diodes. The route round after the first antenna repair then
+stalled: its log stood at 40% of the third iteration, with 45 violations
+and 11 GB, for 52 minutes, where the whole first round had taken about 20
+minutes. The run was stopped then, so the top of
+commit 0e15ae4 has no routed database and no sign-off result, and the
+pending rows keep run t10's figures.

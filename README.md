@@ -27,7 +27,11 @@ endpoint, fast corner), slew on ten pins of unbuffered partition output
 nets and two ports without output buffers stand in signoff/pending, and
 levels and record failed (the partition's report said FAIL, and the top
 had no row in runs/signoff.csv). The figures below name their runs;
-runs/README.rst gives the commit of each.
+runs/README.rst gives the commit of each. The partition's flow at this
+commit is that of q06 and q07. The top's flow is newer than t10's (commit
+db9ffa6): it buffers partition outputs at their pins and keeps port
+buffers (commits d4c5225, 7a9df0a), and its only run, t11, was stopped in
+detailed route.
 
 ## Targets and results
 
@@ -94,10 +98,12 @@ Open (each sign-off miss stands in signoff/pending with its figure):
 - Top: setup -0.069 ns into the ranking, hold -0.001 ns from a partition
   output, slew on partition output nets and the two scan_out port
   buffers. Commits d4c5225 and 7a9df0a buffer partition outputs at their
-  pins and keep port buffers; they are not yet judged by a sign-off run.
-  An ECO stage on the routed top does not exist yet.
-- Top: runs/signoff.csv has no rows for the top; `make signoff RECORD=1`
-  writes them.
+  pins and keep port buffers; their run t11 routed globally without
+  overflow, but its detailed route stalled in the round after antenna
+  repair (52 minutes without progress) and was stopped, so they are not yet judged by a
+  sign-off run. An ECO stage on the routed top does not exist yet.
+- Top: runs/signoff.csv has no rows for the top (run t11, which would
+  have written them with `make signoff RECORD=1`, was stopped).
 - Top DRC runs without the kit's extra rules (`extra_rules = false`, as a
   release does for a design of over 10,000 cells); with them it did not
   end in 110 minutes.
