@@ -151,8 +151,8 @@ hold buffers after the tree, and global route ended with no overflow;
 the repair after it estimated setup +0.385 ns and could not hold every
 endpoint to the 0.15 ns hold margin (RSZ-0064, worst +0.123 ns).
 
-Detailed route reached 0 violations, and global route's antenna repair
-had put 80 diodes. The route round after the first antenna repair then
+Detailed route reached 0 violations, and the antenna repair after it put
+80 diodes. The route round after that first antenna repair then
 stalled: its log stood at 40% of the third iteration, with 45 violations
 and 11 GB, for 52 minutes, where the whole first round had taken about 20
 minutes. The run was stopped then, so the top of
