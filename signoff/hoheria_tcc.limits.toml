@@ -69,3 +69,8 @@ max = 36
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 4098.72 x 1678.32 um die (four partitions in a row, top strip on the north edge)
+[[goal]]
+figure = "die_area_um2"
+max = 6878964

@@ -22,3 +22,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 1002.24 x 1398.60 um die (height 1.4 x width, 52% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 1401733

@@ -12,8 +12,16 @@ hardened once and placed four times, and the top `hoheria_tcc`.
 
 ![Routed top, run t15](runs/pictures/t15_hoheria_tcc_route.png)
 
-**Status: SIGNOFF PASS at both levels (runs q09 and t15), from the flow
-of commit f0e7a70, which is the flow at this commit. RTL frozen.**
+**Status: not signed off. The `signoff` command ends SIGNOFF PASS at
+both levels (runs q09 and t15, flow of commit f0e7a70), but two of the
+specification's own figures miss, and both stand in signoff/pending: the
+rule report is not clean (partition 634 and top 1,026 exceptions: clock
+trunk pieces on Metal2/Metal3 and antenna diodes against padded cells),
+and axi_clk's port registers lead core_clk's by 0.123 ns at the fast
+corner against 100 ps. RTL frozen.** The locked limits now also hold
+each level's outline as a goal on `die_area_um2` (partition 1,401,733
+um2, top 6,878,964 um2); the outlines of q09 and t15 (1,401,732.864 and
+6,878,963.75 um2) meet them.
 `make signoff RECORD=1` ran at f0e7a70 in the clone of the clean run of
 f1a5c65, so that its content stamps rebuilt the top from its floorplan
 and kept synthesis and the partition; the partition's and the top's whole
@@ -65,7 +73,8 @@ parasitics (`make flat-timing`).
 | Partition pitch | multiple of 4 TopMetal1 pitches | 1023.36 um = 78 x 13.12 um | t07 |
 | Channels between partitions | at most 30 um | 21.12 um | t07 |
 | Cells, partition / top, final, no fill | planned 19,000 / 13,000 | 23,110 / 23,822 | q09, t15 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (clean checkout of f1a5c65: partition PASS, top OPEN) | q09, t15 (q08, t14) |
+| Outline, die_area_um2 | at most 1,401,733 / 6,878,964 | 1,401,732.864 / 6,878,963.75 | q09, t15 |
+| Sign-off | SIGNOFF PASS at both levels, every project check passing | `signoff`: SIGNOFF PASS at both levels (clean checkout of f1a5c65: partition PASS, top OPEN); rule report and clock balance miss, so not signed off | q09, t15 (q08, t14) |
 
 ## Closed and open
 
@@ -85,7 +94,7 @@ Closed at this commit:
   repair on the global routes (run t12 found why run t11's detailed route
   stalled), an ECO round on the extracted routed top
   (flow/hoheria_tcc/eco.tcl), and a buffer in front of each scan output
-  port. signoff/pending is empty.
+  port.
 - Project checks on both final databases: rule report, flat timing,
   level figures, scan flush, four-state reset simulation, each with a
   negative target that must fail on a broken input.
