@@ -22,6 +22,7 @@ include flow/flow.mk
 include flow/top.mk
 include tb/checks.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Functional tests

@@ -1,0 +1,560 @@
+..
+   ===========================================================================
+   integration.rst : placing Hoheria-TCC in the chip
+   ===========================================================================
+
+=============================
+Hoheria-TCC Integration Notes
+=============================
+
+1 Block
+=======
+
+Hoheria-TCC is delivered as the hard block ``hoheria_tcc``. It contains
+four placements of the hard partition ``tcc_quadrant`` and a strip of top
+logic, and the chip places ``hoheria_tcc`` alone. The block takes the
+digitizer words on its south edge, sends the trigger frame from its north
+edge, and has its AXI4-Lite, clock, reset and scan ports on its west edge.
+The east edge has no pins. What the ports carry is given in the
+Hoheria-TCC Interface document.
+
+Coordinates are in um from the lower-left corner of the die of the level
+named. The LEF and GDS of ``hoheria_tcc`` have their origin at that corner
+and describe the block in orientation R0, with the frame pins on the north
+edge. Every figure in this document is given for R0.
+
+1.1 Outline
+-----------
+
+The outlines of both levels are given below, as measured on the routed
+databases of runs q09 (partition) and t15 (top).
+
+================ ===== ============================== ================================== ===============
+Level            Run   Die (um)                       Core (um)                          Die area (um2)
+================ ===== ============================== ================================== ===============
+hoheria_tcc      t15   (0, 0) to (4098.72, 1678.32)   (4.80, 3.78) to (4093.92, 1674.54) 6,878,963.75
+tcc_quadrant     q09   (0, 0) to (1002.24, 1398.60)   (4.80, 3.78) to (997.44, 1394.82)  1,401,732.86
+================ ===== ============================== ================================== ===============
+
+1.2 Partitions
+--------------
+
+The four partitions stand in a row along the south edge, in quadrant order
+from west to east, at a pitch of 1,023.36 um (78 TopMetal1 track periods
+of 13.12 um) with channels of 21.12 um between them. The rows under them
+hold the input port buffers, and the top logic fills a strip of 62 rows
+(234.36 um) along the north edge. The instances of run t15 are listed in
+the next table.
+
+=============== ============ =========== ================ ======================================
+Instance        Master       Orientation Origin (um)      Outline in hoheria_tcc (um)
+=============== ============ =========== ================ ======================================
+``u_quadrant0`` tcc_quadrant R0          (13.12, 37.80)   (13.12, 37.80) to (1015.36, 1436.40)
+``u_quadrant1`` tcc_quadrant R0          (1036.48, 37.80) (1036.48, 37.80) to (2038.72, 1436.40)
+``u_quadrant2`` tcc_quadrant R0          (2059.84, 37.80) (2059.84, 37.80) to (3062.08, 1436.40)
+``u_quadrant3`` tcc_quadrant R0          (3083.20, 37.80) (3083.20, 37.80) to (4085.44, 1436.40)
+=============== ============ =========== ================ ======================================
+
+Instance ``u_quadrantN`` takes the south ports ``dig_qN_*`` and scan
+chains 3 + 2N and 4 + 2N.
+
+1.3 Placement grid
+------------------
+
+Every pin, supply strap and reserved track of the block lies on the kit's
+routing grid counted from the block's own origin. That grid is 0.48 um for
+Metal2 and Metal4, 0.42 um for Metal1, Metal3 and Metal5, and 3.28 um
+with an offset of 1.64 um for TopMetal1. The chip keeps them on its own
+grid when the origin of ``hoheria_tcc`` is placed on a multiple of 19.68 um
+in x (the least common multiple of 0.48 um and 3.28 um) and of 0.42 um in
+y.
+
+2 Pins and port budgets
+=======================
+
+2.1 Pins of hoheria_tcc
+-----------------------
+
+Each signal pin is 0.40 um wide and reaches 1.00 um into the die from its
+edge. The pins are listed below by edge in the committed pin order, which
+runs west to east on the north and south edges and south to north on the
+west edge. Bits of a bus follow in index order from bit 0. Positions are
+pin centres along the edge in run t15.
+
+==== ============================================================ ====== ==================================
+Edge Pins                                                         Layer  Centre along the edge (um)
+==== ============================================================ ====== ==================================
+S    ``dig_q0_valid``, ``dig_q0_marker``, ``dig_q0_data[0:87]``   Metal2 482.88, 488.64, 494.88 to 1007.52
+S    ``dig_q1_valid``, ``dig_q1_marker``, ``dig_q1_data[0:87]``   Metal2 1506.24, 1512.00, 1518.24 to 2030.88
+S    ``dig_q2_valid``, ``dig_q2_marker``, ``dig_q2_data[0:87]``   Metal2 2529.60, 2535.36, 2541.60 to 3054.24
+S    ``dig_q3_valid``, ``dig_q3_marker``, ``dig_q3_data[0:87]``   Metal2 3552.96, 3558.72, 3564.96 to 4077.60
+N    ``ser_valid``, ``ser_frame[0:127]``                          Metal2 1791.36, 1795.20 to 2307.36
+W    ``scan_in[0:10]``                                            Metal3 1441.02 to 1457.40
+W    ``scan_out[0:10]``                                           Metal3 1459.08 to 1475.04
+W    ``scan_en``                                                  Metal3 1476.72
+W    ``test_mode``                                                Metal3 1478.40
+W    ``axi_rst_n``                                                Metal3 1480.08
+W    ``core_rst_n``                                               Metal3 1481.76
+W    ``axi_clk``                                                  Metal5 1483.44
+W    ``core_clk``                                                 Metal5 1485.12
+W    ``s_axi_bresp[0:1]``                                         Metal3 1486.38 to 1488.06
+W    ``s_axi_bvalid``                                             Metal3 1489.74
+W    ``s_axi_bready``                                             Metal3 1491.42
+W    ``s_axi_rresp[0:1]``                                         Metal3 1493.10 to 1494.78
+W    ``s_axi_rvalid``                                             Metal3 1496.46
+W    ``s_axi_rready``                                             Metal3 1498.14
+W    ``s_axi_rdata[0:31]``                                        Metal3 1499.40 to 1550.22
+W    ``s_axi_arvalid``                                            Metal3 1551.48
+W    ``s_axi_arready``                                            Metal3 1553.16
+W    ``s_axi_araddr[0:16]``                                       Metal3 1554.84 to 1580.88
+W    ``s_axi_wvalid``                                             Metal3 1582.56
+W    ``s_axi_wready``                                             Metal3 1584.24
+W    ``s_axi_wstrb[0:3]``                                         Metal3 1585.92 to 1590.54
+W    ``s_axi_wdata[0:31]``                                        Metal3 1592.22 to 1642.62
+W    ``s_axi_awvalid``                                            Metal3 1644.30
+W    ``s_axi_awready``                                            Metal3 1645.98
+W    ``s_axi_awaddr[0:16]``                                       Metal3 1647.66 to 1673.70
+==== ============================================================ ====== ==================================
+
+The two clock ports are on Metal5, where the clock trunk starts (section
+9.1 of the specification). Run t15 still has them on Metal3, at the same
+positions. The supply pins are given in section 6.
+
+2.2 Pins of tcc_quadrant
+------------------------
+
+The partition's pins concern only the top, and are summarized below for
+completeness from run q09. Their shape is that of the top's pins.
+
+==== ============================================================ ====== ==========================
+Edge Pins, in order                                               Layer  Centre along the edge (um)
+==== ============================================================ ====== ==========================
+N    ``cfg_run`` to ``cfg_rdata[31]`` (every ``cfg_`` port)       Metal2 7.68 to 493.44
+N    ``core_clk``                                                 Metal4 501.12
+N    ``rst_sync_n``, ``cell_valid``, ``cell_marker``,             Metal2 511.68 to 992.16
+     ``cell_sum_e[0:15]``, ``cell_sum_et[0:25]``
+S    ``dig_valid``, ``dig_marker``, ``dig_data[0:87]``            Metal2 469.92 to 994.56
+W    ``scan_en``, ``test_mode``, ``scan_in[0]``, ``scan_out[0]``, Metal3 16.38 to 143.64
+     ``scan_in[1]``, ``scan_out[1]``
+==== ============================================================ ====== ==========================
+
+The clock pin stands at the middle of the north edge on Metal4. Run q09
+has it on Metal2 at the same position.
+
+2.3 Port environment
+--------------------
+
+Both levels are timed in every mode with the port environment below.
+Port delays count from the clock arrival at the level's registers (the
+register nearest their mean arrival, section 3.2), so the chip's own
+registers on the far side of a port are taken to be clocked at that
+arrival.
+
+============================= =================================================
+Item                          Value
+============================= =================================================
+Driving cell, every input     ``sg13g2_buf_4``, pin X
+Load, every output            20 fF
+Setup uncertainty             250 ps, and 350 ps between core_clk and axi_clk
+Hold uncertainty              50 ps, and 150 ps between core_clk and axi_clk
+Derate                        0.95 early and 1.05 late, on cells and on nets
+============================= =================================================
+
+The 100 ps added between the two clocks is the skew that the chip may
+leave between their pins (section 3.1).
+
+2.4 Port budgets of hoheria_tcc
+-------------------------------
+
+The input and output delays of the top are given below as maximum and
+minimum, in ns. In mode shift ``scan_en`` and ``test_mode`` are held at 1
+and both resets at 1, so their budgets do not apply there.
+
+=========================================== ====== ======== ============ ============
+Ports                                       Dir    Clock    func         shift
+=========================================== ====== ======== ============ ============
+``dig_*``                                   in     core_clk 3.3 / 0.0    16.0 / 0.0
+``ser_frame``, ``ser_valid``                out    core_clk 4.2 / 0.0    16.0 / 0.0
+``s_axi_*`` inputs                          in     axi_clk  7.5 / 0.0    16.0 / 0.0
+``s_axi_*`` outputs                         out    axi_clk  7.5 / 0.0    16.0 / 0.0
+``scan_in`` other than ``scan_in[2]``       in     core_clk 3.3 / 0.0    16.0 / 0.0
+``scan_out`` other than ``scan_out[2]``     out    core_clk 4.2 / 0.0    16.0 / 0.0
+``scan_in[2]``                              in     axi_clk  3.3 / 0.0    16.0 / 0.0
+``scan_out[2]``                             out    axi_clk  4.2 / 0.0    16.0 / 0.0
+``scan_en``, ``test_mode``                  in     core_clk 3.3 / 0.0    held at 1
+``core_rst_n``                              in     core_clk 3.3 / 0.0    held at 1
+``axi_rst_n``                               in     axi_clk  3.3 / 0.0    held at 1
+=========================================== ====== ======== ============ ============
+
+The path from each reset port to the first stage of its synchronizer is
+also held within one period of its clock (8.333 ns for ``core_rst_n``,
+16.666 ns for ``axi_rst_n``). It has no hold check, because the port may
+change at any time and the synchronizer resolves it.
+
+2.5 Port budgets of tcc_quadrant
+--------------------------------
+
+The partition is timed alone with the budgets below, on ``core_clk``
+only, in ns. The top meets them with its own wires and buffers, so they
+bind no pin of the chip.
+
+===================================================== ====== ============ ============
+Ports                                                 Dir    func         shift
+===================================================== ====== ============ ============
+``dig_*``                                             in     4.0 / 0.0    16.0 / 0.0
+``cfg_*`` inputs                                      in     4.5 / 0.0    16.0 / 0.0
+``rst_sync_n``                                        in     3.0 / 0.0    16.0 / 0.0
+``scan_en``, ``test_mode``, ``scan_in``               in     4.5 / 0.0    16.0 / 0.0
+``cfg_ack``, ``cfg_rdata``, ``cfg_busy``, ``cell_*``  out    4.5 / 0.0    16.0 / 0.0
+``scan_out``                                          out    4.5 / 0.0    16.0 / 0.0
+===================================================== ====== ============ ============
+
+3 Clocks
+========
+
+3.1 Periods and pin skew
+------------------------
+
+The two clocks and their periods in each mode are given below.
+
+=========== ========== ======= ==================================================
+Clock       func       shift   Source
+=========== ========== ======= ==================================================
+core_clk    8.333 ns   40 ns   chip clock generator, 120 MHz
+axi_clk     16.666 ns  40 ns   core_clk divided by 2, rising edges aligned with
+                               core_clk
+=========== ========== ======= ==================================================
+
+Transfers between the two clocks are single-cycle paths without
+synchronizers. The chip must therefore bring both clocks to the block's
+pins with at most 100 ps of skew in either direction (section 4.5 of the
+interface document). The block's constraints carry exactly that skew in
+both modes, as the 100 ps added to the uncertainty between the clocks.
+
+3.2 Insertion delay
+-------------------
+
+The clock arrivals inside the block are given below at the slow corner
+(1.08 V, 125 C) and the fast corner (1.32 V, -40 C), as the level figures
+of runs t15 and q09 give them. Each entry is the mean over the sinks, with
+the earliest and latest in parentheses, in ns.
+
+=================================================== ===== ===== ====================== ======================
+From the pin to                                     Run   Sinks Slow                   Fast
+=================================================== ===== ===== ====================== ======================
+hoheria_tcc ``core_clk``, top flip-flops            t15   3,348 3.987 (3.830, 4.204)   1.871 (1.748, 1.964)
+hoheria_tcc ``core_clk``, partition clock pins      t15   4     1.952 (1.792, 2.196)   0.958 (0.908, 1.011)
+hoheria_tcc ``axi_clk``, flip-flops                 t15   97    4.009 (3.997, 4.020)   1.715 (1.702, 1.728)
+tcc_quadrant ``core_clk``, flip-flops               q09   2,789 1.879 (1.781, 1.997)   0.832 (0.781, 0.925)
+tcc_quadrant ``core_clk``, memory clock pins        q09   4     1.400 (1.311, 1.486)   0.610 (0.564, 0.649)
+=================================================== ===== ===== ====================== ======================
+
+A partition register is reached from the top's ``core_clk`` pin through
+the partition clock pin, so its arrival is the sum of the second and the
+fourth rows.
+
+The mean arrival at the registers behind the ports, as sign-off measured
+it at every corner, is given below in ns. The typical corner is 1.20 V
+and 25 C. Port skew is the largest distance of one port register from
+that mean.
+
+============================== ===== ========= ====== ====== ====== =================
+Clock                          Run   Registers Slow   Typ    Fast   Port skew, slow
+============================== ===== ========= ====== ====== ====== =================
+hoheria_tcc ``core_clk``       t15   133       4.074  2.619  1.828  0.084
+hoheria_tcc ``axi_clk``        t15   93        4.034  2.508  1.705  0.012
+tcc_quadrant ``core_clk``      q09   2,789     1.879  1.209  0.832  0.118
+============================== ===== ========= ====== ====== ====== =================
+
+The Liberty views of section 9 count their setup, hold and clock-to-output
+arcs from the clock pins, so these arrivals are part of the arcs. The
+chip balances the registers that exchange data with the block against
+them.
+
+4 Resets
+========
+
+Each clock has its own active-low reset port. Assertion and release are
+both taken through a two-stage synchronizer in the reset's own domain, so
+the chip may drive a reset port without regard to the clocks. Both clocks
+must run while a reset is held. The two resets are given below.
+
+============== ======== ============================ =======================
+Port           Domain   Minimum length               Takes effect after
+============== ======== ============================ =======================
+``core_rst_n`` core_clk 8 core_clk cycles            4 core_clk cycles
+``axi_rst_n``  axi_clk  4 axi_clk cycles             2 axi_clk cycles
+============== ======== ============================ =======================
+
+The core reset takes two cycles longer than its synchronizer, because two
+more core stages let the AXI slave see a core reset before it takes
+effect. The minimum length covers these stages and leaves the core in
+reset for at least two axi cycles.
+
+Each reset alone has the effect given below. Section 4.4 of the interface
+document states the outcome exactly.
+
+==================== ==========================================================
+Reset                Effect
+==================== ==========================================================
+``core_rst_n`` alone Clears RUN, STATUS, WINDOW, the gains and every pipeline
+                     register, the partitions' own included. Crossings inside the
+                     block are lost and the next frame has COUNT 0. An AXI
+                     transfer that was accepted and not yet answered completes
+                     with SLVERR. No new transfer is accepted until 4 core
+                     cycles after the port rises.
+``axi_rst_n`` alone  Clears the AXI slave. READY outputs are low until 2 axi
+                     cycles after the port rises. A transfer already passed to
+                     the core completes there without a response. Core
+                     registers and traffic are unchanged.
+Both                 The effects of both. The coefficient memories keep their
+                     contents.
+==================== ==========================================================
+
+AWREADY, WREADY and ARREADY are low while either domain is in reset, and
+no channel word is accepted while the core domain is in reset. In mode
+shift both resets must be held at 1, because ``test_mode`` then passes
+each reset port straight through its synchronizer.
+
+5 Scan
+======
+
+Every flip-flop of the block is a scan flip-flop. They form eleven chains,
+and no chain crosses a clock domain, so the chains need no lockup latch.
+Only modes func and shift are timed, with the pins held as shown below.
+
+======= =========== ============= ============================= ===================
+Mode    ``scan_en`` ``test_mode`` ``core_rst_n``, ``axi_rst_n`` Clocks
+======= =========== ============= ============================= ===================
+func    0           0             as in section 4               8.333 and 16.666 ns
+shift   1           1             1                             40 ns each (25 MHz)
+======= =========== ============= ============================= ===================
+
+With ``test_mode`` at 1 every clock gate is held open. In shift both
+clocks run at 25 MHz with rising edges aligned, and the 100 ps limit of
+section 3.1 still applies.
+
+The chains of run t15 are listed below. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``.
+
+====== ===================== ======== ==========
+Chain  Registers             Clock    Length
+====== ===================== ======== ==========
+0      top logic             core_clk 1,674
+1      top logic             core_clk 1,674
+2      top logic             axi_clk  97
+3 + 2N quadrant N, chain 0   core_clk 1,307
+4 + 2N quadrant N, chain 1   core_clk 1,482
+====== ===================== ======== ==========
+
+The eleven chains hold 14,601 flip-flops, and the longest sets the shift
+length of one load at 1,674 cycles. The scan flush simulation shifted
+through every chain of the final netlists of runs t15 and q09 (partition
+chains of 1,307 and 1,482) and passed.
+
+6 Supplies
+==========
+
+6.1 Supply pins
+---------------
+
+The block has one supply net ``VDD`` and one ground net ``VSS``. Their pins
+are TopMetal1 straps, 4.00 um wide and running north to south. A VSS strap
+and a VDD strap 13.12 um east of it form a pair, and the pairs repeat
+every 78.72 um (six periods of the reserved TopMetal1 tracks). Each strap
+stands midway between two reserved tracks (section 7). The straps of both
+levels are given below, from runs t15 and q09, with N from 0 to 3 and n
+from 0 to 12.
+
+============ ===== ==== ============================== ====== ==================================
+Level        Run   Net  Strap centre x (um)            Straps Pin shapes in y (um)
+============ ===== ==== ============================== ====== ==================================
+hoheria_tcc  t15   VSS  34.44 + 1023.36 N + 78.72 n    52     0 to 34.65 and 1439.55 to 1678.32
+hoheria_tcc  t15   VDD  47.56 + 1023.36 N + 78.72 n    52     0 to 34.52 and 1439.68 to 1678.32
+tcc_quadrant q09   VSS  21.32 + 78.72 n                13     0 to 1398.60
+tcc_quadrant q09   VDD  34.44 + 78.72 n                13     0 to 1398.60
+============ ===== ==== ============================== ====== ==================================
+
+Each strap of the top continues a partition strap through the south
+margin and the strip, so the two levels form one set of north-south
+straps. Over a partition the strap is the partition's own pin, which
+lies under the obstruction of the top's LEF. The channels between the
+partitions carry no strap.
+
+6.2 Connection from the chip
+----------------------------
+
+TopMetal2 carries no shape of the block, and the routed wire length on it
+is zero at both levels (runs q09 and t15). The chip joins the straps with
+its own TopMetal2 straps running east to west and TopVia2 vias onto the
+pin shapes in the strip and in the south margin. Every strap of both nets
+should be joined, because the drop below was computed with every pin
+shape held at the ideal supply (208 shapes per net at the top, 39 in the
+partition).
+
+6.3 Static IR drop
+------------------
+
+The static drop of each level at the power of the sustained workload is
+given below, with the specification's share of the 3% per rail for each
+level.
+
+================================= ===== ================= ================= =====
+Level                             Run   VDD               VSS               Limit
+================================= ===== ================= ================= =====
+tcc_quadrant                      q09   0.114% (1.37 mV)  0.087% (1.04 mV)  2.0%
+hoheria_tcc, own grid             t15   0.076% (0.909 mV) 0.066% (0.793 mV) 1.0%
+Both levels, worst of each added  t15   0.190%                              3.0%
+================================= ===== ================= ================= =====
+
+The chip's own drop from its supply to the TopMetal1 pins comes on top of
+these figures and is not part of them.
+
+6.4 Power
+---------
+
+The power of the sustained workload is given below. It was computed at
+the typical corner (1.20 V, 25 C) in mode func, on the testbench's
+workload run (seed 1, 44,621 ns) at 120 MHz and 60 MHz.
+
+============================== ===== ========== ================================================
+Part                           Run   Power (mW) Made up of (mW)
+============================== ===== ========== ================================================
+One tcc_quadrant               q09   17.02      clock network 7.93, registers 6.64, logic 1.92,
+                                                memories 0.53
+Top logic of hoheria_tcc       t15   25.83      clock network 14.44, registers 9.11, logic 2.28
+Whole block                    t15   93.93      four partitions 68.10, top logic 25.83
+============================== ===== ========== ================================================
+
+The top counts each partition with the 17.02 mW of run q09. Leakage is
+0.006 mW in a partition and 0.007 mW in the top logic. The activity comes
+from a simulation without cell delays, so glitch power is left out.
+
+7 Reserved tracks
+=================
+
+The chip routes its bias and slow-control nets on tracks that the block
+keeps free. One TopMetal1 track in four is free over the whole of
+``hoheria_tcc``, partitions included, and one Metal5 track in four over
+each partition. TopMetal2 is left to the chip in full. No shape of the
+block, supply straps included, comes nearer to the centre line of a
+reserved track than the keep-out below, so the chip can route a
+minimum-width wire on each of them.
+
+========= ================= ========== ===== ====== ====== ====================================== ===============================
+Layer     Over              Direction  Pitch Period Offset Centre lines (um)                      Keep-out (um)
+========= ================= ========== ===== ====== ====== ====================================== ===============================
+TopMetal1 hoheria_tcc       vertical   3.28  13.12  1.64   x = 1.64 + 13.12 k, k = 0 to 312       2.46
+Metal5    each tcc_quadrant horizontal 0.42  1.68   0.00   y = 1.68 k from the partition's        0.31, and 0.34 for shapes 0.39 um
+                                                           origin, k = 0 to 832                   wide or more, 0.70 from 10 um
+========= ================= ========== ===== ====== ====== ====================================== ===============================
+
+Offsets and positions count from the origin of the level named. In the
+coordinates of ``hoheria_tcc`` the Metal5 tracks over ``u_quadrantN`` lie
+at y = 37.80 + 1.68 k, between x = 13.12 + 1023.36 N and x = 1015.36 +
+1023.36 N. The partitions stand on multiples of 13.12 um, so the TopMetal1
+pattern that each partition keeps from its own origin is the top's. The
+Metal5 of the strip and of the south margin is the top's own routing
+layer and has no reserved tracks.
+
+The rule reports of runs q09 and t15 find no shape on a reserved Metal5
+or TopMetal1 track at either level.
+
+The hand-off LEF obstructs each layer that its level uses across the
+outline, except a channel of the keep-out's width along every reserved
+track: TopMetal1 over the whole of ``hoheria_tcc`` and Metal5 over each
+partition. The chip's router therefore sees the reserved tracks as free
+and every other place on those layers as taken. The partition's own LEF
+keeps TopMetal1 closed, since the top must not route there. The channels
+are cut with the minimum-width keep-out (0.31 um on Metal5), so a router
+that spaces a wire from an obstruction by the obstruction's drawn width
+may find the Metal5 channels about 0.03 um narrow; the routed layout
+itself keeps wide shapes 0.34 um from each centre line.
+
+8 Antennas at the ports
+=======================
+
+Every net inside the block passes the antenna check of sign-off at both
+levels (runs q09 and t15). The top places an antenna diode
+(``sg13g2_antennanp``) beside each partition input and beside each gate
+that a partition output drives, because the partition's abstract carries
+no antenna areas for the router. The antenna repair on the top's global
+routes adds diodes where a net is still over.
+
+The hand-off LEF of each level carries the areas that the chip's antenna
+check needs for its wires to the pins. Every connected input has
+ANTENNAGATEAREA, the total gate area that its net reaches inside the
+level. Every output has ANTENNADIFFAREA, the diffusion area of its driver.
+A diode on the net of either kind adds its diffusion area. An input that
+the level leaves unconnected carries no area. ``make handoff`` takes the
+values from the routed database and the library LEFs, so they belong to
+the run recorded in the manifest.
+
+Sign-off's check at the top does not see the gates behind the partition's
+inputs. A stricter copy of the kit's antenna deck, which counts a diode
+only where it joins the gate on the layers made so far, was run once by
+hand on the merged GDS of run t15. It found two gates just over the ratio
+of 200, at 200.25 (the input of a top hold buffer) and 200.97 (inside the
+partition). This deck is no check of the project.
+
+9 Hand-off views
+================
+
+``make handoff`` builds both levels where needed, runs the rule report,
+writes the views into ``build/handoff/<level>/`` for ``tcc_quadrant`` and
+``hoheria_tcc``, and checks them. Every view is made by the run recorded
+in the manifest (``build/handoff/manifest.txt``, which also holds the
+commit and the SHA-256 of every source and view). The name of the run is
+given as ``HANDOFF_RUN``. The figures of this document come from runs q09
+and t15. The views of each level are listed below, where ``<corner>`` is
+slow, typ or fast.
+
+========================================= ===================================================
+File                                      Content
+========================================= ===================================================
+``<level>.gds``                           Layout. The top's GDS holds the partition's layout
+                                          at its four places.
+``<level>.lef``                           Abstract with pins, obstructions and the antenna
+                                          areas of section 8
+``<level>_<corner>.lib``                  Timing model, without driving cells or loads. The
+                                          top's is made with the partition's hand-off
+                                          Liberty of the same corner.
+``<level>.v``                             Netlist without fill cells
+``<level>_pg.v``                          Netlist without fill cells, with supply ports
+``<level>_<corner>.spef``                 Parasitics from the kit's extraction rules, with
+                                          capacitance scaled by 1.12 (slow), 1.00 (typ) and
+                                          0.88 (fast)
+``<level>_<mode>_<corner>.sdc``           Stand-alone constraints of mode func or shift, with
+                                          the corner's clock arrival added to the port
+                                          delays, so that no pin inside the level is named
+``<level>_pins.txt``                      Pin order read from the database, with the edge,
+                                          place, layer and centre of every pin
+``<level>_rule_report.txt``               Rule report of the database
+========================================= ===================================================
+
+The three corners are given below, named as in sign-off.
+
+====== ======= ===========
+Corner Supply  Temperature
+====== ======= ===========
+slow   1.08 V  125 C
+typ    1.20 V  25 C
+fast   1.32 V  -40 C
+====== ======= ===========
+
+The check (``make handoff-check``) times each level at each corner from
+its database and hand-off SPEF, and holds the Liberty views to that
+timing. It also holds the views to each other and to the committed pin
+order, and the partition's layout in the top's GDS to the places of the
+top's database. It fails when any of these differ.
+
+Runs q09 and t15 end SIGNOFF PASS at both levels. The block is not yet
+signed off, because two of the specification's own figures still miss:
+
+- The rule reports list 634 exceptions in the partition (run q09) and
+  1,026 in the top (run t15). They are clock trunk pieces on Metal2 and
+  Metal3 and antenna diodes against padded cells, and none is on a
+  reserved track.
+- The ``axi_clk`` registers that exchange data with ``core_clk`` arrive
+  0.144 ns before the ``core_clk`` registers at the fast corner, against
+  100 ps (run t15, level figures).
