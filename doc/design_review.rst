@@ -191,5 +191,7 @@ each reading. Bench runs are named by their ``+test`` argument.
        delayed past the core_clk registers' estimated arrival after the
        tree (runs t04, t10); sign-off timing of the top (runs t10, t13,
        t15) reads the extra uncertainty and finds no hold miss between
-       the clocks, but axi_clk registers still lead by 0.123 ns at the
-       fast corner (run t15); open
+       the clocks; the level figures now judge the balance of the
+       registers that cross at each corner, and find run t15's axi_clk
+       registers 0.144 ns ahead at the fast corner (+0.039 ns at slow);
+       open

@@ -4,6 +4,7 @@
 
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_THREADS  ?= 8
+TRUNK_ROUTE   ?= 0
 PROJECT_DIR   := $(abspath .)
 RULES_DIR     := $(PROJECT_DIR)/build/rules
 NOTES_DIR     := $(PROJECT_DIR)/build/flow_notes
@@ -47,7 +48,7 @@ QUADRANT_STAMPS  := $(QUADRANT_WORK)/stamps
 QUADRANT_ORFS    := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                     DESIGN_CONFIG=$(PROJECT_DIR)/flow/tcc_quadrant/config.mk \
                     WORK_HOME=$(QUADRANT_WORK) RULES_DIR=$(RULES_DIR) \
-                    NUM_CORES=$(FLOW_THREADS) TMPDIR=/tmp
+                    NUM_CORES=$(FLOW_THREADS) TMPDIR=/tmp TRUNK_ROUTE=$(TRUNK_ROUTE)
 
 QUADRANT_RTL      = $(shell python3 -c 'import json;print(" ".join(json.load(open("designs/tcc_quadrant.json"))["files"]))')
 QUADRANT_SETTINGS = flow/tcc_quadrant/config.mk flow/tcc_quadrant/setup.tcl $(filter-out flow/lib/top.tcl,$(wildcard flow/lib/*.tcl)) \
@@ -86,12 +87,17 @@ $(QUADRANT_STAMPS)/cts.sha: FORCE $(QUADRANT_RESULTS)/3_place.odb
 $(QUADRANT_RESULTS)/4_cts.odb: $(QUADRANT_STAMPS)/cts.sha
 	$(QUADRANT_ORFS) do-4_1_cts do-4_cts
 
-# global route with repair and antennas, detailed route, fill cells
+# global route with repair and antennas, clock trunks with TRUNK_ROUTE=1,
+# detailed route, fill cells
 $(QUADRANT_STAMPS)/route.sha: FORCE $(QUADRANT_RESULTS)/4_cts.odb
-	$(call update_stamp,$@,$(QUADRANT_STAMPS)/cts.sha flow/tcc_quadrant/route.tcl)
+	$(call update_stamp,$@,$(QUADRANT_STAMPS)/cts.sha flow/tcc_quadrant/route.tcl flow/lib/antenna.tcl <(echo TRUNK_ROUTE=$(TRUNK_ROUTE)))
 
 $(QUADRANT_RESULTS)/5_route.odb: $(QUADRANT_STAMPS)/route.sha
-	$(QUADRANT_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(QUADRANT_ORFS) do-5_1_grt
+	$(if $(filter 1,$(TRUNK_ROUTE)),$(QUADRANT_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/trunk_step.tcl RUN_LOG_NAME_STEM=5_1_trunk)
+	$(QUADRANT_ORFS) do-5_2_route
+	$(if $(filter 1,$(TRUNK_ROUTE)),$(QUADRANT_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/antenna_step.tcl RUN_LOG_NAME_STEM=5_2_antenna)
+	$(QUADRANT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, parasitics report and GDS
 $(QUADRANT_STAMPS)/final.sha: FORCE $(QUADRANT_RESULTS)/5_route.odb
@@ -130,7 +136,7 @@ QUADRANT_ROUTED_VIEWS  := $(addprefix $(QUADRANT_VIEW_DIR)/,tcc_quadrant.lef tcc
 
 QUADRANT_VIEW_SESSION = env VIEW_DATABASE=$(QUADRANT_RESULTS)/6_final.odb \
                         VIEW_SDC=$(PROJECT_DIR)/constraints/tcc_quadrant.sdc \
-                        VIEW_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+                        VIEW_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
                         VIEW_DIR=$(QUADRANT_VIEW_DIR) \
                         openroad -no_init -exit -threads $(FLOW_THREADS)
 
@@ -180,7 +186,8 @@ rule-report: $(QUADRANT_RESULTS)/6_final.odb $(RULES_DIR)/rules.tcl
 	exit $$status
 
 # The report must fail on the partition's database before routing, whose
-# clock trunk nets have no wires, and on a database that is missing.
+# clock trunk nets have no wires, on the routed database with a trunk net
+# run 5 um sideways on Metal3, and on a database that is missing.
 RULE_NEGATIVE_DIR := $(PROJECT_DIR)/build/checks/negative
 
 rule-report-negative:
@@ -188,10 +195,15 @@ rule-report-negative:
 	! LEVEL=tcc_quadrant DATABASE=$(QUADRANT_RESULTS)/4_cts.odb REPORT=$(RULE_NEGATIVE_DIR)/rule_cts.txt \
 	  $(RULE_REPORT) scripts/rule_report.tcl > $(RULE_NEGATIVE_DIR)/rule_cts.log 2>&1
 	grep -q 'is not routed' $(RULE_NEGATIVE_DIR)/rule_cts.txt
+	DATABASE=$(QUADRANT_RESULTS)/6_final.odb NET=core_clk LAYER=Metal3 OUT=$(RULE_NEGATIVE_DIR)/trunk_sideways.odb \
+	  $(RULE_REPORT) scripts/trunk_negative.tcl > $(RULE_NEGATIVE_DIR)/trunk_sideways.log 2>&1
+	! LEVEL=tcc_quadrant DATABASE=$(RULE_NEGATIVE_DIR)/trunk_sideways.odb REPORT=$(RULE_NEGATIVE_DIR)/rule_sideways.txt \
+	  $(RULE_REPORT) scripts/rule_report.tcl > $(RULE_NEGATIVE_DIR)/rule_sideways.log 2>&1
+	grep -q 'core_clk has a Metal3 wire' $(RULE_NEGATIVE_DIR)/rule_sideways.txt
 	! LEVEL=tcc_quadrant DATABASE=$(RULE_NEGATIVE_DIR)/absent.odb REPORT=$(RULE_NEGATIVE_DIR)/rule_absent.txt \
 	  $(RULE_REPORT) scripts/rule_report.tcl > $(RULE_NEGATIVE_DIR)/rule_absent.log 2>&1
 	grep -q 'absent.odb is not readable' $(RULE_NEGATIVE_DIR)/rule_absent.log
-	@echo "rule report negative: both broken inputs were refused"
+	@echo "rule report negative: all three broken inputs were refused"
 
 # ============================================================================
 # Layout picture

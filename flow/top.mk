@@ -29,7 +29,7 @@ TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_ORFS    := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(PROJECT_DIR)/flow/hoheria_tcc/config.mk \
                WORK_HOME=$(TOP_WORK) RULES_DIR=$(RULES_DIR) \
-               NUM_CORES=$(FLOW_THREADS) TMPDIR=/tmp
+               NUM_CORES=$(FLOW_THREADS) TMPDIR=/tmp TRUNK_ROUTE=$(TRUNK_ROUTE)
 
 TOP_RTL      = $(shell python3 -c 'import json;print(" ".join(json.load(open("designs/hoheria_tcc.json"))["files"]))')
 TOP_SETTINGS = flow/hoheria_tcc/config.mk flow/hoheria_tcc/setup.tcl $(wildcard flow/lib/*.tcl) \
@@ -70,12 +70,17 @@ $(TOP_STAMPS)/cts.sha: FORCE $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 
-# partition pin antennas, global route with repair, detailed route, fill
+# partition pin antennas, global route with repair, clock trunks with
+# TRUNK_ROUTE=1, detailed route, fill
 $(TOP_STAMPS)/route.sha: FORCE $(TOP_RESULTS)/4_cts.odb
-	$(call update_stamp,$@,$(TOP_STAMPS)/cts.sha flow/hoheria_tcc/route.tcl flow/hoheria_tcc/antenna.tcl)
+	$(call update_stamp,$@,$(TOP_STAMPS)/cts.sha flow/hoheria_tcc/route.tcl flow/lib/antenna.tcl <(echo TRUNK_ROUTE=$(TRUNK_ROUTE)))
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.sha
-	$(TOP_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(TOP_ORFS) do-5_1_grt
+	$(if $(filter 1,$(TRUNK_ROUTE)),$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/trunk_step.tcl RUN_LOG_NAME_STEM=5_1_trunk)
+	$(TOP_ORFS) do-5_2_route
+	$(if $(filter 1,$(TRUNK_ROUTE)),$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/antenna_step.tcl RUN_LOG_NAME_STEM=5_2_antenna)
+	$(TOP_ORFS) do-5_3_fillcell do-5_route.sdc
 
 # timing ECO round on the extracted routed top (eco.tcl): reads
 # 5_3_fillcell.odb, writes 5_route.odb only once it has ended

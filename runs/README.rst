@@ -47,4 +47,9 @@ t13   hoheria_tcc      sign-off        f1a5c65     +0.121  0       +0.046 0     
 t14   hoheria_tcc      sign-off OPEN   ada987d     +0.121  0       +0.046 0        0       447,230     s02_make_signoff.rst
 q09   tcc_quadrant     sign-off PASS   f0e7a70     +0.210  0       +0.041 0        0       398,595     s02_make_signoff.rst
 t15   hoheria_tcc      sign-off PASS   f0e7a70     +0.119  0       +0.059 0        0       447,290     s02_make_signoff.rst
+c02   both             trunk classes   f0e7a70     n/a     n/a     n/a    n/a      n/a     n/a         c02_clock_trunk.rst
+q10   tcc_quadrant     detailed route  this record n/a     n/a     n/a    0        0       n/a         c02_clock_trunk.rst
+q11   tcc_quadrant     detailed route  this record n/a     n/a     n/a    0        0       n/a         c02_clock_trunk.rst
+t16   hoheria_tcc      detailed route  this record n/a     n/a     n/a    0        0       n/a         c02_clock_trunk.rst
+h01   both             hand-off views  this record n/a     n/a     n/a    n/a      n/a     n/a         h01_handoff.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

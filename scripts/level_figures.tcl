@@ -164,6 +164,46 @@ if {"clocks" in $sections} {
 }
 
 # ============================================================================
+# Balance of the two clocks at the top
+# ============================================================================
+
+# The registers that cross between axi_clk and core_clk are those of every
+# path from one clock to the other. The mean arrival of the axi_clk ones
+# must lie within 0.1 ns of the core_clk ones at each corner.
+if {"clocks" in $sections && [llength [get_clocks -quiet axi_clk]] && [llength [get_clocks -quiet core_clk]]} {
+  set crossing [dict create axi_clk {} core_clk {}]
+  foreach {from to} {axi_clk core_clk core_clk axi_clk} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                 -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path $paths {
+      foreach {point clock} [list [get_property $path startpoint] $from [get_property $path endpoint] $to] {
+        set inst [$point instance]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects $inst -filter "is_clock"] {
+          dict set crossing $clock [get_full_name $pin] $pin
+        }
+      }
+    }
+  }
+  set means {}
+  foreach clock {axi_clk core_clk} {
+    set pins [dict values [dict get $crossing $clock]]
+    if {![llength $pins]} {
+      error "level_figures: no $clock register crosses to the other clock"
+    }
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    }
+    lappend means [expr {$total / [llength $pins]}]
+    say [format "  %-22s %9.3f  %-30s" "$clock crossing" [lindex $means end] "mean of [llength $pins] registers, ns"]
+  }
+  set balance [expr {[lindex $means 0] - [lindex $means 1]}]
+  at_most "axi_clk - core_clk" [expr {abs($balance)}] [format "|%+.3f| ns at crossing registers" $balance] 0.10
+}
+
+# ============================================================================
 # Static IR drop
 # ============================================================================
 

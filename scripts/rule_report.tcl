@@ -52,38 +52,6 @@ proc um {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
 }
 
-# Every shape of a routed wire as {layer via x1 y1 x2 y2}, via boxes on
-# their own layers.
-proc wire_shapes {wire} {
-  set shapes {}
-  set paths [odb::dbWirePathItr]
-  set path  [odb::dbWirePath]
-  set item  [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [odb::dbWirePathShape_shape_get $item]
-      if {![$shape isVia]} {
-        lappend shapes [list [[$shape getTechLayer] getName] 0 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set outline [$via getBBox]
-      set x [expr {[$shape xMin] - [$outline xMin]}]
-      set y [expr {[$shape yMin] - [$outline yMin]}]
-      foreach box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-        lappend shapes [list [$layer getName] 1 [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-      }
-    }
-  }
-  return $shapes
-}
 
 # ============================================================================
 # Clock trunks
@@ -160,23 +128,43 @@ foreach net [$block getNets] {
   }
 }
 
+# A minimum-area patch belongs to the via stack whose landing it covers,
+# up to the length that the specification allows.
 set clock_layers $::rules::clock_layers
+set patch_length [micron_to_dbu 0.75]
 dict set counts clock_trunk_layers 0
 set wires 0
+set patches 0
 foreach net $trunk_nets {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     exception clock_trunk_layers "[$net getName] is not routed"
     continue
   }
-  foreach shape [wire_shapes $wire] {
-    lassign $shape layer via x1 y1 x2 y2
-    if {$via || $layer in $clock_layers} continue
+  set shapes [wire_shapes $wire]
+  foreach shape $shapes {
+    lassign $shape layer kind x1 y1 x2 y2
+    if {$kind == 1 || $layer in $clock_layers} continue
+    if {$kind == 2 && max($x2 - $x1, $y2 - $y1) <= $patch_length} {
+      set landing 0
+      foreach other $shapes {
+        lassign $other other_layer other_kind a1 b1 a2 b2
+        if {$other_kind == 1 && $other_layer eq $layer && $a1 < $x2 && $a2 > $x1 && $b1 < $y2 && $b2 > $y1} {
+          set landing 1
+          break
+        }
+      }
+      if {$landing} {
+        incr patches
+        continue
+      }
+    }
     incr wires
-    exception clock_trunk_layers "[$net getName] has a $layer wire at ([um $x1] [um $y1]) ([um $x2] [um $y2])"
+    set what [expr {$kind == 2 ? "patch" : "wire"}]
+    exception clock_trunk_layers "[$net getName] has a $layer $what at ([um $x1] [um $y1]) ([um $x2] [um $y2])"
   }
 }
-set clock_summary "[llength $trunk_nets] trunk nets from [join $clock_ports {, }] on [join $clock_layers { and }], $leaf_nets leaf nets not held"
+set clock_summary "[llength $trunk_nets] trunk nets from [join $clock_ports {, }] on [join $clock_layers { and }], $patches patches on stack landings, $leaf_nets leaf nets not held"
 
 # ============================================================================
 # Padding

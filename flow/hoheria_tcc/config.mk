@@ -127,13 +127,29 @@ export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/route.tcl
-export POST_GLOBAL_ROUTE_TCL        = $(LEVEL_DIR)/antenna.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/lib/antenna.tcl
 # Sign-off of run t06 read up to 350 fF against 300 fF on fanout buffers
 # that repair had left at a 20% margin, and run t07 336 fF at 30%, so it
 # keeps 40%.
 export CAP_MARGIN                   = 40
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The padding holds for the diodes that the repair after detailed route
+# places.
+export PRE_DETAIL_ROUTE_TCL         = $(LEVEL_DIR)/setup.tcl
+
+# TRUNK_ROUTE=1 routes the clock trunks alone ahead of detailed route
+# (trunk_step.tcl) and holds them fixed while the other nets are routed.
+# Detailed route then crashes writing access points back to pins of
+# special nets (odb::dbITerm::setAccessPoint), so it keeps those of global
+# route, and the antennas left over are repaired in a step of their own
+# (antenna_step.tcl), which did not yet end cleanly (run q11).
+ifeq ($(TRUNK_ROUTE),1)
+export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/lib/trunk_release.tcl
+export DETAILED_ROUTE_ARGS          = -verbose 1 -drc_report_iter_step 5 -no_pin_access
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+endif
 
 # Plain fill only, because decap cells break Metal1 spacing on this kit.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

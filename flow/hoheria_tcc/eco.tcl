@@ -172,13 +172,24 @@ puts "eco: $touched new, resized, moved or rewired cells; wires of [dict size $c
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 # An ECO's detailed route can stop on a pin without an access point on a
-# net that was not touched (DRT-1231). Then every signal wire is removed and
-# the whole top routed again along its global routes.
+# net that was not touched (DRT-1231). Then every signal wire but the clock
+# trunks' is removed and the whole top routed again along its global
+# routes; the trunks keep the routes of their own step (trunk_step.tcl).
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set trunk_ids [dict create]
+foreach net [trunk::nets $clock_ports] {
+  dict set trunk_ids [$net getId] 1
+}
 if {[catch {detailed_route {*}$route_args} message]} {
   puts "eco: detailed route of the changed nets stopped: $message"
   set removed 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunk_ids [$net getId]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

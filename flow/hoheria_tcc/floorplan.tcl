@@ -158,6 +158,18 @@ place_edge_pins N [dict get $order N] [expr {$middle - $half}] [expr {$middle + 
 # AXI, clocks, resets and scan along the strip
 place_edge_pins W [dict get $order W] [expr {double($strip_y) / $dbu}] [expr {double($core_top) / $dbu}] Metal3
 
+# clock ports on the trunk's Metal5, where place_edge_pins put them
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [[ord::get_db_block] findBTerm [get_full_name $source]]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set along [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    place_pin -pin_name [$port getName] -layer [lindex $::rules::clock_layers end] \
+      -location [list [expr {double([[[ord::get_db_block] getDieArea] xMin]) / $dbu}] $along] \
+      -pin_size [list 1.0 [expr {double([$box yMax] - [$box yMin]) / $dbu}]] -force_to_die_boundary
+  }
+}
+
 if {[llength [dict get $order E]]} {
   error "floorplan: the top has no east pins"
 }

@@ -80,3 +80,16 @@ set ::env(SLEW_MARGIN) 50
 # left out here; antenna.tcl repairs after global route and legalizes with
 # the padding.
 unset -nocomplain ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+
+# ============================================================================
+# Room for the trunk's via stacks
+# ============================================================================
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+trunk::clear_stacks [trunk::nets $clock_ports]
+check_placement -verbose

@@ -1,5 +1,5 @@
 # ============================================================================
-# antenna.tcl : antenna repair on the global routes of the top
+# antenna.tcl : antenna repair on the global routes
 # ============================================================================
 
 # Sourced after global route and its timing repair. Run t10's detailed
@@ -10,7 +10,7 @@
 # antenna ratio for the difference between guides and wires, so that the
 # repair after detailed route finds little or nothing left.
 
-source [file dirname [info script]]/setup.tcl
+source $::env(LEVEL_DIR)/setup.tcl
 
 set ratio_margin 30
 set iterations   5

@@ -188,3 +188,56 @@ proc reserved_intrusions {layer} {
   }
   return $found
 }
+
+# ============================================================================
+# Routed wires
+# ============================================================================
+
+# Every shape of a routed wire as {layer kind x1 y1 x2 y2}: kind 0 for a
+# wire, 1 for a via box on its own layer, 2 for a patch that the router
+# added for minimum area, which the path iterator leaves out.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set item  [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      if {![$shape isVia]} {
+        lappend shapes [list [[$shape getTechLayer] getName] 0 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set outline [$via getBBox]
+      set x [expr {[$shape xMin] - [$outline xMin]}]
+      set y [expr {[$shape yMin] - [$outline yMin]}]
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        lappend shapes [list [$layer getName] 1 [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+  }
+  # A patch is stored as offsets from the last point, on the current layer.
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set x 0
+  set y 0
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      set index [$decoder getJunctionId]
+      lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] dx1 dy1 dx2 dy2
+      lappend shapes [list [[$decoder getLayer] getName] 2 [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                        [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+  }
+  return $shapes
+}

@@ -333,6 +333,30 @@ foreach memory $memories {
   puts [format "clock: %s at %.3f ns, was %.3f, read registers at %.3f, lead %.3f" \
           $name $after $before $register_mean [expr {$register_mean - $after}]]
 }
+
+# A memory on a net that also feeds tree cells would join the trunk at its
+# Metal2 clock pin on the memory's edge, where no via stack to the trunk
+# fits. Such a memory gets a buffer of its own below the net.
+set own 0
+foreach memory $memories {
+  set clock_pin [memory_clock_pin $memory]
+  set db_pin [sta::sta_to_db_pin $clock_pin]
+  set shared 0
+  foreach pin [[$db_pin getNet] getITerms] {
+    if {$pin ne $db_pin && [$pin isInputSignal] && [trunk::tree_cell $pin]} {
+      set shared 1
+    }
+  }
+  if {!$shared} continue
+  set box [$db_pin getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $clock_pin] \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu - 6.0}]] \
+    -buffer_name clkbuf_memory_$own -net_name clknet_memory_$own
+  incr own
+  estimate_parasitics -placement
+  puts [format "clock: %s on a buffer of its own at %.3f ns" [get_full_name $memory] [late_arrival $clock_pin]]
+}
 global_connect
 
 # ============================================================================

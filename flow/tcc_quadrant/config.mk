@@ -102,6 +102,7 @@ export SETUP_SLACK_MARGIN     = 0.2
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/lib/antenna.tcl
 
 # The shared write-data nets run to all four channels. Extracted, they
 # came out up to 14 % over the estimate of global routing, so repair keeps
@@ -113,6 +114,22 @@ export CAP_MARGIN                   = 20
 export SLEW_MARGIN                  = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The padding holds for the diodes that the repair after detailed route
+# places.
+export PRE_DETAIL_ROUTE_TCL         = $(LEVEL_DIR)/setup.tcl
+
+# TRUNK_ROUTE=1 routes the clock trunks alone ahead of detailed route
+# (trunk_step.tcl) and holds them fixed while the other nets are routed.
+# Detailed route then crashes writing access points back to pins of
+# special nets (odb::dbITerm::setAccessPoint), so it keeps those of global
+# route, and the antennas left over are repaired in a step of their own
+# (antenna_step.tcl), which did not yet end cleanly (run q11).
+ifeq ($(TRUNK_ROUTE),1)
+export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/lib/trunk_release.tcl
+export DETAILED_ROUTE_ARGS          = -verbose 1 -drc_report_iter_step 5 -no_pin_access
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+endif
 
 # Plain fill only, because decap cells break Metal1 spacing on this kit.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -164,14 +164,16 @@ set middle  [expr {$die_width / 2}]
 # dig_ words east of the memory column, beside the lane bands
 place_edge_pins S [dict get $order S] [expr {double($column_east) / $dbu}] $core_x2 Metal2
 
-# clock pin at the middle of the north edge, the rest on either side
+# clock pin at the middle of the north edge on the trunk's Metal4, the rest
+# on either side
 set north [dict get $order N]
 set clock_index -1
 foreach name $clocks {
   set found [lsearch -exact $north $name]
   if {$found >= 0} {
     set clock_index $found
-    place_pin -pin_name $name -layer Metal2 -location [list $middle $die_height] -pin_size {0.4 1.0} -force_to_die_boundary
+    place_pin -pin_name $name -layer [lindex $::rules::clock_layers 0] -location [list $middle $die_height] \
+      -pin_size {0.4 1.0} -force_to_die_boundary
   }
 }
 if {$clock_index < 0} {

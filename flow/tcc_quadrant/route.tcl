@@ -66,7 +66,21 @@ foreach name {Metal2 Metal4} {
 # Antennas
 # ============================================================================
 
-# Antenna repair at global route places its diodes without the padding, and
-# the stage's check_placement then stops the run. Detailed route repairs
-# antennas instead.
+# The stage's own antenna repair at global route places its diodes without
+# the padding, and its check_placement then stops the run. It is left out
+# here; antenna.tcl repairs after global route and legalizes with the
+# padding.
 unset -nocomplain ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+
+# ============================================================================
+# Room for the trunk's via stacks
+# ============================================================================
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+trunk::clear_stacks [trunk::nets $clock_ports]
+check_placement -verbose

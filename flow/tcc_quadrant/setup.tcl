@@ -6,6 +6,7 @@ set flow_lib [file normalize [file dirname [info script]]/../lib]
 source $flow_lib/rules.tcl
 source $flow_lib/scan.tcl
 source $flow_lib/pins.tcl
+source $flow_lib/trunk.tcl
 load_rules
 
 # ============================================================================

@@ -12,28 +12,29 @@ hardened once and placed four times, and the top `hoheria_tcc`.
 
 ![Routed top, run t15](runs/pictures/t15_hoheria_tcc_route.png)
 
-**Status: not signed off. The `signoff` command ends SIGNOFF PASS at
-both levels (runs q09 and t15, flow of commit f0e7a70), but two of the
-specification's own figures miss, and both stand in signoff/pending: the
-rule report is not clean (partition 634 and top 1,026 exceptions: clock
-trunk pieces on Metal2/Metal3 and antenna diodes against padded cells),
-and axi_clk's port registers lead core_clk's by 0.123 ns at the fast
-corner against 100 ps. RTL frozen.** The locked limits now also hold
-each level's outline as a goal on `die_area_um2` (partition 1,401,733
-um2, top 6,878,964 um2); the outlines of q09 and t15 (1,401,732.864 and
-6,878,963.75 um2) meet them.
-`make signoff RECORD=1` ran at f0e7a70 in the clone of the clean run of
-f1a5c65, so that its content stamps rebuilt the top from its floorplan
-and kept synthesis and the partition; the partition's and the top's whole
-sign-off runs (DRC of the top without the kit's extra rules, as at a
-release) both end SIGNOFF PASS, and every project check passes but the
-rule report (runs/s02_make_signoff.rst). The last run from a clean
-checkout is that of f1a5c65 (runs q08 and t13, 116 minutes on 8
-threads): the partition passed, and the top's only miss, two scan ports
-without buffers, stood in signoff/pending (run t14, SIGNOFF OPEN); commit
-f0e7a70 mends that miss. The figures below name their runs;
-runs/README.rst gives the commit of each, and runs/signoff.csv holds the
-figures of q09 and t15.
+**Status: not signed off. The figures below come from the flow of commit
+f0e7a70 (runs q09 and t15), where the `signoff` command ends SIGNOFF PASS
+at both levels, but two of the specification's own figures miss, and both
+stand in signoff/pending: the rule report is not clean (partition 634 and
+top 1,026 exceptions) and the axi_clk registers that cross to core_clk
+arrive 0.144 ns ahead of the core_clk ones at the fast corner, against 100
+ps. RTL frozen.** The flow of this commit has changed since (clock pins on
+the trunk layers, trunk cells placed clear of supply straps, antenna
+repair with the padding on the global routes of both levels, a buffer of
+its own for a memory on a trunk net) and has not yet run to sign-off. Its
+optional trunk routing (`TRUNK_ROUTE=1`) took the partition's
+detailed-routed database to zero rule-report exceptions (run q11), but
+leaves 9 nets over the antenna ratio, which it could not yet repair
+(runs/c02_clock_trunk.rst). The locked limits also hold each level's
+outline as a goal on `die_area_um2`, which the outlines of q09 and t15
+(1,401,732.864 and 6,878,963.75 um2) meet.
+
+The last `make signoff RECORD=1` ran at f0e7a70 in the clone of the clean
+run of f1a5c65, so that its content stamps rebuilt the top from its
+floorplan and kept synthesis and the partition (runs/s02_make_signoff.rst).
+The last run from a clean checkout is that of f1a5c65 (runs q08 and t13,
+116 minutes on 8 threads). runs/README.rst gives the commit of each run,
+and runs/signoff.csv holds the figures of q09 and t15.
 
 ## Targets and results
 
@@ -64,12 +65,13 @@ parasitics (`make flat-timing`).
 | Top IR drop | 1.0% | 0.076% (both levels 0.190%) | t15 |
 | Top LVS / DRC | clean | clean / clean without the kit's extra rules | t15 |
 | Power, whole block, workload, typical | none | 93.93 mW | t15 |
-| axi_clk against core_clk registers | within 100 ps | -0.040 ns slow, -0.123 ns fast (miss at fast) | t15 |
+| axi_clk against core_clk, registers that cross | within 100 ps at each corner | +0.039 ns slow, -0.144 ns fast (miss at fast; port registers -0.040 / -0.123) | t15 |
 | Top clock insertion / skew, core_clk flops, slow | none | 3.987 ns, 0.374 ns | t15 |
 | Flat timing, func, setup / hold | 0 | +0.296 / +0.200 ns slow; +2.360 / +0.036 ns fast | t15 |
 | Scan flush, final netlists | every chain whole | partition 1,307 and 1,482; top 11 chains, 14,601 flip-flops | q09, t15 |
 | Four-state reset simulation, control outputs | no X or Z | 9 ports known | t15 |
-| Rule report exceptions | 0 | partition 634, top 1,026 (clock trunk pieces on Metal2/Metal3 and antenna diodes against padded cells; none on a reserved track) | q09, t15 |
+| Rule report exceptions | 0 | partition 634, top 1,026 (clock trunk pieces on Metal2/Metal3 and antenna diodes against padded cells; none on a reserved track); partition 0 on the detailed-routed database with `TRUNK_ROUTE=1` | q09, t15; q11 |
+| Hand-off views check | every view present and consistent, Liberty within 1% | pass on the views of q09 and t15 (worst arc 0.499%, top fast) | h01 |
 | Partition pitch | multiple of 4 TopMetal1 pitches | 1023.36 um = 78 x 13.12 um | t07 |
 | Channels between partitions | at most 30 um | 21.12 um | t07 |
 | Cells, partition / top, final, no fill | planned 19,000 / 13,000 | 23,110 / 23,822 | q09, t15 |
@@ -80,49 +82,82 @@ parasitics (`make flat-timing`).
 
 Closed at this commit:
 
-- Specification, interface and review table (doc/), reference model,
-  RTL (frozen, section 8.5 of the specification), testbench of ten runs,
-  mutants and coverage at both levels, all in CI. One surviving mutant
-  got a test (run gates_open); the others are listed with their reasons
-  in runs/b03_mutant_survivors.rst.
+- Specification, interface, review table and integration notes (doc/),
+  reference model, RTL (frozen, section 8.5 of the specification),
+  testbench of ten runs, mutants and coverage at both levels, all in CI.
+  One surviving mutant got a test (run gates_open); the others are listed
+  with their reasons in runs/b03_mutant_survivors.rst.
 - Constraints of both levels in modes func and shift.
 - `make signoff` as one command from a clean checkout (runs q08 and t13,
   commit f1a5c65). The partition's sign-off runs beside the top's flow,
   and the top's after both.
-- Partition to GDS and views, SIGNOFF PASS (runs q07, q08, q09).
-- Top to GDS on the partition's views, SIGNOFF PASS (run t15): antenna
-  repair on the global routes (run t12 found why run t11's detailed route
-  stalled), an ECO round on the extracted routed top
-  (flow/hoheria_tcc/eco.tcl), and a buffer in front of each scan output
-  port.
+- Partition to GDS and views, SIGNOFF PASS (runs q07, q08, q09), and top
+  to GDS on the partition's views, SIGNOFF PASS (run t15), with the flow
+  of f0e7a70.
 - Project checks on both final databases: rule report, flat timing,
   level figures, scan flush, four-state reset simulation, each with a
-  negative target that must fail on a broken input.
+  negative target that must fail on a broken input. The rule report now
+  reads the router's minimum-area patches, and allows one on a via stack's
+  own landing up to 0.75 um (specification, section 9.3); its negative
+  run adds a 5 um sideways Metal3 wire to a trunk net and is refused. The
+  level figures judge the balance of the two clocks at each corner.
+- `make handoff`: GDS, LEF with antenna areas and open reserved tracks,
+  Liberty, netlists, SPEF, stand-alone SDC, pin order, rule report and
+  manifest of both levels, with its own check and negative run (run h01,
+  on the views of q09 and t15).
+- Partition timing views extracted with the kit's rules file, the file
+  that sign-off reads (the flow platform's file is byte-identical).
 
 Open:
 
-- The flow of this commit has run `make signoff` only in the clone of
-  the clean run of f1a5c65, with synthesis and the partition kept by
-  their stamps (runs q09, t15), not yet from a clean checkout.
+- Rule report: 634 and 1,026 exceptions in the signed-off databases (q09,
+  t15). The default flow of this commit has not run to the end; with
+  `TRUNK_ROUTE=1` the partition's detailed route had none (q11), but the
+  antenna repair after detailed route could not run with the held trunks
+  (crashes and stalls of detailed route, runs/c02_clock_trunk.rst), and
+  9 nets stay over the antenna ratio. The top's trunk routing ran through
+  detailed route with q09's views only (t16).
+- Clock balance: the axi_clk registers that cross to core_clk lead by
+  0.144 ns at the fast corner and trail by 0.039 ns at the slow one (t15).
+  The axi_clk root is delayed by a chain of sg13g2_buf_4, whose delay
+  grows 2.3 to 2.4 times from the fast to the slow corner, while the
+  core_clk path, with its long trunk wires, grows 2.14 times; no count of
+  such buffers meets both corners.
+- A `make signoff RECORD=1` from a clean checkout of one commit, in a
+  checkout where the lock check compares the limits, and release 1.0.
 - The ECO round's detailed route refuses the stored wires at off-grid
   partition pins and ports (DRT-1010), so the round routes the whole top
-  again (18 minutes). Run inside the route stage it reads them (run t12,
-  7 minutes); not yet the flow's.
+  again (18 minutes), now keeping the trunks' wires. Run inside the route
+  stage it read them (run t12, 7 minutes); not yet the flow's.
 - Top DRC runs without the kit's extra rules (`extra_rules = false`, as a
   release does for a design of over 10,000 cells); with them it did not
   end in 110 minutes.
-- axi_clk registers still lead core_clk's by 0.123 ns at the fast corner
-  (within the hold margin, but over the 100 ps the review asks for).
-- Rule report: clock trunk nets use Metal2 and Metal3 near pins (605 and
-  1,023 pieces), because detailed route has no layer limit for a net, and
-  antenna diodes stand against padded cells (29 and 3).
 - Antennas at the partition's pins: sign-off does not check them (the
   partition's LEF has no ANTENNAGATEAREA). The stricter copy of the kit's
   deck, run by hand, finds on t13's GDS u_quadrant1's scan_in[0] net at
   a cumulative ratio of 319 against 200 at Metal3, because its diode was
   legalized 75 um from the pin, and on t15's GDS only two gates at 200.25
-  and 200.97 (runs/s02_make_signoff.rst). Nothing in the flow keeps a
-  partition pin's diode near the pin, and the deck is no project check.
+  and 200.97 (runs/s02_make_signoff.rst). The hand-off LEF now carries
+  those areas for the chip's check.
+- Hand-off: in the merged top GDS, 52 cells shared with the partition's
+  GDS hold their shapes twice; `make handoff` itself has not run from a
+  clean checkout (run h01 read the views of q09 and t15).
+
+## Hand-off
+
+`make handoff` builds both levels to GDS if needed, runs the rule report
+and writes under build/handoff/LEVEL/: the GDS (the top's with the
+partitions merged), a LEF abstract with antenna areas on every signal pin
+and the reserved tracks left open, Liberty at slow, typical and fast, each
+from a session of its own, netlists with and without supply ports, SPEF
+of each corner, a stand-alone SDC for each mode and corner, the pin order,
+the rule report, and a manifest with the checksum, commit and run of each
+file (`HANDOFF_RUN=` names the run). `make handoff-check` then fails on a
+missing or empty view, LEF pins that differ from the netlist's ports, a
+pin order that differs from the committed one, an SDC that sources a
+file, a reserved track under an obstruction, or a Liberty arc more than
+1% from the routed level's own timing. doc/integration.rst tells a chip
+team how to use the views.
 
 ## Test command
 
