@@ -3,9 +3,9 @@
    c02_clock_trunk.rst : clock trunk pieces off the trunk layers, by cause
    ===========================================================================
 
-=================================================
-Runs c02, q10, q11, t16: clock trunks on Metal4/5
-=================================================
+======================================================
+Runs c02, q10, q11, q12, t16: clock trunks on Metal4/5
+======================================================
 
 The rule report of runs q09 and t15 found 605 and 1,023 pieces of clock
 trunk nets on Metal2 and Metal3. This record sorts them by cause, and
@@ -148,9 +148,35 @@ together, and that is why ``TRUNK_ROUTE`` stays off by default:
   detailed route stalled at 36 markers (partition) and 67 (top).
 
 So with ``TRUNK_ROUTE=1`` the partition keeps 9 nets over the antenna
-ratio after detailed route, where the default flow repairs them. Not
+ratio after detailed route, where the default flow repairs them. They are
+plain signal nets (``coef_word[112]``, ``coef_word[9]``, a clock gate's
+``test_enable`` and six repair nets), not trunks. Raising the margin of
+the repair on the global routes from 30% to 60% put the same 117 diodes
+and left the same 9 nets. Not
 checked: timing, extraction and sign-off of any trunk-routed database,
 and the top's ECO round with held trunks.
+
+Default flow (q12)
+==================
+
+q12 is the partition's default flow of commit 1a0ebaa (``TRUNK_ROUTE``
+off) from q11's clock tree, through global route, detailed route with
+its antenna repair, fill and the final stage, on 6 threads: global route
+put 117 diodes, detailed route ended with 0 violations, and its repair
+put 13 more, after which no net was over the ratio.
+
+.. code-block:: text
+
+   clock_trunk_layers                576
+   padding                             1
+   total                             577
+   padding: ANTENNA_120 is 0.000 um left of g_lane\[0\].u_lane/c0_delay\[9\]$_DFF_PN0_
+
+Placing the trunk cells clear of the supply shapes alone took the trunk
+pieces only from 605 to 576, so the router's choice, not the placement,
+is the main cause, as above. The repair after detailed route still
+places a diode against a padded cell although the stage's session now
+sets the padding (1 of 13).
 
 Checks
 ======
