@@ -3,9 +3,9 @@
    c02_clock_trunk.rst : clock trunk pieces off the trunk layers, by cause
    ===========================================================================
 
-======================================================
-Runs c02, q10, q11, q12, t16: clock trunks on Metal4/5
-======================================================
+===========================================================
+Runs c02, q10, q11, q12, q13, t16: clock trunks on Metal4/5
+===========================================================
 
 The rule report of runs q09 and t15 found 605 and 1,023 pieces of clock
 trunk nets on Metal2 and Metal3. This record sorts them by cause, and
@@ -177,6 +177,18 @@ pieces only from 605 to 576, so the router's choice, not the placement,
 is the main cause, as above. The repair after detailed route still
 places a diode against a padded cell although the stage's session now
 sets the padding (1 of 13).
+
+q13 repeats q12's route and final stages with the flow's own repair after
+detailed route (flow/lib/route_antennas.tcl), which legalizes the new
+diodes with the padding before routing again. It put the same 13 diodes,
+legalization moved one cell by 0.5 um, and detailed route ended clean:
+
+.. code-block:: text
+
+   antenna: 1 repair rounds after detailed route
+   clock_trunk_layers                576
+   padding                             0
+   total                             576
 
 Checks
 ======

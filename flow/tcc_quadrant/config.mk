@@ -115,9 +115,11 @@ export SLEW_MARGIN                  = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# The padding holds for the diodes that the repair after detailed route
-# places.
+# The antenna repair after detailed route is the flow's own
+# (route_antennas.tcl), which legalizes its diodes with the padding.
 export PRE_DETAIL_ROUTE_TCL         = $(LEVEL_DIR)/setup.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/lib/route_antennas.tcl
 
 # TRUNK_ROUTE=1 routes the clock trunks alone ahead of detailed route
 # (trunk_step.tcl) and holds them fixed while the other nets are routed.
@@ -128,7 +130,6 @@ export PRE_DETAIL_ROUTE_TCL         = $(LEVEL_DIR)/setup.tcl
 ifeq ($(TRUNK_ROUTE),1)
 export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/lib/trunk_release.tcl
 export DETAILED_ROUTE_ARGS          = -verbose 1 -drc_report_iter_step 5 -no_pin_access
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 endif
 
 # Plain fill only, because decap cells break Metal1 spacing on this kit.

@@ -22,9 +22,8 @@ ps. RTL frozen.** The flow of this commit has changed since (clock pins on
 the trunk layers, trunk cells placed clear of supply straps, antenna
 repair with the padding on the global routes of both levels, a buffer of
 its own for a memory on a trunk net) and has not yet run to sign-off; the
-partition's flow of it ran to its final database once (run q12), whose
-rule report still lists 576 trunk pieces and 1 diode against a padded
-cell. Its optional trunk routing (`TRUNK_ROUTE=1`) took the partition's
+partition's flow of it ran to its final database (runs q12 and q13),
+whose rule report lists 576 trunk pieces and no padding exception. Its optional trunk routing (`TRUNK_ROUTE=1`) took the partition's
 detailed-routed database to zero rule-report exceptions (run q11), but
 leaves 9 nets over the antenna ratio, which it could not yet repair
 (runs/c02_clock_trunk.rst). The locked limits also hold each level's
@@ -72,7 +71,7 @@ parasitics (`make flat-timing`).
 | Flat timing, func, setup / hold | 0 | +0.296 / +0.200 ns slow; +2.360 / +0.036 ns fast | t15 |
 | Scan flush, final netlists | every chain whole | partition 1,307 and 1,482; top 11 chains, 14,601 flip-flops | q09, t15 |
 | Four-state reset simulation, control outputs | no X or Z | 9 ports known | t15 |
-| Rule report exceptions | 0 | partition 634, top 1,026 (clock trunk pieces on Metal2/Metal3 and antenna diodes against padded cells; none on a reserved track); partition 577 with the default flow of this commit; partition 0 on the detailed-routed database with `TRUNK_ROUTE=1` | q09, t15; q12; q11 |
+| Rule report exceptions | 0 | partition 634, top 1,026 (clock trunk pieces on Metal2/Metal3 and antenna diodes against padded cells; none on a reserved track); partition 576 with the default flow of this commit (no padding exception); partition 0 on the detailed-routed database with `TRUNK_ROUTE=1` | q09, t15; q13; q11 |
 | Hand-off views check | every view present and consistent, Liberty within 1% | pass on the views of q09 and t15 (worst arc 0.499%, top fast) | h01 |
 | Partition pitch | multiple of 4 TopMetal1 pitches | 1023.36 um = 78 x 13.12 um | t07 |
 | Channels between partitions | at most 30 um | 21.12 um | t07 |
@@ -113,9 +112,9 @@ Closed at this commit:
 Open:
 
 - Rule report: 634 and 1,026 exceptions in the signed-off databases (q09,
-  t15), and 577 in the partition's final database of the default flow of
-  this commit (q12: 576 trunk pieces, and one diode that the repair after
-  detailed route placed against a padded flip-flop); with
+  t15), and 576 trunk pieces in the partition's final database of the
+  default flow of this commit (q13; padding exceptions are gone since the
+  flow's own repair after detailed route legalizes its diodes); with
   `TRUNK_ROUTE=1` the partition's detailed route had none (q11), but the
   antenna repair after detailed route could not run with the held trunks
   (crashes and stalls of detailed route, runs/c02_clock_trunk.rst), and
