@@ -50,8 +50,9 @@ t15   hoheria_tcc      sign-off PASS   f0e7a70     +0.119  0       +0.059 0     
 c02   both             trunk classes   f0e7a70     n/a     n/a     n/a    n/a      n/a     n/a         c02_clock_trunk.rst
 q10   tcc_quadrant     detailed route  this record n/a     n/a     n/a    0        0       n/a         c02_clock_trunk.rst
 q11   tcc_quadrant     detailed route  this record n/a     n/a     n/a    0        0       n/a         c02_clock_trunk.rst
-q12   tcc_quadrant     final           1a0ebaa     n/a     n/a     n/a    0        0       n/a         c02_clock_trunk.rst
+q12   tcc_quadrant     sign-off, part  1a0ebaa     met     n/a     met    0        0       n/a         c02_clock_trunk.rst
 q13   tcc_quadrant     final           this record n/a     n/a     n/a    0        0       n/a         c02_clock_trunk.rst
+q14   tcc_quadrant     route, stopped  this record n/a     n/a     n/a    0        73      n/a         c02_clock_trunk.rst
 t16   hoheria_tcc      detailed route  this record n/a     n/a     n/a    0        0       n/a         c02_clock_trunk.rst
 h01   both             hand-off views  this record n/a     n/a     n/a    n/a      n/a     n/a         h01_handoff.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

@@ -3,9 +3,9 @@
    c02_clock_trunk.rst : clock trunk pieces off the trunk layers, by cause
    ===========================================================================
 
-===========================================================
-Runs c02, q10, q11, q12, q13, t16: clock trunks on Metal4/5
-===========================================================
+================================================================
+Runs c02, q10, q11, q12, q13, q14, t16: clock trunks on Metal4/5
+================================================================
 
 The rule report of runs q09 and t15 found 605 and 1,023 pieces of clock
 trunk nets on Metal2 and Metal3. This record sorts them by cause, and
@@ -189,6 +189,26 @@ legalization moved one cell by 0.5 um, and detailed route ended clean:
    clock_trunk_layers                576
    padding                             0
    total                             576
+
+The partition's sign-off of q12's database (every check but drc, which
+had not ended at the record) passed slack, clocks, routing, antenna, IR
+drop and LVS, and failed one electrical item: a buffer of the repair
+before global route drives a net that the 117 diodes of the repair on the
+global routes load to 335.5 fF at the slow corner, against 300 fF.
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 86 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place4590/X 335.5 fF (at most 300)
+   PASS  slack        42 of 42 items passed, 87 s
+   PASS  lvs          10 of 10 items passed, 519 s
+
+q14 tried the partition without the repair on the global routes, from
+q12's tree: detailed route ended clean, its repair found 70 nets over and
+put 136 diodes, and the second detailed route stalled in its third
+iteration at 73 markers (no progress and a load of 2 for ten minutes), as
+the top's did in run t11. It was stopped, and the repair on the global
+routes stays.
 
 Checks
 ======

@@ -120,6 +120,12 @@ Open:
   (crashes and stalls of detailed route, runs/c02_clock_trunk.rst), and
   9 nets stay over the antenna ratio. The top's trunk routing ran through
   detailed route with q09's views only (t16).
+- Partition electrical: on q12's database a buffer drives 335.5 fF
+  against 300 fF at the slow corner, because the 117 diodes that the
+  antenna repair on the global routes puts load a net that repair had
+  sized before them; without that repair the second detailed route
+  stalled (q14). Sign-off of q12 passed slack, clocks, antenna, IR drop
+  and LVS; its DRC had not ended.
 - Clock balance: the axi_clk registers that cross to core_clk lead by
   0.144 ns at the fast corner and trail by 0.039 ns at the slow one (t15).
   The axi_clk root is delayed by a chain of sg13g2_buf_4, whose delay
