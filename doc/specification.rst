@@ -443,6 +443,18 @@ two clocks lies within 100 ps of that of the ``core_clk`` registers on
 those paths, at the slow and at the fast corner. The tree keeps the kit's
 fanout limit of 8.
 
+The difference is made up by a chain at the ``axi_clk`` root: delay cells
+(``sg13g2_dlygate4sd3_1``), whose delay grows from the fast to the slow
+corner about as the ``core_clk`` registers' arrival does (2.3 and 2.2
+times), and a buffer at its end that drives the tree. A chain of buffers
+alone grows 2.4 times, so that balanced at one corner it misses at the
+other (run t15: -0.112 ns fast, -0.024 ns slow). The chain is sized
+after the tree on placement estimates of both corners, offset by their
+known difference from sign-off, and trimmed on the routed top's extracted
+parasitics of both corners by resizing chain cells until both corners lie
+within 50 ps, or no resizing gains 3 ps. The balance is measured with
+sign-off's own parasitics of each corner.
+
 Every clock net from a clock pin to the last buffer level is a trunk net,
 and routes on Metal4 and Metal5 only. The partition's clock pin is on
 Metal4 and the top's clock ports are on Metal5, so every trunk starts on a

@@ -15,8 +15,12 @@ FLAT_THREADS  ?= 3
 FLAT_PARTITION_DATABASE ?= $(QUADRANT_RESULTS)/6_final.odb
 FLAT_PARTITION_VIEWS    ?= $(QUADRANT_VIEW_DIR)
 FLAT_TOP_DATABASE       ?= $(TOP_RESULTS)/6_final.odb
-FLAT_TOP_SPEF           ?= $(TOP_RESULTS)/6_final.spef
 FLAT_SIGNOFF_DIR        ?= $(PROJECT_DIR)/build/signoff
+# The top's parasitics of each corner are sign-off's own extraction of the
+# final database. The flow's 6_final.spef is extracted once, at nominal
+# capacitance, and timed the fast corner with the slow corner's wires.
+FLAT_TOP_SPEF_slow      ?= $(FLAT_SIGNOFF_DIR)/hoheria_tcc/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_fast      ?= $(FLAT_SIGNOFF_DIR)/hoheria_tcc/parasitics/fast_1p32V_m40C.spef
 
 # FLAT_DEVELOPMENT=1 times the placed top without parasitics. Its figures
 # only show that the session runs and must never stand as a result.
@@ -70,7 +74,7 @@ flat-netlists:
 # target fails if any could not time the design. Negative slack is
 # reported, not failed, because sign-off of each level judges it.
 FLAT_SESSION = env SDC=$(PROJECT_DIR)/constraints/hoheria_tcc.sdc \
-               TOP_NETLIST=$(FLAT_DIR)/hoheria_tcc.v TOP_SPEF=$(FLAT_TOP_SPEF) \
+               TOP_NETLIST=$(FLAT_DIR)/hoheria_tcc.v \
                DEVELOPMENT=$(FLAT_DEVELOPMENT) \
                sta -no_init -no_splash -exit -threads $(FLAT_THREADS) $(PROJECT_DIR)/scripts/flat_timing.tcl
 
@@ -79,7 +83,7 @@ FLAT_COLUMNS := '%-6s %-5s %9s %10s %9s %10s %15s %15s %15s %15s %15s %15s  %s\n
 # $(call flat_run,MODE,CORNER)
 define flat_run
 SIGNOFF_MODE=$(1) CORNER=$(2) LIBS="$(FLAT_LIBS_$(2))" PARTITION_NETLIST=$(FLAT_DIR)/tcc_quadrant.v \
-  PARTITION_SPEF=$(FLAT_PARTITION_VIEWS)/tcc_quadrant_$(2).spef \
+  TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) PARTITION_SPEF=$(FLAT_PARTITION_VIEWS)/tcc_quadrant_$(2).spef \
   REPORT=$(FLAT_DIR)/$(1)_$(2).rpt ROW=$(FLAT_DIR)/$(1)_$(2).row \
   $(FLAT_SESSION) > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || status=1; \
 grep -E '^flat timing:|^Error' $(FLAT_DIR)/$(1)_$(2).log || echo "flat timing: $(1) $(2) did not run"; \
@@ -111,12 +115,12 @@ flat-timing-negative: flat-netlists
 	@mkdir -p $(FLAT_NEGATIVE_DIR)
 	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nand2_9 /' $(FLAT_DIR)/tcc_quadrant.v > $(FLAT_NEGATIVE_DIR)/tcc_quadrant.v
 	grep -q sg13g2_nand2_9 $(FLAT_NEGATIVE_DIR)/tcc_quadrant.v
-	! SIGNOFF_MODE=func CORNER=slow LIBS="$(FLAT_LIBS_slow)" PARTITION_NETLIST=$(FLAT_DIR)/tcc_quadrant.v \
+	! SIGNOFF_MODE=func CORNER=slow LIBS="$(FLAT_LIBS_slow)" TOP_SPEF=$(FLAT_TOP_SPEF_slow) PARTITION_NETLIST=$(FLAT_DIR)/tcc_quadrant.v \
 	  PARTITION_SPEF=$(FLAT_NEGATIVE_DIR)/absent.spef \
 	  REPORT=$(FLAT_NEGATIVE_DIR)/spef.rpt ROW=$(FLAT_NEGATIVE_DIR)/spef.row \
 	  $(FLAT_SESSION) > $(FLAT_NEGATIVE_DIR)/spef.log 2>&1
 	grep -q 'absent.spef is missing' $(FLAT_NEGATIVE_DIR)/spef.log
-	! SIGNOFF_MODE=func CORNER=slow LIBS="$(FLAT_LIBS_slow)" PARTITION_NETLIST=$(FLAT_NEGATIVE_DIR)/tcc_quadrant.v \
+	! SIGNOFF_MODE=func CORNER=slow LIBS="$(FLAT_LIBS_slow)" TOP_SPEF=$(FLAT_TOP_SPEF_slow) PARTITION_NETLIST=$(FLAT_NEGATIVE_DIR)/tcc_quadrant.v \
 	  PARTITION_SPEF=$(FLAT_PARTITION_VIEWS)/tcc_quadrant_slow.spef \
 	  REPORT=$(FLAT_NEGATIVE_DIR)/link.rpt ROW=$(FLAT_NEGATIVE_DIR)/link.row \
 	  $(FLAT_SESSION) > $(FLAT_NEGATIVE_DIR)/link.log 2>&1
@@ -148,8 +152,8 @@ FIGURES_LIBS_hoheria_tcc_slow  = $(firstword $(QUADRANT_VIEW_slow)) $(FLAT_PARTI
 FIGURES_LIBS_hoheria_tcc_fast  = $(firstword $(QUADRANT_VIEW_fast)) $(FLAT_PARTITION_VIEWS)/tcc_quadrant_fast.lib
 FIGURES_SPEF_tcc_quadrant_slow = $(FLAT_PARTITION_VIEWS)/tcc_quadrant_slow.spef
 FIGURES_SPEF_tcc_quadrant_fast = $(FLAT_PARTITION_VIEWS)/tcc_quadrant_fast.spef
-FIGURES_SPEF_hoheria_tcc_slow  = $(FLAT_TOP_SPEF)
-FIGURES_SPEF_hoheria_tcc_fast  = $(FLAT_TOP_SPEF)
+FIGURES_SPEF_hoheria_tcc_slow  = $(FLAT_TOP_SPEF_slow)
+FIGURES_SPEF_hoheria_tcc_fast  = $(FLAT_TOP_SPEF_fast)
 FIGURES_SECTIONS_slow          = outline clocks ir
 FIGURES_SECTIONS_fast          = clocks
 

@@ -65,7 +65,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha
 
 # clock tree and repair with the tree
 $(TOP_STAMPS)/cts.sha: FORCE $(TOP_RESULTS)/3_place.odb
-	$(call update_stamp,$@,$(TOP_STAMPS)/place.sha constraints/hoheria_tcc.sdc flow/hoheria_tcc/clock.tcl)
+	$(call update_stamp,$@,$(TOP_STAMPS)/place.sha constraints/hoheria_tcc.sdc flow/hoheria_tcc/clock.tcl flow/hoheria_tcc/balance.tcl)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 	$(TOP_ORFS) do-4_1_cts do-4_cts
@@ -85,7 +85,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.sha
 # timing ECO round on the extracted routed top (eco.tcl): reads
 # 5_3_fillcell.odb, writes 5_route.odb only once it has ended
 $(TOP_STAMPS)/eco.sha: FORCE $(TOP_RESULTS)/5_3_fillcell.odb
-	$(call update_stamp,$@,$(TOP_STAMPS)/route.sha flow/hoheria_tcc/eco.tcl)
+	$(call update_stamp,$@,$(TOP_STAMPS)/route.sha flow/hoheria_tcc/eco.tcl flow/hoheria_tcc/balance.tcl)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha
 	rm -f $@

@@ -31,47 +31,67 @@ estimate_parasitics -placement
 # ============================================================================
 
 # The core_clk tree is balanced against the partitions' insertion delay,
-# about 2 ns at the slow corner, while the axi_clk tree has no partition
-# load and stays short. The two clocks cross with single-cycle paths, so
-# buffers are put at the axi_clk root until its registers' mean arrival
-# is 0.1 ns past the core_clk registers' in this estimate. The estimate
-# puts the core_clk registers early: sign-off of run t07, balanced here to
-# within 50 ps, read the core_clk port registers' mean 0.19 ns after the
-# axi_clk ones at the slow corner and 0.18 ns at the fast one, because the
-# core_clk trunk nets detour round the partitions and came out up to 2.6
-# times their estimated capacitance. Each sg13g2_buf_4 of the chain adds
-# about 0.12 ns at the slow corner and 0.05 ns at the fast one (run t07).
-proc mean_register_arrival {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::top_partition} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival < -1e9 || $arrival > 1e9} continue
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-  if {!$count} {
-    error "clock: no timed register clock pin on $clock"
-  }
-  return [expr {$total / $count}]
-}
+# about 4 ns at the slow corner at the top's registers, while the axi_clk
+# tree has no partition load and stays short. The two clocks cross with
+# single-cycle paths, and the specification holds the crossing registers'
+# mean arrivals within 0.1 ns at each corner (balance.tcl). A chain at the
+# axi_clk root makes up the difference.
+#
+# Run t15 built it of 28 sg13g2_buf_4, whose delay grows 2.4 times from
+# the fast to the slow corner, while the core_clk registers' arrival grows
+# 2.2 times: balanced at the slow corner, axi_clk led by 0.11 ns at the
+# fast one. sg13g2_dlygate4sd3_1 grows 2.3 times, so the chain is made of
+# those, with a buffer at its end to drive the tree at a sharp edge, and is
+# sized with both corners at once.
+#
+# The estimate here reads the crossing registers' offsets differently from
+# sign-off: on run t15's tree, +0.045 ns fast and +0.370 ns slow here
+# against -0.112 ns and -0.024 ns at sign-off, since the core_clk paths
+# gain delay from the routed wires and the repairs after the tree. The
+# chain is sized to those differences, and trimmed again on the extracted
+# routed top (eco.tcl).
+source [file dirname [info script]]/balance.tcl
+set balance::targets {0.157 0.394}
 
 set port [[ord::get_db_block] findBTerm axi_clk]
-set root [get_nets [[$port getNet] getName]]
 set port_box [$port getBBox]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set location [list [expr {double([$port_box xMax]) / $dbu + 5.0}] [expr {double([$port_box yMin]) / $dbu}]]
-set core_arrival [mean_register_arrival core_clk]
-for {set count 0} {$count < 80} {incr count} {
-  set axi_arrival [mean_register_arrival axi_clk]
-  if {$axi_arrival - $core_arrival > 0.1} break
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $root -location $location \
-    -buffer_name axi_clk_delay_$count -net_name axi_clk_delayed_$count
+set ::axi_chain_location [list [expr {double([$port_box xMax]) / $dbu + 5.0}] [expr {double([$port_box yMin]) / $dbu}]]
+proc insert_chain_cell {master index} {
+  set port [[ord::get_db_block] findBTerm axi_clk]
+  insert_buffer -buffer_cell $master -net [get_nets [[$port getNet] getName]] -location $::axi_chain_location \
+    -buffer_name axi_clk_delay_$index -net_name axi_clk_delayed_$index
   estimate_parasitics -placement
 }
-puts [format "clock: %d buffers at the axi_clk root, axi_clk registers at %.3f ns, core_clk registers at %.3f ns" \
-        $count [mean_register_arrival axi_clk] $core_arrival]
+
+set derates [balance::sdc_derates $::env(TOP_SDC)]
+set pins [balance::crossing_pins]
+# The driver of the tree, then one delay cell to measure its step.
+insert_chain_cell sg13g2_buf_4 0
+set first [balance::offsets $pins $derates]
+insert_chain_cell sg13g2_dlygate4sd3_1 1
+set second [balance::offsets $pins $derates]
+set step [lmap a $second b $first {expr {$a - $b}}]
+set best_count 0
+set best_score [balance::score $second]
+for {set count 1} {$count <= 40} {incr count} {
+  set score [balance::score [lmap a $second d $step {expr {$a + $count * $d}}]]
+  if {$score < $best_score} {
+    set best_score $score
+    set best_count $count
+  }
+}
+for {set count 1} {$count <= $best_count} {incr count} {
+  insert_chain_cell sg13g2_dlygate4sd3_1 [expr {$count + 1}]
+}
+set changes [balance::trim $pins $derates]
+# Resizing left the parasitics of the chain's nets to be estimated again,
+# which repair needs first (EST-0104).
+estimate_parasitics -placement
+lassign [balance::chain] cells driver
+set final [balance::offsets $pins $derates]
+puts [format "clock: %d cells in the axi_clk chain (%d swapped), axi_clk less core_clk %+.3f ns fast, %+.3f ns slow in this estimate, against %+.3f and %+.3f" \
+        [llength $cells] [llength $changes] {*}$final {*}$balance::targets]
 
 # ============================================================================
 # Repair with the tree

@@ -68,19 +68,6 @@ proc eco_figures {tag} {
 }
 
 eco_extract before
-lassign [eco_figures before] setup hold slew cap
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
-
-if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0} {
-  puts "eco: nothing to repair, the routed database is written unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  exit
-}
-
-# ============================================================================
-# Repair
-# ============================================================================
 
 # Each cell's master, place and pin connections before repair, to find
 # what changed (repair also swaps the pins of commutative inputs).
@@ -96,6 +83,35 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_state $inst]
 }
+
+# ============================================================================
+# Clock balance
+# ============================================================================
+
+# The axi_clk chain was sized on placement estimates (clock.tcl). It is
+# trimmed here on the extracted parasitics of both corners, before the
+# timing repair, which then sees the trimmed clocks. A resized chain cell
+# is legalized and its nets routed again with the repair's changes.
+source $::env(LEVEL_DIR)/balance.tcl
+set balance_pins [balance::crossing_pins]
+set balance_changes [balance::trim $balance_pins [balance::sdc_derates $::env(TOP_SDC)]]
+lassign [balance::offsets $balance_pins [balance::sdc_derates $::env(TOP_SDC)]] balance_fast balance_slow
+puts [format "eco: %d chain cells resized, axi_clk less core_clk %+.3f ns fast, %+.3f ns slow" \
+        [llength $balance_changes] $balance_fast $balance_slow]
+
+lassign [eco_figures before] setup hold slew cap
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+
+if {![llength $balance_changes] && $setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0} {
+  puts "eco: nothing to repair, the routed database is written unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
 
 remove_fillers
 global_route -start_incremental
@@ -152,7 +168,7 @@ foreach inst [$block getInsts] {
   }
   foreach net_name $names {
     set net [$block findNet $net_name]
-    if {$net_name ne "" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net_name ne "" && $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set changed $net_name $net
     }
   }
@@ -172,18 +188,26 @@ puts "eco: $touched new, resized, moved or rewired cells; wires of [dict size $c
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 # An ECO's detailed route can stop on a pin without an access point on a
-# net that was not touched (DRT-1231). Then every signal wire but the clock
-# trunks' is removed and the whole top routed again along its global
-# routes; the trunks keep the routes of their own step (trunk_step.tcl).
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+# net that was not touched (DRT-1231), or refuse stored wires at off-grid
+# pins (DRT-1010). Then every signal wire is removed and the whole top
+# routed again along its global routes. With the flow's trunk routing
+# (TRUNK_ROUTE=1) the trunks keep the routes of their own step
+# (trunk_step.tcl). Without it the trunks were routed with the other nets
+# and are routed again with them: kept, a trunk wire at a partition's clock
+# pin was refused too (DRT-1010, the balance trial on run t15's database).
 set trunk_ids [dict create]
-foreach net [trunk::nets $clock_ports] {
-  dict set trunk_ids [$net getId] 1
+if {[info exists ::env(TRUNK_ROUTE)] && $::env(TRUNK_ROUTE) eq "1"} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach net [trunk::nets $clock_ports] {
+    if {![dict exists $changed [$net getName]]} {
+      dict set trunk_ids [$net getId] 1
+    }
+  }
 }
 if {[catch {detailed_route {*}$route_args} message]} {
   puts "eco: detailed route of the changed nets stopped: $message"

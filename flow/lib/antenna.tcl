@@ -27,5 +27,22 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
+# The diodes load nets that repair sized before them: in run q12 a
+# buffer that drove three lanes and nine diodes reached 335.5 fF against
+# 300 fF at sign-off's slow corner. Repair runs again on the global routes
+# with the diodes, as the flow's own repair does after global route, and
+# the nets that it changes are routed again. Estimating from the placement
+# first clears the nets that the diodes and the legalization changed;
+# without it repair stops with EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+set before_repair [llength [[ord::get_db_block] getInsts]]
+repair_design_helper
+set repaired [expr {[llength [[ord::get_db_block] getInsts]] - $before_repair}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
 set left [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
-puts "antenna: $added diodes on the global routes (ratio margin $ratio_margin%), $left nets still over"
+puts "antenna: $added diodes on the global routes (ratio margin $ratio_margin%), $left nets still over, $repaired cells added by repair with the diodes"
