@@ -3,36 +3,73 @@
 # ============================================================================
 
 # Run by the flow's 'run' target after detailed route, in a session of its
-# own: detailed route started a second time in the stage's session crashed
-# writing access points back (odb::dbITerm::setAccessPoint). The trunks are
-# plain wires again here, which the router keeps where no new diode or
-# marker lies.
+# own. Detailed route crashes writing access points back to the pins of a
+# special net (odb::dbITerm::setAccessPoint), and recomputes every access
+# point when new diodes need theirs. So the trunks are held as special
+# wires again and their pins are taken off them while the diodes are put
+# and routed: the router sees the trunks and their cells' pins as
+# obstructions only. The trunks' cells are locked while the diodes are
+# legalized, so that no trunk pin moves. The trunks then get their
+# pins and plain wires back.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source $::env(LEVEL_DIR)/setup.tcl
 
-# The trunks come without global routes, and get guides along their own
-# wires. Each round gives the new diodes global routes and routes again.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set guides 0
-foreach net [trunk::nets $clock_ports] {
-  incr guides [trunk::guide_wire $net]
-}
-puts "antenna: $guides guides along the trunks"
-
+set block [ord::get_db_block]
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  global_route -start_incremental
-  repair_antennas
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_antenna_drc.rpt -verbose 1
-  incr rounds
+if {[check_antennas]} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set trunk [trunk::nets $clock_ports]
+  set detached {}
+  foreach net $trunk {
+    trunk::hold_wire $net
+    foreach pin [$net getITerms] {
+      lappend detached [list $pin $net]
+      $pin disconnect
+    }
+  }
+  puts "antenna: [llength $trunk] trunks held, [llength $detached] of their pins taken off"
+
+  # cells with a trunk pin
+  set trunk_cells [dict create]
+  foreach item $detached {
+    set inst [[lindex $item 0] getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set trunk_cells [$inst getName] $inst
+    }
+  }
+  while {[check_antennas] && $rounds < 3} {
+    set locked [dict values $trunk_cells]
+    foreach inst $locked {
+      $inst setPlacementStatus LOCKED
+    }
+    global_route -start_incremental
+    repair_antennas
+    detailed_placement
+    global_route -end_incremental
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    # The held trunks stand over their cells' pins, which the placement
+    # check reports as blocked layers; the trunk cells did not move.
+    if {[catch {check_placement -verbose} message]} {
+      puts "antenna: placement check: $message"
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_antenna_drc.rpt -verbose 1
+    incr rounds
+  }
+
+  foreach item $detached {
+    lassign $item pin net
+    $pin connect $net
+  }
+  puts "antenna: [trunk::release_wires] trunks released to plain wires"
 }
 set left [check_antennas -report_file $::env(REPORTS_DIR)/5_2_antenna.log]
 puts "antenna: $rounds repair rounds on the detailed routes, $left nets still over"

@@ -125,8 +125,10 @@ export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/lib/route_antennas.tcl
 # (trunk_step.tcl) and holds them fixed while the other nets are routed.
 # Detailed route then crashes writing access points back to pins of
 # special nets (odb::dbITerm::setAccessPoint), so it keeps those of global
-# route, and the antennas left over are repaired in a step of their own
-# (antenna_step.tcl), which did not yet end cleanly (run q11).
+# route. The antennas left over are repaired in a step of their own
+# (antenna_step.tcl) with the trunks held again and their pins taken off
+# them, so that detailed route computes access points for the new diodes
+# without meeting a special net's pin.
 ifeq ($(TRUNK_ROUTE),1)
 export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/lib/trunk_release.tcl
 export DETAILED_ROUTE_ARGS          = -verbose 1 -drc_report_iter_step 5 -no_pin_access
