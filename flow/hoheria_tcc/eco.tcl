@@ -190,30 +190,36 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end
 # An ECO's detailed route can stop on a pin without an access point on a
 # net that was not touched (DRT-1231), or refuse stored wires at off-grid
 # pins (DRT-1010). Then every signal wire is removed and the whole top
-# routed again along its global routes. With the flow's trunk routing
-# (TRUNK_ROUTE=1) the trunks keep the routes of their own step
-# (trunk_step.tcl). Without it the trunks were routed with the other nets
-# and are routed again with them: kept, a trunk wire at a partition's clock
-# pin was refused too (DRT-1010, the balance trial on run t15's database).
-set trunk_ids [dict create]
-if {[info exists ::env(TRUNK_ROUTE)] && $::env(TRUNK_ROUTE) eq "1"} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  foreach net [trunk::nets $clock_ports] {
-    if {![dict exists $changed [$net getName]]} {
-      dict set trunk_ids [$net getId] 1
-    }
-  }
-}
+# routed again along its global routes. Without the flow's trunk routing
+# the trunks were routed with the other nets and are routed again with
+# them: kept as plain wires, a trunk wire at a partition's clock pin was
+# refused too (DRT-1010, the balance trial on run t15's database). With it
+# (TRUNK_ROUTE=1) the trunks that the round did not change keep the routes
+# of their own step (trunk_step.tcl), held as special wires with their pins
+# taken off them (trunk::detach) until the antennas are repaired.
+set trunk_route [expr {[info exists ::env(TRUNK_ROUTE)] && $::env(TRUNK_ROUTE) eq "1"}]
+set detached {}
 if {[catch {detailed_route {*}$route_args} message]} {
   puts "eco: detailed route of the changed nets stopped: $message"
+  if {$trunk_route} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    set held {}
+    foreach net [trunk::nets $clock_ports] {
+      if {![dict exists $changed [$net getName]]} {
+        lappend held $net
+      }
+    }
+    set detached [trunk::detach $held]
+    puts "eco: [llength $held] trunks held, [llength $detached] of their pins taken off"
+  }
   set removed 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunk_ids [$net getId]]} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -226,9 +232,20 @@ if {[catch {detailed_route {*}$route_args} message]} {
 
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
+  set locked [trunk::detached_cells $detached]
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
   repair_antennas
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   detailed_route {*}$route_args
   incr rounds
+}
+if {[llength $detached]} {
+  puts "eco: [trunk::attach $detached] trunks released to plain wires"
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
 

@@ -26,26 +26,11 @@ if {[check_antennas]} {
     }
   }
   set trunk [trunk::nets $clock_ports]
-  set detached {}
-  foreach net $trunk {
-    trunk::hold_wire $net
-    foreach pin [$net getITerms] {
-      lappend detached [list $pin $net]
-      $pin disconnect
-    }
-  }
+  set detached [trunk::detach $trunk]
   puts "antenna: [llength $trunk] trunks held, [llength $detached] of their pins taken off"
 
-  # cells with a trunk pin
-  set trunk_cells [dict create]
-  foreach item $detached {
-    set inst [[lindex $item 0] getInst]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set trunk_cells [$inst getName] $inst
-    }
-  }
   while {[check_antennas] && $rounds < 3} {
-    set locked [dict values $trunk_cells]
+    set locked [trunk::detached_cells $detached]
     foreach inst $locked {
       $inst setPlacementStatus LOCKED
     }
@@ -65,11 +50,7 @@ if {[check_antennas]} {
     incr rounds
   }
 
-  foreach item $detached {
-    lassign $item pin net
-    $pin connect $net
-  }
-  puts "antenna: [trunk::release_wires] trunks released to plain wires"
+  puts "antenna: [trunk::attach $detached] trunks released to plain wires"
 }
 set left [check_antennas -report_file $::env(REPORTS_DIR)/5_2_antenna.log]
 puts "antenna: $rounds repair rounds on the detailed routes, $left nets still over"

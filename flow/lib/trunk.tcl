@@ -269,6 +269,46 @@ proc trunk::release_wires {} {
   return $count
 }
 
+# Detailed route crashes writing access points back to the pins of a
+# special net (odb::dbITerm::setAccessPoint). For a detailed route that
+# must compute access points (new cells) with the trunks fixed, each trunk
+# is held as special wires and its pins are taken off it; the router sees
+# the trunks and their cells' pins as obstructions only. Returns the pins
+# and nets to join again with trunk::attach.
+proc trunk::detach {nets} {
+  set detached {}
+  foreach net $nets {
+    hold_wire $net
+    foreach pin [$net getITerms] {
+      lappend detached [list $pin $net]
+      $pin disconnect
+    }
+  }
+  return $detached
+}
+
+# Joins the pins again and gives the trunks their plain wires back.
+proc trunk::attach {detached} {
+  foreach item $detached {
+    lassign $item pin net
+    $pin connect $net
+  }
+  return [release_wires]
+}
+
+# Cells with a pin on a detached trunk, to be locked while new cells are
+# legalized.
+proc trunk::detached_cells {detached} {
+  set cells [dict create]
+  foreach item $detached {
+    set inst [[lindex $item 0] getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
+}
+
 # ============================================================================
 # Room for the via stacks
 # ============================================================================
