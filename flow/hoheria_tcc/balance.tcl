@@ -126,9 +126,10 @@ proc balance::chain {} {
 
 # Trims the chain on the loaded parasitics: each round tries every other
 # master on every chain cell, keeps the one change that brings the worse
-# corner closest to zero, and stops when no change gains 3 ps or both
-# corners are within the goal. Returns the changes made.
-proc balance::trim {pins derates {rounds 8}} {
+# corner closest to its target, and stops when no change gains 3 ps or both
+# corners are within the goal. Chain cells of a master in 'kept' are left
+# as they are. Returns the changes made.
+proc balance::trim {pins derates {kept {}} {rounds 8}} {
   variable goal
   variable masters
   variable driver_masters
@@ -146,6 +147,7 @@ proc balance::trim {pins derates {rounds 8}} {
     foreach inst $cells {
       set name [$inst getName]
       set original [[$inst getMaster] getName]
+      if {$original in $kept} continue
       set choices [expr {$name eq $driver ? $driver_masters : $masters}]
       foreach master $choices {
         # Chain cells of one master at one place behave alike: one of each

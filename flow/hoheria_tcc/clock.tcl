@@ -66,10 +66,16 @@ proc insert_chain_cell {master index} {
 
 set derates [balance::sdc_derates $::env(TOP_SDC)]
 set pins [balance::crossing_pins]
-# The driver of the tree, then one delay cell to measure its step.
+# The driver of the tree; two small buffers that the trims can resize to
+# delay cells, since they only resize and the chain may need to grow after
+# routing (run t19's trunk-routed top read -0.113 ns fast and -0.123 ns
+# slow on a chain of delay cells alone); then one delay cell to measure its
+# step.
 insert_chain_cell sg13g2_buf_4 0
+insert_chain_cell sg13g2_buf_2 1
+insert_chain_cell sg13g2_buf_2 2
 set first [balance::offsets $pins $derates]
-insert_chain_cell sg13g2_dlygate4sd3_1 1
+insert_chain_cell sg13g2_dlygate4sd3_1 3
 set second [balance::offsets $pins $derates]
 set step [lmap a $second b $first {expr {$a - $b}}]
 set best_count 0
@@ -82,9 +88,10 @@ for {set count 1} {$count <= 40} {incr count} {
   }
 }
 for {set count 1} {$count <= $best_count} {incr count} {
-  insert_chain_cell sg13g2_dlygate4sd3_1 [expr {$count + 1}]
+  insert_chain_cell sg13g2_dlygate4sd3_1 [expr {$count + 3}]
 }
-set changes [balance::trim $pins $derates]
+# The two small buffers are kept for the trim after routing.
+set changes [balance::trim $pins $derates {sg13g2_buf_2}]
 # Resizing left the parasitics of the chain's nets to be estimated again,
 # which repair needs first (EST-0104).
 estimate_parasitics -placement
