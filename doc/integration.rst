@@ -27,13 +27,13 @@ edge. Every figure in this document is given for R0.
 -----------
 
 The outlines of both levels are given below, as measured on the routed
-databases of runs q09 (partition) and t15 (top).
+databases of runs q18 (partition) and t18 (top), those of release 1.0.
 
 ================ ===== ============================== ================================== ===============
 Level            Run   Die (um)                       Core (um)                          Die area (um2)
 ================ ===== ============================== ================================== ===============
-hoheria_tcc      t15   (0, 0) to (4098.72, 1678.32)   (4.80, 3.78) to (4093.92, 1674.54) 6,878,963.75
-tcc_quadrant     q09   (0, 0) to (1002.24, 1398.60)   (4.80, 3.78) to (997.44, 1394.82)  1,401,732.86
+hoheria_tcc      t18   (0, 0) to (4098.72, 1678.32)   (4.80, 3.78) to (4093.92, 1674.54) 6,878,963.75
+tcc_quadrant     q18   (0, 0) to (1002.24, 1398.60)   (4.80, 3.78) to (997.44, 1394.82)  1,401,732.86
 ================ ===== ============================== ================================== ===============
 
 1.2 Partitions
@@ -43,7 +43,7 @@ The four partitions stand in a row along the south edge, in quadrant order
 from west to east, at a pitch of 1,023.36 um (78 TopMetal1 track periods
 of 13.12 um) with channels of 21.12 um between them. The rows under them
 hold the input port buffers, and the top logic fills a strip of 62 rows
-(234.36 um) along the north edge. The instances of run t15 are listed in
+(234.36 um) along the north edge. The instances of run t18 are listed in
 the next table.
 
 =============== ============ =========== ================ ======================================
@@ -79,7 +79,7 @@ Each signal pin is 0.40 um wide and reaches 1.00 um into the die from its
 edge. The pins are listed below by edge in the committed pin order, which
 runs west to east on the north and south edges and south to north on the
 west edge. Bits of a bus follow in index order from bit 0. Positions are
-pin centres along the edge in run t15.
+pin centres along the edge in run t18.
 
 ==== ============================================================ ====== ==================================
 Edge Pins                                                         Layer  Centre along the edge (um)
@@ -117,8 +117,8 @@ W    ``s_axi_awaddr[0:16]``                                       Metal3 1647.66
 ==== ============================================================ ====== ==================================
 
 The two clock ports are on Metal5, where the clock trunk starts (section
-9.1 of the specification). Run t15 still has them on Metal3, at the same
-positions. The supply pins are given in section 6.
+9.1 of the specification), in run t18 as in this table. Run t15 had them
+on Metal3, at the same positions. The supply pins are given in section 6.
 
 2.2 Pins of tcc_quadrant
 ------------------------
@@ -138,8 +138,8 @@ W    ``scan_en``, ``test_mode``, ``scan_in[0]``, ``scan_out[0]``, Metal3 16.38 t
      ``scan_in[1]``, ``scan_out[1]``
 ==== ============================================================ ====== ==========================
 
-The clock pin stands at the middle of the north edge on Metal4. Run q09
-has it on Metal2 at the same position.
+The clock pin stands at the middle of the north edge on Metal4, in run
+q18 as in this table. Run q09 had it on Metal2 at the same position.
 
 2.3 Port environment
 --------------------
@@ -236,17 +236,17 @@ both modes, as the 100 ps added to the uncertainty between the clocks.
 
 The clock arrivals inside the block are given below at the slow corner
 (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), as the level figures
-of runs t15 and q09 give them. Each entry is the mean over the sinks, with
+of runs t18 and q18 give them. Each entry is the mean over the sinks, with
 the earliest and latest in parentheses, in ns.
 
 =================================================== ===== ===== ====================== ======================
 From the pin to                                     Run   Sinks Slow                   Fast
 =================================================== ===== ===== ====================== ======================
-hoheria_tcc ``core_clk``, top flip-flops            t15   3,348 3.987 (3.830, 4.204)   1.871 (1.748, 1.964)
-hoheria_tcc ``core_clk``, partition clock pins      t15   4     1.952 (1.792, 2.196)   0.958 (0.908, 1.011)
-hoheria_tcc ``axi_clk``, flip-flops                 t15   97    4.009 (3.997, 4.020)   1.715 (1.702, 1.728)
-tcc_quadrant ``core_clk``, flip-flops               q09   2,789 1.879 (1.781, 1.997)   0.832 (0.781, 0.925)
-tcc_quadrant ``core_clk``, memory clock pins        q09   4     1.400 (1.311, 1.486)   0.610 (0.564, 0.649)
+hoheria_tcc ``core_clk``, top flip-flops            t18   3,348 4.067 (3.896, 4.287)   1.827 (1.712, 1.925)
+hoheria_tcc ``core_clk``, partition clock pins      t18   4     2.035 (1.860, 2.288)   0.923 (0.858, 0.980)
+hoheria_tcc ``axi_clk``, flip-flops                 t18   97    4.089 (4.080, 4.097)   1.772 (1.764, 1.780)
+tcc_quadrant ``core_clk``, flip-flops               q18   2,789 1.883 (1.792, 2.001)   0.833 (0.789, 0.924)
+tcc_quadrant ``core_clk``, memory clock pins        q18   4     1.452 (1.323, 1.529)   0.633 (0.571, 0.674)
 =================================================== ===== ===== ====================== ======================
 
 A partition register is reached from the top's ``core_clk`` pin through
@@ -261,9 +261,9 @@ that mean.
 ============================== ===== ========= ====== ====== ====== =================
 Clock                          Run   Registers Slow   Typ    Fast   Port skew, slow
 ============================== ===== ========= ====== ====== ====== =================
-hoheria_tcc ``core_clk``       t15   133       4.074  2.619  1.828  0.084
-hoheria_tcc ``axi_clk``        t15   93        4.034  2.508  1.705  0.012
-tcc_quadrant ``core_clk``      q09   2,789     1.879  1.209  0.832  0.118
+hoheria_tcc ``core_clk``       t18   133       4.067  2.617  1.827  0.097
+hoheria_tcc ``axi_clk``        t18   93        4.089  2.586  1.772  0.009
+tcc_quadrant ``core_clk``      q18   2,789     1.883  1.210  0.833  0.118
 ============================== ===== ========= ====== ====== ====== =================
 
 The Liberty views of section 9 count their setup, hold and clock-to-output
@@ -402,9 +402,9 @@ level.
 ================================= ===== ================= ================= =====
 Level                             Run   VDD               VSS               Limit
 ================================= ===== ================= ================= =====
-tcc_quadrant                      q09   0.114% (1.37 mV)  0.087% (1.04 mV)  2.0%
-hoheria_tcc, own grid             t15   0.076% (0.909 mV) 0.066% (0.793 mV) 1.0%
-Both levels, worst of each added  t15   0.190%                              3.0%
+tcc_quadrant                      q18   0.105% (1.26 mV)  0.082% (0.98 mV)  2.0%
+hoheria_tcc, own grid             t18   0.074% (0.883 mV) 0.065% (0.775 mV) 1.0%
+Both levels, worst of each added  t18   0.179%                              3.0%
 ================================= ===== ================= ================= =====
 
 The chip's own drop from its supply to the TopMetal1 pins comes on top of
@@ -420,13 +420,13 @@ workload run (seed 1, 44,621 ns) at 120 MHz and 60 MHz.
 ============================== ===== ========== ================================================
 Part                           Run   Power (mW) Made up of (mW)
 ============================== ===== ========== ================================================
-One tcc_quadrant               q09   17.02      clock network 7.93, registers 6.64, logic 1.92,
+One tcc_quadrant               q18   17.03      clock network 7.94, registers 6.64, logic 1.91,
                                                 memories 0.53
-Top logic of hoheria_tcc       t15   25.83      clock network 14.44, registers 9.11, logic 2.28
-Whole block                    t15   93.93      four partitions 68.10, top logic 25.83
+Top logic of hoheria_tcc       t18   25.79      clock network 14.40, registers 9.12, logic 2.27
+Whole block                    t18   93.92      four partitions 68.13, top logic 25.79
 ============================== ===== ========== ================================================
 
-The top counts each partition with the 17.02 mW of run q09. Leakage is
+The top counts each partition with the 17.03 mW of run q18. Leakage is
 0.006 mW in a partition and 0.007 mW in the top logic. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
@@ -457,7 +457,7 @@ pattern that each partition keeps from its own origin is the top's. The
 Metal5 of the strip and of the south margin is the top's own routing
 layer and has no reserved tracks.
 
-The rule reports of runs q09 and t15 find no shape on a reserved Metal5
+The rule reports of runs q18 and t18 find no shape on a reserved Metal5
 or TopMetal1 track at either level.
 
 The hand-off LEF obstructs each layer that its level uses across the
@@ -475,7 +475,7 @@ itself keeps wide shapes 0.34 um from each centre line.
 =======================
 
 Every net inside the block passes the antenna check of sign-off at both
-levels (runs q09 and t15). The top places an antenna diode
+levels (runs q18 and t18). The top places an antenna diode
 (``sg13g2_antennanp``) beside each partition input and beside each gate
 that a partition output drives, because the partition's abstract carries
 no antenna areas for the router. The antenna repair on the top's global
@@ -505,8 +505,8 @@ writes the views into ``build/handoff/<level>/`` for ``tcc_quadrant`` and
 ``hoheria_tcc``, and checks them. Every view is made by the run recorded
 in the manifest (``build/handoff/manifest.txt``, which also holds the
 commit and the SHA-256 of every source and view). The name of the run is
-given as ``HANDOFF_RUN``. The figures of this document come from runs q09
-and t15. The views of each level are listed below, where ``<corner>`` is
+given as ``HANDOFF_RUN``. The figures of this document come from runs q18
+and t18 (release 1.0, commit ea7f869) unless a table names another run. The views of each level are listed below, where ``<corner>`` is
 slow, typ or fast.
 
 ========================================= ===================================================
@@ -548,13 +548,11 @@ timing. It also holds the views to each other and to the committed pin
 order, and the partition's layout in the top's GDS to the places of the
 top's database. It fails when any of these differ.
 
-Runs q09 and t15 end SIGNOFF PASS at both levels. The block is not yet
-signed off, because two of the specification's own figures still miss:
-
-- The rule reports list 634 exceptions in the partition (run q09) and
-  1,026 in the top (run t15). They are clock trunk pieces on Metal2 and
-  Metal3 and antenna diodes against padded cells, and none is on a
-  reserved track.
-- The ``axi_clk`` registers that exchange data with ``core_clk`` arrive
-  0.144 ns before the ``core_clk`` registers at the fast corner, against
-  100 ps (run t15, level figures).
+Runs q18 and t18 (release 1.0) end SIGNOFF PASS at both levels, and so
+does ``signoff run --release``. The block is not yet signed off, because
+one of the specification's own figures still misses: the rule reports
+list 573 exceptions in the partition (run q18) and 936 in the top (run
+t18). They are clock trunk pieces on Metal2 and Metal3; none is on a
+reserved track and no diode stands against a padded cell. The balance of
+``axi_clk`` against ``core_clk`` at the registers that cross is within
+its 100 ps at both corners (+0.030 ns slow, -0.042 ns fast, run t18).

@@ -83,19 +83,21 @@ gains 3 ps.
 Trials on t15's databases
 =========================
 
-============================================ ============ ============
-Trial                                         fast (ns)    slow (ns)
-============================================ ============ ============
-Clock tree stage on t15's placement, estimate
-(7 cells: buffer, 5 delay cells, swap of the
-buffer to sg13g2_buf_16), against targets     +0.085       +0.349
-... read at sign-off, by the estimate's
-known difference                              -0.072       -0.045
-ECO round on t15's routed top, before         -0.106       -0.017
-... after one resize (buf_4 to dlygate4sd1_1)  -0.071       +0.074
-... after the round's full reroute, measured
-again (measure.tcl, kit's rules scaled)       -0.081       +0.057
-============================================ ============ ============
+=================================================== ========= =========
+Trial                                               fast (ns) slow (ns)
+=================================================== ========= =========
+Tree stage on t15's placement, estimate (7 cells)   +0.085    +0.349
+Same, against the estimate's targets                +0.157    +0.394
+Same, as sign-off would read it (difference)        -0.072    -0.045
+ECO round on t15's routed top, before               -0.106    -0.017
+After one resize (buf_4 to dlygate4sd1_1)           -0.071    +0.074
+After the round's full reroute, measured again      -0.081    +0.057
+=================================================== ========= =========
+
+The tree stage's 7 cells are a buffer, five delay cells and the trim's
+swap of the buffer to ``sg13g2_buf_16``. The last row was measured with
+the kit's extraction rules scaled to each corner (measure.tcl in the work
+tree).
 
 The estimate cannot come nearer its targets: the chain's step ratio is at
 least 2.3 and the targets ask for a difference between the corners that
@@ -109,6 +111,31 @@ reroute refused the stored wire of a clock trunk net that it kept
 (``delaynet_54_core_clk`` at a partition clock pin). Without the trunk
 routing the trunks are now routed again with the other nets; with it
 (``TRUNK_ROUTE=1``) they are held as special wires (commit 9433f77).
+
+Result in the clean run (t18)
+=============================
+
+The clean run of ea7f869 built the same 7-cell chain after the tree
+(+0.085 ns fast, +0.349 ns slow in the estimate). Its ECO round read
+-0.042 ns fast and +0.031 ns slow on its own extraction and resized
+nothing; the level figures, on sign-off's parasitics of each corner,
+read:
+
+.. code-block:: text
+
+   axi_clk crossing           4.088  mean of 60 registers, ns
+   core_clk crossing          4.057  mean of 122 registers, ns
+   axi_clk - core_clk         0.030  |+0.030| ns at crossing registers at most 0.10  pass   (slow)
+   axi_clk crossing           1.771  mean of 59 registers, ns
+   core_clk crossing          1.813  mean of 122 registers, ns
+   axi_clk - core_clk         0.042  |-0.042| ns at crossing registers at most 0.10  pass   (fast)
+
+The trunk-routed top of run t19 read -0.113 ns and -0.123 ns in its ECO
+round with the same chain, where the trim had nothing left to grow
+(c05_trunk_route.rst); commit 7145661 keeps two small buffers in the chain
+that only the trim after routing resizes. That chain has run through the
+tree stage on t15's placement only (9 cells, +0.130 ns fast and +0.454 ns
+slow in the estimate, against the targets +0.157 and +0.394).
 
 What was not checked
 ====================

@@ -548,14 +548,38 @@ proc trunk::route {nets report iterations} {
     $guide setIsJumper $jumper
   }
 
+  # A trunk in a marker that the pass left is not held: its wire is removed
+  # and the detailed route of the other nets routes it with them. Held, a
+  # trunk that the pass had left over a Metal4 supply strap shorted to it
+  # in the final database (run q17).
   set markers 0
+  set marked [dict create]
   if {[file exists $report]} {
-    set markers [llength [regexp -all -inline {violation type} [read [set file [open $report]]]]]
+    set file [open $report]
+    set text [read $file]
     close $file
+    set markers [llength [regexp -all -inline {violation type} $text]]
+    foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+      dict set marked $name 1
+      dict set marked [string map {\\ {}} $name] 1
+    }
   }
+  set held 0
+  set released {}
   foreach net $nets {
+    if {[dict exists $marked [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend released [$net getName]
+      continue
+    }
     hold_wire $net
+    incr held
   }
-  puts "trunk: [llength $nets] trunk nets routed on [join $::rules::clock_layers { and }], $markers markers, held for the other nets"
+  puts "trunk: [llength $nets] trunk nets routed on [join $::rules::clock_layers { and }], $markers markers, $held held for the other nets"
+  if {[llength $released]} {
+    puts "trunk: [llength $released] in markers left to the detailed route of the other nets: [join $released {, }]"
+  }
   return $markers
 }

@@ -1,0 +1,146 @@
+..
+   ===========================================================================
+   c05_trunk_route.rst : repair after the diodes, antennas with held trunks
+   ===========================================================================
+
+====================================================================
+Runs q15, q16, q17, q19, t19: diodes, antennas and the trunk routing
+====================================================================
+
+Three misses of run c02 are followed here: the buffer that the global-route
+diodes overloaded in q12, the antenna repair after detailed route that the
+held trunks stopped (q11), and the trunk routing of both levels through to
+a final database. Each ran in a work tree of its own beside other runs, on
+4 to 6 threads.
+
+.. image:: pictures/q17_tcc_quadrant_route.png
+
+Repair with the diodes (q15, commit ea7f869)
+============================================
+
+In q12 a ``sg13g2_buf_1`` (``place4590``) drove a net from lane 3 to the
+three other lanes, 1.2 mm long, with nine diodes that the repair on the
+global routes had put at its three gate loads: 335.5 fF at sign-off's slow
+corner against 300 fF. Global route estimated it at 0.26 to 0.28 pF with
+13 loads, over the kit's fanout limit of 8 and over the flow's 20% margin,
+but the flow's repair had run before the diodes.
+
+flow/lib/antenna.tcl now runs the flow's repair again after the diodes,
+on the global routes, and routes the nets that it changes again. Repair
+stopped with EST-0104 (inconsistent parasitics state) until the
+placement estimate was made first. q15 is q12's global route, detailed
+route and final stage with it, from q13's clock tree:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0035] Found 2 fanout violations.
+   [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+   antenna: repair with the diodes added 3 cells
+   signoff --only electrical: PASS  electrical   19 of 19 items passed
+     0 pins over; worst u_cfg/coef_wdata[15]$_DFF_PN0_/Q 274 fF (at most 300)
+
+``place4590`` now drives two new buffers and lane 3, 586 um. Only the
+electrical check ran on q15.
+
+Antenna repair with the trunks held (q16, commit 6bdec0a)
+=========================================================
+
+Detailed route crashes writing access points back to a special net's
+pins (odb::dbITerm::setAccessPoint), and new diodes need access points.
+In the antenna step (flow/lib/antenna_step.tcl, a session of its own after
+detailed route) each trunk is now held as special wires again and its pins
+are taken off it (``trunk::detach``): the router sees the trunk and its
+cells' pins as obstructions only. The trunk cells are locked while the
+diodes are legalized with the padding; then the pins are joined again and
+the plain wires restored (``trunk::attach``). The placement check then
+reports the trunk cells under the held trunks as blocked layers, which is
+printed and not stopped on.
+
+q16 ran the step on the trunk-routed partition database of c02 (q11's
+flow, detailed route at 0 violations, 9 nets over the antenna ratio):
+
+.. code-block:: text
+
+   antenna: 294 trunks held, 1134 of their pins taken off
+   [INFO GRT-0015] Inserted 18 diodes.
+   [INFO DRT-0199]   Number of violations = 152.   (then 13, 6, 0)
+   antenna: 294 trunks released to plain wires
+   antenna: 1 repair rounds on the detailed routes, 0 nets still over
+   rule report: clock_trunk_layers 0, padding 0, reserved_Metal5 0, reserved_TopMetal1 0
+
+Trunk routing of the partition to its final database (q17)
+==========================================================
+
+q17 is the partition's route and final stages with ``TRUNK_ROUTE=1``
+(flow of commit 9433f77's antenna step, the rest of ea7f869), from the
+clock tree of the clean run's partition (q18): global route with 117
+diodes and 3 repair cells, trunk step (294 trunks on Metal4 and Metal5, 3
+markers), detailed route with the trunks held (779 s, 0 violations), the
+antenna step (8 nets over: 13 diodes, then 1 and 1 more, detailed route at
+0 after each round, 0 nets left), fill and the final stage.
+
+.. code-block:: text
+
+   clock_trunk_layers                  0
+   padding                             0
+   reserved_Metal5                     0
+   reserved_TopMetal1                  0
+   total                               0
+   clock trunks: 294 trunk nets from core_clk on Metal4 and Metal5, 2278 patches on stack landings
+
+============================== ============== ==============
+Figure                          q18 (default)  q17 (trunks)
+============================== ============== ==============
+Rule report exceptions          see s03        0
+Setup, flow's final report      +0.30 ns       +0.26 ns
+============================== ============== ==============
+
+Trunk routing of the top to its ECO round (t19)
+===============================================
+
+t19 is the top's route stage with ``TRUNK_ROUTE=1`` (flow of commit
+9433f77) from the clean run's clock tree (t18), with q18's partition
+views: global route with 13 diodes, trunk step (507 trunks on Metal4 and
+Metal5, 0 markers), detailed route with the trunks held (956 s, 0
+violations), the antenna step (11 diodes, 1 round, 0 nets left), fill.
+
+.. code-block:: text
+
+   rule report of 5_3_fillcell.odb (before the ECO round):
+   clock_trunk_layers                  0
+   padding                             0
+   reserved_Metal5                     0
+   reserved_TopMetal1                  0
+   total                               0
+   clock trunks: 507 trunk nets from core_clk, axi_clk on Metal4 and Metal5, 3198 patches on stack landings
+
+The ECO round then read -0.113 ns fast and -0.123 ns slow for the clock
+balance on its extraction, and the trim found no change that gained: the
+chain was all delay cells after a buffer, and the trim only resizes.
+Commit 7145661 therefore keeps two small buffers in the chain for the trim
+after routing. The round repaired setup -0.042 ns and hold -0.084 ns (71
+cells); its detailed route of the changed nets refused the stored wires at
+the partitions' pins (DRT-1010), and its full reroute, with the unchanged
+trunks held and their pins taken off them, stopped too:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(514.335, 1435.98) end=(514.56, 1438.08), layer Metal5 on net clknet_leaf_12_core_clk
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1537.505, 1435.98) end=(1537.44, 1438.08), layer Metal5 on net delaynet_54_core_clk
+   Error: eco.tcl, 231 DRT-1010
+
+Both points are at the partitions' clock pins (x = 514.56 and 1537.44 um,
+the pin at 501.12 um in each partition at 13.12 + 1023.36 N). The
+partitions' origins lie 0.16 um off the top's 0.48 um grid for Metal2 and
+Metal4, so that detailed route reaches their pins with jogs that it then
+refuses to read. Not tried: routing the changed trunks in the ECO round
+with the trunk pass, and placing the partitions on the top's grid, which
+the 13.12 um pitch of the reserved TopMetal1 tracks rules out within this
+outline (section 1.3 of the integration notes gives the grids).
+
+What was not checked
+====================
+
+- t19 was not timed or signed off; it stopped in its ECO round.
+- q17 and q19 are the partition's flow only; no top ran on their views.
