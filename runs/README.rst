@@ -58,8 +58,9 @@ h01   both             hand-off views  this record n/a     n/a     n/a    n/a   
 c04   hoheria_tcc      balance trials  ea7f869     n/a     n/a     n/a    n/a      n/a     n/a         c04_clock_balance.rst
 q15   tcc_quadrant     final, el. only ea7f869     n/a     n/a     n/a    0        0       n/a         c05_trunk_route.rst
 q16   tcc_quadrant     antenna step    6bdec0a     n/a     n/a     n/a    n/a      0       n/a         c05_trunk_route.rst
-q17   tcc_quadrant     sign-off FAIL   this record +0.258  0       n/a    0        2       n/a         c05_trunk_route.rst
+q17   tcc_quadrant     sign-off FAIL   this record +0.258  0       +0.038 0        2       398,353     c05_trunk_route.rst
 q18   tcc_quadrant     sign-off PASS   ea7f869     +0.243  0       +0.043 0        0       398,386     s03_release.rst
 t18   hoheria_tcc      sign-off PASS   ea7f869     +0.065  0       +0.062 0        0       445,909     s03_release.rst
 t19   hoheria_tcc      ECO, stopped    this record n/a     n/a     n/a    0        0       n/a         c05_trunk_route.rst
+q19   tcc_quadrant     sign-off FAIL   d5176dc     n/a     n/a     n/a    0        2       n/a         c05_trunk_route.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

@@ -92,9 +92,44 @@ antenna step (8 nets over: 13 diodes, then 1 and 1 more, detailed route at
 ============================== ============== ==============
 Figure                          q18 (default)  q17 (trunks)
 ============================== ============== ==============
-Rule report exceptions          see s03        0
+Rule report exceptions          573            0
 Setup, flow's final report      +0.30 ns       +0.26 ns
+Setup / hold at sign-off        +0.243/+0.043  +0.258/+0.038
 ============================== ============== ==============
+
+Sign-off of q17, and q19
+========================
+
+q17's sign-off passed 27 checks, DRC, timing (setup +0.258 ns, hold
++0.038 ns), electrical, clocks, antenna and IR drop among them, and failed
+routing and LVS on one short:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 6 items passed
+           fail shorts: 1 shorts: VSS to g_lane[2].u_lane/lane_clk on Metal4 at 494.350 561.540 um
+   FAIL  lvs          9 of 10 items passed
+           fail shorts: 1 shorts: VSS [...] with g_lane[2].u_lane/lane_clk [g_lane[2].u_lane/u_clock_gate/u_icg/GCLK (525.36, 557.55)]
+
+The trunk pass had left that short among its 3 markers, and the trunk was
+held with it. Since commit d5176dc a trunk in a marker of the trunk pass is
+not held: its wire is removed and the main detailed route routes it. q19
+is q17's route and final stages again with that change: the trunk pass
+left the same 3 markers on the same 2 trunks, which the main route then
+routed; the rule report reads 3 exceptions (their Metal3 pieces), and
+sign-off found both nets open at the lane 2 clock gate's pins instead of
+the short:
+
+.. code-block:: text
+
+   fail opens: 2 of 22906 signal nets open: clknet_leaf_3_core_clk (g_lane[2].u_lane/u_clock_gate/u_icg/CLK on Metal1 at 524.138 557.440 um does not reach ...), g_lane[2].u_lane/lane_clk (...)
+
+The main route runs with the access points of global route
+(``-no_pin_access``), and it did not reach that clock gate's pins. The
+clock gate of lane 2 and the Metal4 supply strap beside it are the cause
+in both runs; placing the trunk cells clear of the straps' Metal4 alone
+left this one too close. Not tried: a wider keep-out round the straps for
+the trunk cells, or routing the trunks in a marker again in the trunk pass.
 
 Trunk routing of the top to its ECO round (t19)
 ===============================================
@@ -144,3 +179,4 @@ What was not checked
 
 - t19 was not timed or signed off; it stopped in its ECO round.
 - q17 and q19 are the partition's flow only; no top ran on their views.
+- The partition's DRC of q19 had not ended when this record was written.

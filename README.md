@@ -27,7 +27,8 @@ signoff/pending. The flow's optional trunk routing (`TRUNK_ROUTE=1`) took
 the partition's final database (run q17) and the top's routed database
 before its ECO round (run t19) to zero exceptions, but is not yet the
 default: the partition's run left one trunk shorted to a Metal4 supply
-strap, since fixed and being run again (q19), and the top's ECO round
+strap beside lane 2's clock gate (q17; routed by the main detailed route
+instead, the two trunks there came out open, q19), and the top's ECO round
 stopped on detailed route's refusal at the partitions' off-grid clock pins
 (runs/c05_trunk_route.rst). Commits after ea7f869 change only the trunk
 routing and the spare cells of the clock balance chain, neither run
@@ -123,9 +124,10 @@ Open:
   with them held (their pins taken off them, run q16). The partition's
   final database then has no exception (q17), but one trunk that the
   trunk pass had left in a marker shorted to a Metal4 supply strap
-  (sign-off's routing and LVS checks failed on it; every other check of
-  q17 passed); such trunks are now left to the main detailed route, and
-  q19 runs it again. The top's routed database has no exception either
+  (sign-off's routing and LVS checks failed on it; the 27 other checks of
+  q17, DRC and timing among them, passed); such trunks are now left to the main
+  detailed route, which in q19 left the same two trunks open at lane 2's
+  clock gate (3 rule-report exceptions, routing and LVS failed). The top's routed database has no exception either
   (t19), but its ECO round's detailed route, with the trunks held, stopped
   on DRT-1010 at the partitions' clock pins, which sit 0.16 um off the
   top's Metal4 track grid. So `TRUNK_ROUTE` stays off.
