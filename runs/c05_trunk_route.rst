@@ -174,6 +174,39 @@ with the trunk pass, and placing the partitions on the top's grid, which
 the 13.12 um pitch of the reserved TopMetal1 tracks rules out within this
 outline (section 1.3 of the integration notes gives the grids).
 
+The ECO round with the trunks held (t20, t21)
+=============================================
+
+t20 is t19's ECO round again with detailed route taking its access points
+from ``pin_access`` (``-no_pin_access``), as after global route, in the
+round's full reroute and antenna rounds (commit of this record): the full
+reroute went from 9,012 violations to 0 in 7 passes, the antenna round put
+8 diodes and routed to 0, and the final stage followed. Its rule report
+reads 0 exceptions. Its sign-off (on q18's partition, whose report the
+top's levels check read) failed two checks:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.006623 ns (at least 0), core_rst_n to u_core_reset/stage1$_DFF_P_/D
+   FAIL  routing      5 of 8 items passed
+           fail rules/Min_Area/Metal2: 1599 [...]: axi_clk at 6.720 1494.780 um, axi_clk_delayed_03719 at 101.280 1559.460 um [...]
+           fail rules/Min_Area/Metal3: 1599 [...]
+           fail rules/Min_Area/Metal4: 542 [...]
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL hoheria_tcc (not signed off): 28 passed; failed: routing, slack
+
+The rule report of t20 counted 0 minimum-area patches on the trunks, where
+t19 had 3,198. A probe in the round (t21's first try) read ``axi_clk``'s
+wire with 2 patches after loading and none after the round's extraction:
+extraction drops the router's minimum-area patches from the wires in the
+session. The trunks kept their wires through the round, so they lost
+them. The round now keeps each trunk's wire before extracting and writes
+it back before holding it, and, with nothing to repair, copies the routed
+database instead of writing the extracted one (which would have lost the
+patches of every net; no round so far had nothing to repair).
+
 What was not checked
 ====================
 

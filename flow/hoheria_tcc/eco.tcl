@@ -67,6 +67,26 @@ proc eco_figures {tag} {
   return [list $setup $hold $slew $cap]
 }
 
+# Extraction reorders the wires and drops the router's minimum-area
+# patches from them (run t21's probe: axi_clk had 2 before and 0 after).
+# With the flow's trunk routing the trunks keep their wires through the
+# round, so each is kept with its patches first, and written back before
+# it is held for the round's detailed route.
+set trunk_route [expr {[info exists ::env(TRUNK_ROUTE)] && $::env(TRUNK_ROUTE) eq "1"}]
+set kept_trunks {}
+if {$trunk_route} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set kept_trunks [trunk::nets $clock_ports]
+  foreach net $kept_trunks {
+    trunk::save_wire $net
+  }
+}
+
 eco_extract before
 
 # Each cell's master, place and pin connections before repair, to find
@@ -104,8 +124,10 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 
 if {![llength $balance_changes] && $setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0} {
+  # Extraction has dropped the wires' minimum-area patches in this session,
+  # so the routed database is copied as it was read.
   puts "eco: nothing to repair, the routed database is written unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
@@ -196,27 +218,13 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end
 # refused too (DRT-1010, the balance trial on run t15's database). With it
 # (TRUNK_ROUTE=1) the trunks that the round did not change keep the routes
 # of their own step (trunk_step.tcl), held as special wires with their pins
-# taken off them (trunk::detach) until the antennas are repaired.
-set trunk_route [expr {[info exists ::env(TRUNK_ROUTE)] && $::env(TRUNK_ROUTE) eq "1"}]
-set detached {}
-if {[catch {detailed_route {*}$route_args} message]} {
-  puts "eco: detailed route of the changed nets stopped: $message"
-  if {$trunk_route} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-      foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-      }
-    }
-    set held {}
-    foreach net [trunk::nets $clock_ports] {
-      if {![dict exists $changed [$net getName]]} {
-        lappend held $net
-      }
-    }
-    set detached [trunk::detach $held]
-    puts "eco: [llength $held] trunks held, [llength $detached] of their pins taken off"
-  }
+# taken off them (trunk::detach) until the antennas are repaired. Detailed
+# route then takes its access points from pin_access, as after global
+# route, and does not compute its own: computing them, it reached the
+# partitions' off-grid clock pins sideways on Metal5 and refused its own
+# wires there (DRT-1010, run t19); with pin_access it routed clean (t20).
+proc eco_route_all {} {
+  global block route_args trunk_route
   set removed 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -227,7 +235,34 @@ if {[catch {detailed_route {*}$route_args} message]} {
     }
   }
   puts "eco: wires of $removed nets removed, the top is routed again"
-  detailed_route {*}$route_args
+  if {$trunk_route} {
+    pin_access
+    detailed_route {*}$route_args -no_pin_access
+  } else {
+    detailed_route {*}$route_args
+  }
+}
+set detached {}
+if {$trunk_route} {
+  # The trunks that the round did not change get their kept wires back and
+  # are held; a changed one is routed again with the other nets. Without
+  # the kept wires, run t20 signed off with 1,599 minimum-area markers on
+  # Metal2 and Metal3 at the trunks' via stacks.
+  set held {}
+  foreach net $kept_trunks {
+    if {[dict exists $changed [$net getName]]} {
+      odb::dbProperty_destroy [odb::dbStringProperty_find $net trunk_wire]
+      continue
+    }
+    trunk::restore_wire $net
+    lappend held $net
+  }
+  set detached [trunk::detach $held]
+  puts "eco: [llength $held] trunks held, [llength $detached] of their pins taken off"
+  eco_route_all
+} elseif {[catch {detailed_route {*}$route_args} message]} {
+  puts "eco: detailed route of the changed nets stopped: $message"
+  eco_route_all
 }
 
 set rounds 0
@@ -241,7 +276,12 @@ while {[check_antennas] && $rounds < 3} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  detailed_route {*}$route_args
+  if {$trunk_route} {
+    pin_access
+    detailed_route {*}$route_args -no_pin_access
+  } else {
+    detailed_route {*}$route_args
+  }
   incr rounds
 }
 if {[llength $detached]} {
