@@ -63,4 +63,6 @@ q18   tcc_quadrant     sign-off PASS   ea7f869     +0.243  0       +0.043 0     
 t18   hoheria_tcc      sign-off PASS   ea7f869     +0.065  0       +0.062 0        0       445,909     s03_release.rst
 t19   hoheria_tcc      ECO, stopped    this record n/a     n/a     n/a    0        0       n/a         c05_trunk_route.rst
 q19   tcc_quadrant     sign-off FAIL   d5176dc     n/a     n/a     n/a    0        2       n/a         c05_trunk_route.rst
+t20   hoheria_tcc      sign-off FAIL   this record n/a     n/a     n/a    0        1599    n/a         c05_trunk_route.rst
+t21   hoheria_tcc      sign-off FAIL   cf5e537     -0.006  -0.006  +0.041 0        0       446,145     c05_trunk_route.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

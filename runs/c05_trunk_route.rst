@@ -179,7 +179,7 @@ The ECO round with the trunks held (t20, t21)
 
 t20 is t19's ECO round again with detailed route taking its access points
 from ``pin_access`` (``-no_pin_access``), as after global route, in the
-round's full reroute and antenna rounds (commit of this record): the full
+round's full reroute and antenna rounds (commit cf5e537): the full
 reroute went from 9,012 violations to 0 in 7 passes, the antenna round put
 8 diodes and routed to 0, and the final stage followed. Its rule report
 reads 0 exceptions. Its sign-off (on q18's partition, whose report the
@@ -207,9 +207,51 @@ it back before holding it, and, with nothing to repair, copies the routed
 database instead of writing the extracted one (which would have lost the
 patches of every net; no round so far had nothing to repair).
 
+t21 is the round of commit cf5e537 on t19's routed database, then the
+final stage: the probe read ``axi_clk``'s 2 patches after loading, after
+writing the kept wire back, and at the end; the full reroute went from
+9,069 violations to 0 in 5 passes, the antenna round put 7 diodes and
+routed to 0. Its rule report reads 0 exceptions with 3,198 patches on
+stack landings.
+
+.. image:: pictures/t21_hoheria_tcc_route.png
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.006072 ns (at least 0), core_rst_n to u_core_reset/stage1$_DFF_P_/D
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL hoheria_tcc (not signed off): 29 passed; failed: slack
+
+==================================== ============== ==============
+Figure                               t18 (default)  t21 (trunks)
+==================================== ============== ==============
+Rule report exceptions               936            0
+Setup / hold, func (ns)              +0.065/+0.062  -0.006/+0.041
+Clock slew (ps)                      84.2           84.6
+core_clk port registers, slow (ns)   4.067          4.266
+Power, workload, typical (mW)        93.92          93.91
+==================================== ============== ==============
+
+The one miss is the reset input's budget. Its input delay counts from
+the clock's arrival at the latest port register, which in t21 is a
+``u_rank`` register behind the compare clock gate at 4.480 ns, while the
+synchronizer's first stage samples within the port's maximum delay of one
+period: 3.3 ns of budget, 0.21 ns to the first stage, 0.34 ns setup. The
+trunk routing put the ``core_clk`` port registers 0.2 ns later than in t18
+(mean 4.266 against 4.067 ns). Not tried: balancing that gated branch, or
+reading the budget from another register.
+
+t20 and t21 ran with q18's partition (default flow): no top has yet run
+on a trunk-routed partition, whose own run still fails (q17, q19).
+
 What was not checked
 ====================
 
-- t19 was not timed or signed off; it stopped in its ECO round.
+- t19 was not timed or signed off; it stopped in its ECO round. t20 and
+  t21 are its ECO round again; the flat timing, level figures, scan flush
+  and four-state checks did not run on them.
 - q17 and q19 are the partition's flow only; no top ran on their views.
 - The partition's DRC of q19 had not ended when this record was written.

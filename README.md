@@ -23,16 +23,18 @@ scan flush and the four-state reset simulation. `signoff run --release`
 then passed at both levels, and `make handoff` built and checked the
 views, in the same clone. The rule report lists 573 clock trunk pieces on
 Metal2 and Metal3 in the partition and 936 in the top, and stands in
-signoff/pending. The flow's optional trunk routing (`TRUNK_ROUTE=1`) took
-the partition's final database (run q17) and the top's routed database
-before its ECO round (run t19) to zero exceptions, but is not yet the
-default: the partition's run left one trunk shorted to a Metal4 supply
-strap beside lane 2's clock gate (q17; routed by the main detailed route
-instead, the two trunks there came out open, q19), and the top's ECO round
-stopped on detailed route's refusal at the partitions' off-grid clock pins
-(runs/c05_trunk_route.rst). Commits after ea7f869 change only the trunk
-routing and the spare cells of the clock balance chain, neither run
-through sign-off yet. runs/README.rst gives the commit of each run, and
+signoff/pending. The flow's optional trunk routing (`TRUNK_ROUTE=1`) takes
+both levels to zero exceptions but is not yet the default: the
+partition's run left one trunk shorted to a Metal4 supply strap beside
+lane 2's clock gate (q17; routed by the main detailed route instead, the
+two trunks there came out open, q19), and the top's final database (run
+t21, on the release's partition) passed every sign-off check but slack,
+which missed by 6 ps on the reset input's budget
+(runs/c05_trunk_route.rst). Commits after ea7f869 change the trunk
+routing, the top's ECO round (with the trunk routing; its antenna diodes
+legalized with the padding; the routed database copied when nothing needs
+repair) and the spare cells of the clock balance chain; no clean run has
+been made of them, and the figures below are those of ea7f869. runs/README.rst gives the commit of each run, and
 runs/signoff.csv holds the figures of q18 and t18.
 
 ## Targets and results
@@ -72,7 +74,7 @@ parasitics of the top at each corner (`make flat-timing`).
 | Flat timing, func, setup / hold | 0 | +0.065 / +0.244 ns slow; +2.474 / +0.038 ns fast | t18 |
 | Scan flush, final netlists | every chain whole | partition 1,307 and 1,482; top 11 chains, 14,601 flip-flops | q18, t18 |
 | Four-state reset simulation, control outputs | no X or Z | 9 ports known | t18 |
-| Rule report exceptions | 0 | partition 573, top 936, all clock trunk pieces on Metal2/Metal3 (no padding or reserved-track exception); 0 and 0 with `TRUNK_ROUTE=1` (partition final database; top before its ECO round) | q18, t18; q17, t19 |
+| Rule report exceptions | 0 | partition 573, top 936, all clock trunk pieces on Metal2/Metal3 (no padding or reserved-track exception); 0 and 0 with `TRUNK_ROUTE=1` (partition q17 with one short, top t21 with setup -0.006 ns) | q18, t18; q17, t21 |
 | Hand-off views check | every view present and consistent, Liberty within 1% | pass (worst arc 0.590%, top fast; every reserved channel open) | q18, t18 |
 | Partition pitch | multiple of 4 TopMetal1 pitches | 1023.36 um = 78 x 13.12 um | t07 |
 | Channels between partitions | at most 30 um | 21.12 um | t07 |
@@ -127,10 +129,16 @@ Open:
   (sign-off's routing and LVS checks failed on it; the 27 other checks of
   q17, DRC and timing among them, passed); such trunks are now left to the main
   detailed route, which in q19 left the same two trunks open at lane 2's
-  clock gate (3 rule-report exceptions, routing and LVS failed). The top's routed database has no exception either
-  (t19), but its ECO round's detailed route, with the trunks held, stopped
-  on DRT-1010 at the partitions' clock pins, which sit 0.16 um off the
-  top's Metal4 track grid. So `TRUNK_ROUTE` stays off.
+  clock gate (3 rule-report exceptions, routing and LVS failed). The top's
+  ECO round now keeps the trunks held through its full reroute, with
+  access points from `pin_access` (its own access points at the
+  partitions' off-grid clock pins gave DRT-1010, t19) and the trunks'
+  minimum-area patches kept across its extraction (lost in t20: 1,599
+  markers). Its final database t21, on the release's partition, has no
+  rule-report exception and passes every sign-off check but slack: the
+  reset input `core_rst_n` misses its budget by 6 ps, counted from the
+  `core_clk` port registers, which the trunk routing put 0.2 ns later. So
+  `TRUNK_ROUTE` stays off.
 - The ECO round's detailed route refuses the stored wires at off-grid
   partition pins (DRT-1010), so the round routes the whole top again (18
   minutes). The in-stage variant (run t12) is not the flow's: its setup
