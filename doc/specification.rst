@@ -452,8 +452,10 @@ other (run t15: -0.112 ns fast, -0.024 ns slow). The chain is sized
 after the tree on placement estimates of both corners, offset by their
 known difference from sign-off, and trimmed on the routed top's extracted
 parasitics of both corners by resizing chain cells until both corners lie
-within 50 ps, or no resizing gains 3 ps. The balance is measured with
-sign-off's own parasitics of each corner.
+within 50 ps, or no resizing gains 3 ps; two small buffers in the chain
+are left for that trim, so that it can lengthen the chain as well as
+shorten it. The balance is measured with sign-off's own parasitics of each
+corner.
 
 Every clock net from a clock pin to the last buffer level is a trunk net,
 and routes on Metal4 and Metal5 only. The partition's clock pin is on
