@@ -75,12 +75,7 @@ proc eco_figures {tag} {
 set trunk_route [expr {[info exists ::env(TRUNK_ROUTE)] && $::env(TRUNK_ROUTE) eq "1"}]
 set kept_trunks {}
 if {$trunk_route} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
+  set clock_ports [trunk::clock_ports]
   set kept_trunks [trunk::nets $clock_ports]
   foreach net $kept_trunks {
     trunk::save_wire $net

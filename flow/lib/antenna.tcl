@@ -44,5 +44,16 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
+# The diodes' legalization and the repair above move cells, trunk cells
+# among them. In run q17 three trunk pins had come back under a Metal4
+# supply strap after the clearing ahead of global route (route.tcl), and
+# the trunk pass shorted one of those trunks to the strap. Their via
+# stacks are cleared again here, after the last legalization, and the
+# nets of the cells that moved are routed again.
+global_route -start_incremental
+trunk::clear_stacks [trunk::nets [trunk::clock_ports]]
+global_route -end_incremental
+check_placement -verbose
+
 set left [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
 puts "antenna: $added diodes on the global routes (ratio margin $ratio_margin%), $left nets still over, $repaired cells added by repair with the diodes"

@@ -19,12 +19,7 @@ source $::env(LEVEL_DIR)/setup.tcl
 set block [ord::get_db_block]
 set rounds 0
 if {[check_antennas]} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
+  set clock_ports [trunk::clock_ports]
   set trunk [trunk::nets $clock_ports]
   set detached [trunk::detach $trunk]
   puts "antenna: [llength $trunk] trunks held, [llength $detached] of their pins taken off"

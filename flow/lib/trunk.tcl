@@ -27,6 +27,17 @@ proc trunk::tree_cell {pin} {
   return [expr {$port ne "" && [get_property $port is_clock] && ![get_property $port is_register_clock]}]
 }
 
+# the source ports of the design's clocks
+proc trunk::clock_ports {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+  }
+  return $ports
+}
+
 proc trunk::nets {ports} {
   set block [ord::get_db_block]
   set trunk {}

@@ -12,11 +12,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(LEVEL_DIR)/setup.tcl
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+set clock_ports [trunk::clock_ports]
 set markers [trunk::route [trunk::nets $clock_ports] $::env(REPORTS_DIR)/5_1_trunk_drc.rpt 20]
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

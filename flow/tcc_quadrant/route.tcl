@@ -76,11 +76,6 @@ unset -nocomplain ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 # Room for the trunk's via stacks
 # ============================================================================
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+set clock_ports [trunk::clock_ports]
 trunk::clear_stacks [trunk::nets $clock_ports]
 check_placement -verbose
