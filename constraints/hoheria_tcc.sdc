@@ -151,9 +151,14 @@ if {$mode eq "shift"} {
 if {$mode ne "shift"} {
   # Each reset port feeds only the first stage of its domain's synchronizer
   # and has no clock relation. Its path to that stage is bounded by one
-  # period of the domain's clock instead of a clocked check.
-  set_max_delay 8.333 -ignore_clock_latency -from [get_ports core_rst_n]
-  set_max_delay 16.666 -ignore_clock_latency -from [get_ports axi_rst_n]
+  # period of the domain's clock, counted like every other input: from the
+  # port's budget above the clock's mean register arrival to the first
+  # stage's own clock pin. With -ignore_clock_latency the bound dropped the
+  # first stage's latency but kept the mean arrival under the input delay,
+  # so that the tree's latency (4.48 ns at the slow corner in run t21) came
+  # off the reset's one period.
+  set_max_delay 8.333 -from [get_ports core_rst_n]
+  set_max_delay 16.666 -from [get_ports axi_rst_n]
 
   # The reset ports change at any time relative to the clocks, so a hold
   # check against them has no meaning. The synchronizers resolve them.

@@ -188,7 +188,9 @@ Ports                                       Dir    Clock    func         shift
 
 The path from each reset port to the first stage of its synchronizer is
 also held within one period of its clock (8.333 ns for ``core_rst_n``,
-16.666 ns for ``axi_rst_n``). It has no hold check, because the port may
+16.666 ns for ``axi_rst_n``), counted like the other inputs: from the
+port's budget after the clock's mean register arrival to the first
+stage's own clock pin. It has no hold check, because the port may
 change at any time and the synchronizer resolves it.
 
 2.5 Port budgets of tcc_quadrant
