@@ -462,10 +462,11 @@ and routes on Metal4 and Metal5 only. The partition's clock pin is on
 Metal4 and the top's clock ports are on Metal5, so every trunk starts on a
 trunk layer. Each cell pin on a trunk net joins it by a via stack straight
 up to Metal4, so the cells of the trunk are placed before global route
-where Metal4 above their trunk pins is free of supply straps and macros.
-With the flow's trunk routing on, the trunk nets are routed alone after
-global route, on Metal4 and Metal5 only, and held as fixed wires while
-the other nets are routed; the top's ECO round keeps their wires. A
+where Metal4 above their trunk pins is free of supply straps and macros,
+and placed so again after the antenna diodes of global route are
+legalized. The trunk nets are then routed alone, on Metal4 and Metal5
+only, and held as fixed wires while the other nets are routed; the top's
+ECO round keeps their wires. A
 memory whose clock net would also feed tree cells is given a buffer of
 its own, because no via stack fits on its Metal2 clock pin at the
 memory's edge.

@@ -4,7 +4,10 @@
 
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_THREADS  ?= 8
-TRUNK_ROUTE   ?= 0
+# The clock trunks are routed alone ahead of the other nets and held
+# (Hoheria-TCC Specification, section 9.1); TRUNK_ROUTE=0 leaves them
+# to the main detailed route, as release 1.0 did.
+TRUNK_ROUTE   ?= 1
 PROJECT_DIR   := $(abspath .)
 RULES_DIR     := $(PROJECT_DIR)/build/rules
 NOTES_DIR     := $(PROJECT_DIR)/build/flow_notes
