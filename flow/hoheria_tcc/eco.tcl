@@ -262,15 +262,7 @@ if {$trunk_route} {
 
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  set locked [trunk::detached_cells $detached]
-  foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-  }
-  repair_antennas
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  trunk::repair_antennas_locked [trunk::detached_cells $detached]
   if {$trunk_route} {
     pin_access
     detailed_route {*}$route_args -no_pin_access

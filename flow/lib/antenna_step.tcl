@@ -25,17 +25,9 @@ if {[check_antennas]} {
   puts "antenna: [llength $trunk] trunks held, [llength $detached] of their pins taken off"
 
   while {[check_antennas] && $rounds < 3} {
-    set locked [trunk::detached_cells $detached]
-    foreach inst $locked {
-      $inst setPlacementStatus LOCKED
-    }
     global_route -start_incremental
-    repair_antennas
-    detailed_placement
+    trunk::repair_antennas_locked [trunk::detached_cells $detached]
     global_route -end_incremental
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
     # The held trunks stand over their cells' pins, which the placement
     # check reports as blocked layers; the trunk cells did not move.
     if {[catch {check_placement -verbose} message]} {

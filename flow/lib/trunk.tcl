@@ -320,6 +320,73 @@ proc trunk::detached_cells {detached} {
   return [dict values $cells]
 }
 
+# Places of cells, to find and undo moves of cells that must stay
+proc trunk::locations {insts} {
+  set homes {}
+  foreach inst $insts {
+    lappend homes [list $inst [$inst getLocation] [$inst getOrient]]
+  }
+  return $homes
+}
+
+proc trunk::moved {homes} {
+  set names {}
+  foreach home $homes {
+    lassign $home inst location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc trunk::put_back {homes} {
+  foreach home $homes {
+    lassign $home inst location orient
+    if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient} continue
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+  }
+}
+
+# Antenna repair and legalization with the given cells locked in place.
+# repair_antennas sets the cell whose pin takes a diode back to PLACED,
+# and the legalization then moves it: in run q20 a lane's clock gate,
+# locked, moved 2.88 um away from the trunks' via stacks on its pins,
+# which were then open (run q21 found the cause). The cells are locked
+# again, and any that moved is put back, before legalizing.
+proc trunk::repair_antennas_locked {locked} {
+  set homes [locations $locked]
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  repair_antennas
+  set moved [moved $homes]
+  if {[llength $moved]} {
+    puts "antenna: [llength $moved] locked cells moved by the repair, put back: [join $moved {, }]"
+    put_back $homes
+  }
+  set unlocked 0
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
+      $inst setPlacementStatus LOCKED
+      incr unlocked
+    }
+  }
+  puts "antenna: $unlocked of [llength $locked] locked cells locked again after the repair"
+  detailed_placement
+  set moved [moved $homes]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $moved]} {
+    error "antenna: locked cells moved by the legalization: [join $moved {, }]"
+  }
+}
+
 # ============================================================================
 # Room for the via stacks
 # ============================================================================
