@@ -65,4 +65,6 @@ t19   hoheria_tcc      ECO, stopped    this record n/a     n/a     n/a    0     
 q19   tcc_quadrant     sign-off FAIL   d5176dc     n/a     n/a     n/a    0        2       n/a         c05_trunk_route.rst
 t20   hoheria_tcc      sign-off FAIL   this record n/a     n/a     n/a    0        1599    n/a         c05_trunk_route.rst
 t21   hoheria_tcc      sign-off FAIL   cf5e537     -0.006  -0.006  +0.041 0        0       446,145     c05_trunk_route.rst
+q20   tcc_quadrant     sign-off FAIL   5cdfd47     n/a     n/a     n/a    0        2       n/a         c06_trunk_default.rst
+q21   tcc_quadrant     partial signoff 75ea26b     +0.281  0       +0.042 0        0       n/a         c06_trunk_default.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

@@ -125,7 +125,9 @@ the short:
    fail opens: 2 of 22906 signal nets open: clknet_leaf_3_core_clk (g_lane[2].u_lane/u_clock_gate/u_icg/CLK on Metal1 at 524.138 557.440 um does not reach ...), g_lane[2].u_lane/lane_clk (...)
 
 The main route runs with the access points of global route
-(``-no_pin_access``), and it did not reach that clock gate's pins. The
+(``-no_pin_access``), and it did not reach that clock gate's pins.
+(Record c06 corrects this: the clock gate had moved 2.88 um in the
+antenna step, away from the trunks' via stacks on its pins.) The
 clock gate of lane 2 and the Metal4 supply strap beside it are the cause
 in both runs; placing the trunk cells clear of the straps' Metal4 alone
 left this one too close. Not tried: a wider keep-out round the straps for

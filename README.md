@@ -23,18 +23,22 @@ scan flush and the four-state reset simulation. `signoff run --release`
 then passed at both levels, and `make handoff` built and checked the
 views, in the same clone. The rule report lists 573 clock trunk pieces on
 Metal2 and Metal3 in the partition and 936 in the top, and stands in
-signoff/pending. The flow's optional trunk routing (`TRUNK_ROUTE=1`) takes
-both levels to zero exceptions but is not yet the default: the
-partition's run left one trunk shorted to a Metal4 supply strap beside
-lane 2's clock gate (q17; routed by the main detailed route instead, the
-two trunks there came out open, q19), and the top's final database (run
-t21, on the release's partition) passed every sign-off check but slack,
-which missed by 6 ps on the reset input's budget
-(runs/c05_trunk_route.rst). Commits after ea7f869 change the trunk
-routing, the top's ECO round (with the trunk routing; its antenna diodes
-legalized with the padding; the routed database copied when nothing needs
-repair) and the spare cells of the clock balance chain; no clean run has
-been made of them, and the figures below are those of ea7f869. runs/README.rst gives the commit of each run, and
+signoff/pending. Since commit bac1cbe the flow routes the clock trunks
+alone on Metal4 and Metal5 and holds them while the other nets are routed
+(`TRUNK_ROUTE=1` is the default; runs/c05_trunk_route.rst and
+runs/c06_trunk_default.rst). Its two misses are found at their cause: the
+trunk cells' via stacks are cleared again after the global-route diodes,
+which had moved three trunk pins back under a Metal4 strap (q20), and the
+antenna repair after detailed route keeps the trunk cells locked, which
+`repair_antennas` had undone for lane 2's clock gate (q19, q20: two clock
+nets open). The partition's run q21 (commit 75ea26b) has no rule-report
+exception and passes parasitics, electrical, slack (+0.281 / +0.042 ns),
+routing and LVS, the only sign-off checks run on it. The top's reset
+inputs are now bounded like every other input (commit 43dd205; t21 had
+missed by 6 ps): t21's database then reads +0.250 / +0.041 ns. No top has
+yet run on a trunk-routed partition, and no clean run has been made of the
+commits after ea7f869, so the figures below are those of ea7f869.
+runs/README.rst gives the commit of each run, and
 runs/signoff.csv holds the figures of q18 and t18.
 
 ## Targets and results
@@ -74,7 +78,7 @@ parasitics of the top at each corner (`make flat-timing`).
 | Flat timing, func, setup / hold | 0 | +0.065 / +0.244 ns slow; +2.474 / +0.038 ns fast | t18 |
 | Scan flush, final netlists | every chain whole | partition 1,307 and 1,482; top 11 chains, 14,601 flip-flops | q18, t18 |
 | Four-state reset simulation, control outputs | no X or Z | 9 ports known | t18 |
-| Rule report exceptions | 0 | partition 573, top 936, all clock trunk pieces on Metal2/Metal3 (no padding or reserved-track exception); 0 and 0 with `TRUNK_ROUTE=1` (partition q17 with one short, top t21 with setup -0.006 ns) | q18, t18; q17, t21 |
+| Rule report exceptions | 0 | partition 573, top 936, all clock trunk pieces on Metal2/Metal3 (no padding or reserved-track exception); 0 and 0 with the trunk routing (partition q21, top t21 on the release's partition) | q18, t18; q21, t21 |
 | Hand-off views check | every view present and consistent, Liberty within 1% | pass (worst arc 0.590%, top fast; every reserved channel open) | q18, t18 |
 | Partition pitch | multiple of 4 TopMetal1 pitches | 1023.36 um = 78 x 13.12 um | t07 |
 | Channels between partitions | at most 30 um | 21.12 um | t07 |
@@ -120,25 +124,13 @@ Closed at this commit:
 Open:
 
 - Rule report: 573 (partition) and 936 (top) clock trunk pieces on Metal2
-  and Metal3 with the default flow (q18, t18). With `TRUNK_ROUTE=1` the
-  trunks are routed alone on Metal4 and Metal5 and held while the other
-  nets are routed, and the antenna repair after detailed route now runs
-  with them held (their pins taken off them, run q16). The partition's
-  final database then has no exception (q17), but one trunk that the
-  trunk pass had left in a marker shorted to a Metal4 supply strap
-  (sign-off's routing and LVS checks failed on it; the 27 other checks of
-  q17, DRC and timing among them, passed); such trunks are now left to the main
-  detailed route, which in q19 left the same two trunks open at lane 2's
-  clock gate (3 rule-report exceptions, routing and LVS failed). The top's
-  ECO round now keeps the trunks held through its full reroute, with
-  access points from `pin_access` (its own access points at the
-  partitions' off-grid clock pins gave DRT-1010, t19) and the trunks'
-  minimum-area patches kept across its extraction (lost in t20: 1,599
-  markers). Its final database t21, on the release's partition, has no
-  rule-report exception and passes every sign-off check but slack: the
-  reset input `core_rst_n` misses its budget by 6 ps, counted from the
-  `core_clk` port registers, which the trunk routing put 0.2 ns later. So
-  `TRUNK_ROUTE` stays off.
+  and Metal3 in release 1.0 (q18, t18, flow without trunk routing). The
+  trunk routing, now the default, takes the partition to zero (q21) and
+  the top to zero on the release's partition (t21); the top's ECO round
+  keeps the trunks held through its full reroute, with access points from
+  `pin_access` and the trunks' minimum-area patches kept across its
+  extraction (runs/c05_trunk_route.rst). Both levels together from one
+  clean checkout with the trunk routing have not run yet.
 - The ECO round's detailed route refuses the stored wires at off-grid
   partition pins (DRT-1010), so the round routes the whole top again (18
   minutes). The in-stage variant (run t12) is not the flow's: its setup
