@@ -156,9 +156,18 @@ if {$mode ne "shift"} {
   # stage's own clock pin. With -ignore_clock_latency the bound dropped the
   # first stage's latency but kept the mean arrival under the input delay,
   # so that the tree's latency (4.48 ns at the slow corner in run t21) came
-  # off the reset's one period.
-  set_max_delay 8.333 -from [get_ports core_rst_n]
-  set_max_delay 16.666 -from [get_ports axi_rst_n]
+  # off the reset's one period. The bound ends at the first stage: without
+  # -to it also ended at the test bypass's gate, which test_mode = 0 blocks
+  # and which has no clock (run t22: -0.003 ns there, with no capture
+  # latency to count).
+  foreach {port first_stage period} [list core_rst_n u_core_reset/stage1*/D 8.333 \
+                                          axi_rst_n  u_axi_reset/stage1*/D  16.666] {
+    set pins [get_pins -quiet $first_stage]
+    if {[llength $pins] != 1} {
+      error "hoheria_tcc.sdc: [llength $pins] pins match the first stage $first_stage of $port"
+    }
+    set_max_delay $period -from [get_ports $port] -to $pins
+  }
 
   # The reset ports change at any time relative to the clocks, so a hold
   # check against them has no meaning. The synchronizers resolve them.

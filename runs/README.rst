@@ -67,4 +67,7 @@ t20   hoheria_tcc      sign-off FAIL   this record n/a     n/a     n/a    0     
 t21   hoheria_tcc      sign-off FAIL   cf5e537     -0.006  -0.006  +0.041 0        0       446,145     c05_trunk_route.rst
 q20   tcc_quadrant     sign-off FAIL   5cdfd47     n/a     n/a     n/a    0        2       n/a         c06_trunk_default.rst
 q21   tcc_quadrant     partial signoff 75ea26b     +0.281  0       +0.042 0        0       n/a         c06_trunk_default.rst
+q22   tcc_quadrant     sign-off PASS   75ea26b     +0.281  0       +0.042 0        0       398,413     s04_trunk_clean_run.rst
+t22   hoheria_tcc      sign-off FAIL   75ea26b     -0.102  -0.105  +0.020 0        0       448,062     s04_trunk_clean_run.rst
+t23   hoheria_tcc      ECO, stopped    this record n/a     n/a     n/a    n/a      n/a     n/a         s04_trunk_clean_run.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

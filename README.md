@@ -26,19 +26,22 @@ Metal2 and Metal3 in the partition and 936 in the top, and stands in
 signoff/pending. Since commit bac1cbe the flow routes the clock trunks
 alone on Metal4 and Metal5 and holds them while the other nets are routed
 (`TRUNK_ROUTE=1` is the default; runs/c05_trunk_route.rst and
-runs/c06_trunk_default.rst). Its two misses are found at their cause: the
-trunk cells' via stacks are cleared again after the global-route diodes,
-which had moved three trunk pins back under a Metal4 strap (q20), and the
-antenna repair after detailed route keeps the trunk cells locked, which
-`repair_antennas` had undone for lane 2's clock gate (q19, q20: two clock
-nets open). The partition's run q21 (commit 75ea26b) has no rule-report
-exception and passes parasitics, electrical, slack (+0.281 / +0.042 ns),
-routing and LVS, the only sign-off checks run on it. The top's reset
-inputs are now bounded like every other input (commit 43dd205; t21 had
-missed by 6 ps): t21's database then reads +0.250 / +0.041 ns. No top has
-yet run on a trunk-routed partition, and no clean run has been made of the
-commits after ea7f869, so the figures below are those of ea7f869.
-runs/README.rst gives the commit of each run, and
+runs/c06_trunk_default.rst). The first clean run with it, `make signoff
+RECORD=1` of commit 75ea26b (runs q22 and t22, runs/s04_trunk_clean_run.rst,
+91 minutes), signs off the partition with a clean rule report (SIGNOFF
+PASS, 0 exceptions, setup +0.281 / hold +0.042 ns), but not the top: its
+setup misses by 0.102 ns on one `u_rank` register, its rule report has 10
+pieces on the four `axi_clk` chain nets that its ECO round's balance trim
+changed and routed with the other nets, and the clock balance reads
++0.130 ns at the slow corner against 100 ps (the round predicted
++0.032 ns). A second miss of that run, the reset bound ending at the
+reset synchronizer's test bypass gate (-0.003 ns), is fixed since: the
+bound ends at the first stage, and sign-off's timing of t22's database
+with it leaves the `u_rank` register alone. So the flow at this
+commit builds a partition that is signed off and a top that is not;
+release 1.0 (ea7f869) stays the last build with both levels at SIGNOFF
+PASS, and the figures below are those of ea7f869 unless a row says
+otherwise. runs/README.rst gives the commit of each run, and
 runs/signoff.csv holds the figures of q18 and t18.
 
 ## Targets and results
@@ -78,7 +81,7 @@ parasitics of the top at each corner (`make flat-timing`).
 | Flat timing, func, setup / hold | 0 | +0.065 / +0.244 ns slow; +2.474 / +0.038 ns fast | t18 |
 | Scan flush, final netlists | every chain whole | partition 1,307 and 1,482; top 11 chains, 14,601 flip-flops | q18, t18 |
 | Four-state reset simulation, control outputs | no X or Z | 9 ports known | t18 |
-| Rule report exceptions | 0 | partition 573, top 936, all clock trunk pieces on Metal2/Metal3 (no padding or reserved-track exception); 0 and 0 with the trunk routing (partition q21, top t21 on the release's partition) | q18, t18; q21, t21 |
+| Rule report exceptions | 0 | partition 573, top 936, all clock trunk pieces on Metal2/Metal3 (no padding or reserved-track exception); with the trunk routing, clean run of 75ea26b: partition 0, top 10 (four `axi_clk` chain nets changed by the ECO round) | q18, t18; q22, t22 |
 | Hand-off views check | every view present and consistent, Liberty within 1% | pass (worst arc 0.590%, top fast; every reserved channel open) | q18, t18 |
 | Partition pitch | multiple of 4 TopMetal1 pitches | 1023.36 um = 78 x 13.12 um | t07 |
 | Channels between partitions | at most 30 um | 21.12 um | t07 |
@@ -123,14 +126,18 @@ Closed at this commit:
 
 Open:
 
-- Rule report: 573 (partition) and 936 (top) clock trunk pieces on Metal2
-  and Metal3 in release 1.0 (q18, t18, flow without trunk routing). The
-  trunk routing, now the default, takes the partition to zero (q21) and
-  the top to zero on the release's partition (t21); the top's ECO round
-  keeps the trunks held through its full reroute, with access points from
-  `pin_access` and the trunks' minimum-area patches kept across its
-  extraction (runs/c05_trunk_route.rst). Both levels together from one
-  clean checkout with the trunk routing have not run yet.
+- Top, with the trunk routing (t22): setup -0.102 ns on
+  `u_rank/not_lower[54]`, whose last gate is a `sg13g2_nand3_1` (the
+  kit's only size) driving 115 fF; the ECO round's extraction read the
+  worst path to that register at +0.10 ns before its repair, and its full
+  reroute lost the margin. The clock balance reads +0.130 ns slow at
+  sign-off where the round's trim predicted +0.032 ns; the cause is not
+  found. The rule report has 10 pieces on the four `axi_clk` chain nets
+  that the trim changed: routed alone in the round's own session (t23)
+  they came out clean, but the full reroute then stopped on DRT-0206, so
+  that change was not committed; a session of their own, as in the
+  flow's trunk step, is next. Release 1.0 (without trunk routing) has
+  573 and 936 rule-report pieces and meets the rest.
 - The ECO round's detailed route refuses the stored wires at off-grid
   partition pins (DRT-1010), so the round routes the whole top again (18
   minutes). The in-stage variant (run t12) is not the flow's: its setup
