@@ -107,12 +107,19 @@ foreach inst [$block getInsts] {
 # trimmed here on the extracted parasitics of both corners, before the
 # timing repair, which then sees the trimmed clocks. A resized chain cell
 # is legalized and its nets routed again with the repair's changes.
+#
+# The incremental global route starts ahead of the trim, so that the
+# router sees the chain's changed nets with the repair's.
+remove_fillers
+global_route -start_incremental
 source $::env(LEVEL_DIR)/balance.tcl
 set balance_pins [balance::crossing_pins]
 set balance_changes [balance::trim $balance_pins [balance::sdc_derates $::env(TOP_SDC)]]
 lassign [balance::offsets $balance_pins [balance::sdc_derates $::env(TOP_SDC)]] balance_fast balance_slow
 puts [format "eco: %d chain cells resized, axi_clk less core_clk %+.3f ns fast, %+.3f ns slow" \
         [llength $balance_changes] $balance_fast $balance_slow]
+# each resized cell keeps its place, its padding taking up what it grew
+balance::reserve_room
 
 lassign [eco_figures before] setup hold slew cap
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
@@ -129,9 +136,6 @@ if {![llength $balance_changes] && $setup >= $setup_margin && $hold >= $hold_mar
 # ============================================================================
 # Repair
 # ============================================================================
-
-remove_fillers
-global_route -start_incremental
 
 if {$slew > 0 || $cap > 0} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint -verbose
