@@ -70,4 +70,5 @@ q21   tcc_quadrant     partial signoff 75ea26b     +0.281  0       +0.042 0     
 q22   tcc_quadrant     sign-off PASS   75ea26b     +0.281  0       +0.042 0        0       398,413     s04_trunk_clean_run.rst
 t22   hoheria_tcc      sign-off FAIL   75ea26b     -0.102  -0.105  +0.020 0        0       448,062     s04_trunk_clean_run.rst
 t23   hoheria_tcc      ECO, stopped    this record n/a     n/a     n/a    n/a      n/a     n/a         s04_trunk_clean_run.rst
+t24   hoheria_tcc      ECO, stopped    this record n/a     n/a     n/a    0        6       n/a         c07_chain_room.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================
