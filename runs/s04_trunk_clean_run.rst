@@ -112,3 +112,14 @@ reached on three ``u_axil_slave`` nets), the failure that made the flow's
 own trunk step a session of its own (DRT-0218 there). The change was not
 committed. Next: route the changed trunks in a session of their own
 between the round's repair and its full reroute.
+
+Antenna ratios of t22 with the stricter deck
+============================================
+
+The stricter copy of the kit's antenna deck (record s02) ran once by hand
+on t22's merged GDS, flat, in 24 minutes, as a diagnostic, not a project
+check. It flags one gate, with two gate shapes at (100.46 to 100.59,
+1592.0 to 1594.4) um, on Metal5, TopMetal1 and TopMetal2: a cumulative
+ratio of 200.25 against 200 from Metal5 on (Metal5 alone 157.0), no
+diode. It is the gate that t15 showed at the same place and ratio. The
+partition-pin net that t13 showed at 319 is not flagged.
