@@ -121,5 +121,5 @@ on t22's merged GDS, flat, in 24 minutes, as a diagnostic, not a project
 check. It flags one gate, with two gate shapes at (100.46 to 100.59,
 1592.0 to 1594.4) um, on Metal5, TopMetal1 and TopMetal2: a cumulative
 ratio of 200.25 against 200 from Metal5 on (Metal5 alone 157.0), no
-diode. It is the gate that t15 showed at the same place and ratio. The
+diode. Record s02 lists a gate at the same place and ratio on t13's GDS. The
 partition-pin net that t13 showed at 319 is not flagged.

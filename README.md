@@ -153,7 +153,7 @@ Open:
   deck, run by hand, found on t13's GDS u_quadrant1's scan_in[0] net at a
   cumulative ratio of 319 against 200 at Metal3, and on t15's GDS only two
   gates at 200.25 and 200.97 (runs/s02_make_signoff.rst); not run on t18.
-  On t22's GDS it flags one gate at 200.25 (Metal5), the one of t15
+  On t22's GDS it flags one gate at 200.25 (Metal5), where t13 had one
   (runs/s04_trunk_clean_run.rst).
   The hand-off LEF carries those areas for the chip's check.
 - Hand-off: in the merged top GDS, 52 cells shared with the partition's
