@@ -107,11 +107,6 @@ foreach inst [$block getInsts] {
 # trimmed here on the extracted parasitics of both corners, before the
 # timing repair, which then sees the trimmed clocks. A resized chain cell
 # is legalized and its nets routed again with the repair's changes.
-#
-# The incremental global route starts ahead of the trim, so that the
-# router sees the chain's changed nets with the repair's.
-remove_fillers
-global_route -start_incremental
 source $::env(LEVEL_DIR)/balance.tcl
 set balance_pins [balance::crossing_pins]
 set balance_changes [balance::trim $balance_pins [balance::sdc_derates $::env(TOP_SDC)]]
@@ -136,6 +131,12 @@ if {![llength $balance_changes] && $setup >= $setup_margin && $hold >= $hold_mar
 # ============================================================================
 # Repair
 # ============================================================================
+
+# The incremental global route starts after the trim: started ahead of it
+# (commit e171609), three of the four chain nets that the trim changed had
+# no route at the end of the round's detailed route (run t25).
+remove_fillers
+global_route -start_incremental
 
 if {$slew > 0 || $cap > 0} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint -verbose
