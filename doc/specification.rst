@@ -454,9 +454,7 @@ known difference from sign-off, and trimmed on the routed top's extracted
 parasitics of both corners by resizing chain cells until both corners lie
 within 50 ps, or no resizing gains 3 ps; two small buffers in the chain
 are left for that trim, so that it can lengthen the chain as well as
-shorten it. Each chain cell keeps room to its right for the widest master
-that the trim may give it, so that a resized cell stays where it was
-measured. The balance is measured with sign-off's own parasitics of each
+shorten it. The balance is measured with sign-off's own parasitics of each
 corner.
 
 Every clock net from a clock pin to the last buffer level is a trunk net,

@@ -71,4 +71,7 @@ q22   tcc_quadrant     sign-off PASS   75ea26b     +0.281  0       +0.042 0     
 t22   hoheria_tcc      sign-off FAIL   75ea26b     -0.102  -0.105  +0.020 0        0       448,062     s04_trunk_clean_run.rst
 t23   hoheria_tcc      ECO, stopped    this record n/a     n/a     n/a    n/a      n/a     n/a         s04_trunk_clean_run.rst
 t24   hoheria_tcc      ECO, stopped    this record n/a     n/a     n/a    0        6       n/a         c07_chain_room.rst
+q23   tcc_quadrant     sign-off PASS   e171609     +0.281  0       +0.042 0        0       398,413     s05_chain_room_clean_run.rst
+t25   hoheria_tcc      ECO, stopped    e171609     n/a     n/a     n/a    n/a      n/a     n/a         s05_chain_room_clean_run.rst
+t25b  hoheria_tcc      ECO, stopped    ba9e598     n/a     n/a     n/a    n/a      n/a     n/a         s05_chain_room_clean_run.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

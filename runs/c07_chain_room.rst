@@ -9,7 +9,8 @@ Runs t22 (measured again) and t24: room for the chain's trims
 
 Two of the top's three misses in the clean run of record s04 (t22) come
 from the ECO round's balance trim. This record finds the cause of the
-clock balance miss, fixes it (commit e171609), and tries routing the
+clock balance miss, fixes it (commit e171609, taken out again after
+record s05: the resized cells' nets then had no global route), and tries routing the
 trimmed chain's nets alone, which is not yet adopted. t24 ran in a work
 tree of its own on 8 threads, from t22's placement and q22's partition.
 
@@ -43,7 +44,7 @@ resized cells, which had no room to grow:
    axi_clk_delay_03733   sg13g2_buf_4 at (14.88, 1481.76)  sg13g2_buf_16 at (30.72, 1470.42)
    axi_clk_delay_23735   sg13g2_buf_2 at (5.76, 1500.66)   sg13g2_dlygate4sd1_1 at (4.80, 1549.80)
 
-Each chain cell now keeps room to its right for the widest master that a
+Each chain cell was given room to its right for the widest master that a
 trim may give it: placement padding set by ``balance::reserve_room`` at
 every stage from the tree on (setup.tcl, clock.tcl) and again after the
 round's trim, sized to the widest master less the cell's own, so that a

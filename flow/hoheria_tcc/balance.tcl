@@ -124,42 +124,6 @@ proc balance::chain {} {
   return [list $cells $driver]
 }
 
-# Room beside each chain cell for the widest master that a trim may give
-# it, kept as placement padding to its right, so that a resized cell is
-# legalized where it stands. Without it the ECO round's trim of the first
-# clean run with trunk routing (t22) moved two resized cells 17 and 49 um,
-# whose longer nets made axi_clk 0.095 ns later at the slow corner than the
-# trim had measured in place (+0.130 ns against +0.032 ns). The padding
-# follows each cell's master, so a cell and its room keep one width.
-proc balance::reserve_room {} {
-  variable masters
-  variable driver_masters
-  lassign [balance::chain] cells driver
-  if {![llength $cells]} {
-    return 0
-  }
-  set step [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
-  set widest [dict create]
-  foreach {role names} [list cell $masters driver $driver_masters] {
-    set width 0
-    foreach name $names {
-      set master [[ord::get_db] findMaster $name]
-      if {$master eq "NULL"} {
-        error "balance: master $name is not loaded"
-      }
-      set width [expr {max($width, [$master getWidth])}]
-    }
-    dict set widest $role $width
-  }
-  foreach inst $cells {
-    set role [expr {[$inst getName] eq $driver ? "driver" : "cell"}]
-    set room [expr {[dict get $widest $role] - [[$inst getMaster] getWidth]}]
-    set sites [expr {int(ceil(double($room) / $step))}]
-    set_placement_padding -instances [get_cells [$inst getName]] -left 0 -right $sites
-  }
-  return [llength $cells]
-}
-
 # Trims the chain on the loaded parasitics: each round tries every other
 # master on every chain cell, keeps the one change that brings the worse
 # corner closest to its target, and stops when no change gains 3 ps or both

@@ -95,7 +95,6 @@ set changes [balance::trim $pins $derates {sg13g2_buf_2}]
 # Resizing left the parasitics of the chain's nets to be estimated again,
 # which repair needs first (EST-0104).
 estimate_parasitics -placement
-balance::reserve_room
 lassign [balance::chain] cells driver
 set final [balance::offsets $pins $derates]
 puts [format "clock: %d cells in the axi_clk chain (%d swapped), axi_clk less core_clk %+.3f ns fast, %+.3f ns slow in this estimate, against %+.3f and %+.3f" \

@@ -113,8 +113,6 @@ set balance_changes [balance::trim $balance_pins [balance::sdc_derates $::env(TO
 lassign [balance::offsets $balance_pins [balance::sdc_derates $::env(TOP_SDC)]] balance_fast balance_slow
 puts [format "eco: %d chain cells resized, axi_clk less core_clk %+.3f ns fast, %+.3f ns slow" \
         [llength $balance_changes] $balance_fast $balance_slow]
-# each resized cell keeps its place, its padding taking up what it grew
-balance::reserve_room
 
 lassign [eco_figures before] setup hold slew cap
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
@@ -132,9 +130,6 @@ if {![llength $balance_changes] && $setup >= $setup_margin && $hold >= $hold_mar
 # Repair
 # ============================================================================
 
-# The incremental global route starts after the trim: started ahead of it
-# (commit e171609), three of the four chain nets that the trim changed had
-# no route at the end of the round's detailed route (run t25).
 remove_fillers
 global_route -start_incremental
 

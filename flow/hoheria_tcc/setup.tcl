@@ -72,11 +72,6 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 # Placement
 # ============================================================================
 
-if {![namespace exists balance]} {
-  source [file dirname [info script]]/balance.tcl
-}
 if {[[ord::get_db] getChip] ne "NULL"} {
   apply_padding
-  # room for the clock balance chain's trims (balance.tcl), once it exists
-  balance::reserve_room
 }

@@ -41,7 +41,10 @@ with it leaves the `u_rank` register alone. So the flow at this
 commit builds a partition that is signed off and a top that is not;
 release 1.0 (ea7f869) stays the last build with both levels at SIGNOFF
 PASS, and the figures below are those of ea7f869 unless a row says
-otherwise. runs/README.rst gives the commit of each run, and
+otherwise. A second clean run, of e171609 (runs q23, t25), signed off the
+partition again and stopped in the top's ECO round; its change is taken
+out again, so the flow at this commit is that of the first clean run
+with the reset bound ending at the first stage. runs/README.rst gives the commit of each run, and
 runs/signoff.csv holds the figures of q18 and t18.
 
 ## Targets and results
@@ -131,8 +134,12 @@ Open:
   kit's only size) driving 115 fF; the ECO round's extraction read the
   worst path to that register at +0.10 ns before its repair, and its full
   reroute lost the margin. The clock balance reads +0.130 ns slow at
-  sign-off where the round's trim predicted +0.032 ns; the cause is not
-  found. The rule report has 10 pieces on the four `axi_clk` chain nets
+  sign-off where the round's trim predicted +0.032 ns: the round's
+  legalization moved two resized chain cells 17 and 49 um
+  (runs/c07_chain_room.rst). Room kept beside the chain cells held them in
+  place, but then their changed nets got no global route and the round
+  stopped with unrouted nets (clean run of e171609, runs
+  s05_chain_room_clean_run.rst), so that change is out again. The rule report has 10 pieces on the four `axi_clk` chain nets
   that the trim changed: routed alone in the round's own session (t23)
   they came out clean, but the full reroute then stopped on DRT-0206, so
   that change was not committed; a session of their own, as in the
