@@ -74,4 +74,5 @@ t24   hoheria_tcc      ECO, stopped    this record n/a     n/a     n/a    0     
 q23   tcc_quadrant     sign-off PASS   e171609     +0.281  0       +0.042 0        0       398,413     s05_chain_room_clean_run.rst
 t25   hoheria_tcc      ECO, stopped    e171609     n/a     n/a     n/a    n/a      n/a     n/a         s05_chain_room_clean_run.rst
 t25b  hoheria_tcc      ECO, stopped    ba9e598     n/a     n/a     n/a    n/a      n/a     n/a         s05_chain_room_clean_run.rst
+t25c  hoheria_tcc      final, no s.o.  this record n/a     n/a     n/a    n/a      0       n/a         s05_chain_room_clean_run.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

@@ -47,5 +47,29 @@ only resized, and their nets, which had lost their guides when the trunk
 step held them, get no global route. The chain room is taken out again
 (back to the flow of f2d5769, whose clean run is record s04), until the
 round gives those nets a route of their own: guides over their pins'
-box routed them in t24's trunk session (record c07), and t25c tries the
+box routed them in t24's trunk session (record c07), and t25c tried the
 same in the round's single session.
+
+t25c is t25's ECO round and final stage with e171609's chain room,
+ba9e598's order, and guides over their pins' box for the changed nets that
+have none (a trial in the clean run's clone, 12 threads, not committed).
+The round named all four chain nets, routed every net, and the final
+stage ended:
+
+.. code-block:: text
+
+   eco: axi_clk_delayed_13731 has no global route, guided over its pins
+   eco: axi_clk_delayed_03730 has no global route, guided over its pins
+   eco: axi_clk_delayed_23732 has no global route, guided over its pins
+   eco: axi_clk_delayed_33733 has no global route, guided over its pins
+   eco: 0 nets over the antenna ratio after 1 repair rounds
+   flow's final report: worst slack max 0.18
+   rule_report: 14 exceptions in hoheria_tcc
+   balance (the flow's extraction, which matched sign-off's on t22): -0.052 ns fast, +0.056 ns slow
+
+The balance then lies within the specification's 100 ps at both corners,
+as the trim had measured it (-0.052 and +0.048 ns). Sign-off did not run
+on t25c, and its 14 rule-report pieces are again on the chain nets that
+the round routes with the other nets. Next: commit the chain room with
+the box guides, and route the changed chain nets alone ahead of the
+others.
