@@ -134,8 +134,11 @@ QUADRANT_VIEW_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG
 QUADRANT_VIEW_slow   := $(QUADRANT_VIEW_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib $(QUADRANT_VIEW_SRAM)_slow_1p08V_125C.lib
 QUADRANT_VIEW_typ    := $(QUADRANT_VIEW_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib $(QUADRANT_VIEW_SRAM)_typ_1p20V_25C.lib
 QUADRANT_VIEW_fast   := $(QUADRANT_VIEW_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(QUADRANT_VIEW_SRAM)_fast_1p32V_m55C.lib
-QUADRANT_ROUTED_VIEWS  := $(addprefix $(QUADRANT_VIEW_DIR)/,tcc_quadrant.lef tcc_quadrant_slow.lib tcc_quadrant_typ.lib \
-                          tcc_quadrant_fast.lib tcc_quadrant_slow.spef tcc_quadrant_typ.spef tcc_quadrant_fast.spef)
+QUADRANT_ROUTED_VIEWS  := $(addprefix $(QUADRANT_VIEW_DIR)/,tcc_quadrant.lef tcc_quadrant_antenna.lef \
+                          tcc_quadrant_slow.lib tcc_quadrant_typ.lib tcc_quadrant_fast.lib \
+                          tcc_quadrant_slow.spef tcc_quadrant_typ.spef tcc_quadrant_fast.spef)
+QUADRANT_VIEW_LEFS     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                          $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
 QUADRANT_VIEW_SESSION = env VIEW_DATABASE=$(QUADRANT_RESULTS)/6_final.odb \
                         VIEW_SDC=$(PROJECT_DIR)/constraints/tcc_quadrant.sdc \
@@ -144,13 +147,19 @@ QUADRANT_VIEW_SESSION = env VIEW_DATABASE=$(QUADRANT_RESULTS)/6_final.odb \
                         openroad -no_init -exit -threads $(FLOW_THREADS)
 
 $(QUADRANT_STAMPS)/final_views.sha: FORCE $(QUADRANT_RESULTS)/6_final.odb
-	$(call update_stamp,$@,$(QUADRANT_STAMPS)/final.sha constraints/tcc_quadrant.sdc flow/tcc_quadrant/views.tcl)
+	$(call update_stamp,$@,$(QUADRANT_STAMPS)/final.sha constraints/tcc_quadrant.sdc flow/tcc_quadrant/views.tcl \
+	  flow/handoff/antenna.py)
 
+# The top reads the abstract with antenna areas on its pins, summed from
+# the gates and drivers behind each port as the hand-off's LEF has them.
 # The record lists the hashes of the views that one run wrote together.
 $(QUADRANT_VIEW_DIR)/routed_views.sha256: $(QUADRANT_STAMPS)/final_views.sha
 	@mkdir -p $(QUADRANT_VIEW_DIR)
 	$(foreach corner,slow typ fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(QUADRANT_VIEW_$(corner))" $(QUADRANT_VIEW_SESSION) \
 	  -log $(QUADRANT_VIEW_DIR)/views_$(corner).log flow/tcc_quadrant/views.tcl &&) true
+	$(or $(PYTHON_EXE),python3) flow/handoff/antenna.py --abstract $(QUADRANT_VIEW_DIR)/tcc_quadrant.lef \
+	  --ports $(QUADRANT_VIEW_DIR)/tcc_quadrant_ports.txt --library $(QUADRANT_VIEW_LEFS) \
+	  --out $(QUADRANT_VIEW_DIR)/tcc_quadrant_antenna.lef --table $(QUADRANT_VIEW_DIR)/antenna.txt
 	sha256sum $(QUADRANT_ROUTED_VIEWS) > $@
 
 # ============================================================================

@@ -11,7 +11,7 @@
 # The top places the partition by the LEF and the Liberty views of its
 # routed database, which quadrant-views writes one corner to a session.
 QUADRANT_VIEWS      := $(QUADRANT_VIEW_DIR)
-QUADRANT_VIEW_FILES := $(QUADRANT_VIEWS)/tcc_quadrant.lef \
+QUADRANT_VIEW_FILES := $(QUADRANT_VIEWS)/tcc_quadrant_antenna.lef \
                        $(QUADRANT_VIEWS)/tcc_quadrant_slow.lib \
                        $(QUADRANT_VIEWS)/tcc_quadrant_typ.lib \
                        $(QUADRANT_VIEWS)/tcc_quadrant_fast.lib
@@ -82,24 +82,34 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.sha
 	$(if $(filter 1,$(TRUNK_ROUTE)),$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/antenna_step.tcl RUN_LOG_NAME_STEM=5_2_antenna)
 	$(TOP_ORFS) do-5_3_fillcell do-5_route.sdc
 
-# timing ECO round on the extracted routed top (eco.tcl): reads
-# 5_3_fillcell.odb, writes 5_route.odb only once it has ended
+# timing ECO round on the extracted routed top: eco_extract.tcl writes the
+# parasitics in a session of its own, eco.tcl reads 5_3_fillcell.odb and
+# writes 5_route.odb only once it has ended
 $(TOP_STAMPS)/eco.sha: FORCE $(TOP_RESULTS)/5_3_fillcell.odb
-	$(call update_stamp,$@,$(TOP_STAMPS)/route.sha flow/hoheria_tcc/eco.tcl flow/hoheria_tcc/balance.tcl)
+	$(call update_stamp,$@,$(TOP_STAMPS)/route.sha flow/hoheria_tcc/eco_extract.tcl flow/hoheria_tcc/eco.tcl \
+	  flow/hoheria_tcc/balance.tcl)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha
-	rm -f $@
+	rm -f $@ $(TOP_RESULTS)/eco/routed_slow.spef $(TOP_RESULTS)/eco/routed_fast.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hoheria_tcc/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hoheria_tcc/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@test -s $@ || { echo "eco: 5_route.odb was not written, see the log 5_4_eco.log"; exit 1; }
 
 # final database, parasitics and GDS with the partition's GDS merged
 $(TOP_STAMPS)/final.sha: FORCE $(TOP_RESULTS)/5_route.odb $(QUADRANT_RESULTS)/6_final.gds
-	$(call update_stamp,$@,$(TOP_STAMPS)/eco.sha $(QUADRANT_RESULTS)/6_final.gds)
+	$(call update_stamp,$@,$(TOP_STAMPS)/eco.sha $(QUADRANT_RESULTS)/6_final.gds flow/handoff/gds.py)
 
+# The flow's merge defines the cells that the top shares with the
+# partition twice, so the top's GDS is written again with one definition
+# of each.
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds &: $(TOP_STAMPS)/final.sha
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(or $(PYTHON_EXE),python3) flow/handoff/gds.py merge --partition tcc_quadrant \
+	  --partition-gds $(QUADRANT_RESULTS)/6_final.gds --top hoheria_tcc --top-gds $(TOP_RESULTS)/6_1_merged.gds \
+	  --partition-out $(TOP_WORK)/tcc_quadrant_merged.gds --top-out $(TOP_RESULTS)/6_final.gds
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-check top-cts top-route top-eco top-final
+.PHONY: top-abstract top-synth top-floorplan top-place top-check top-floorplan-negative top-cts top-route \
+        top-eco top-final
 
 top-abstract: $(QUADRANT_VIEW_FILES)
 top-synth: $(TOP_RESULTS)/1_2_yosys.v
@@ -120,3 +130,8 @@ TOP_CHECK = env RULES_DIR=$(RULES_DIR) LEVEL=hoheria_tcc \
 
 top-check: $(TOP_RESULTS)/3_place.odb
 	DATABASE=$(TOP_RESULTS)/3_place.odb $(TOP_CHECK) scripts/check_floorplan_top.tcl
+
+# The floorplan's track check must find a port and a partition moved
+# 0.16 um off the top's tracks.
+top-floorplan-negative: $(TOP_RESULTS)/2_floorplan.odb
+	DATABASE=$< $(TOP_CHECK) scripts/track_negative.tcl

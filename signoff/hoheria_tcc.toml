@@ -24,7 +24,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "tcc_quadrant"
-lef  = "build/tcc_quadrant/views/tcc_quadrant.lef"
+lef  = "build/tcc_quadrant/views/tcc_quadrant_antenna.lef"
 gds  = "build/tcc_quadrant/results/ihp-sg13g2/tcc_quadrant/base/6_final.gds"
 lib  = { slow = "build/tcc_quadrant/views/tcc_quadrant_slow.lib", typical = "build/tcc_quadrant/views/tcc_quadrant_typ.lib", fast = "build/tcc_quadrant/views/tcc_quadrant_fast.lib" }
 

@@ -196,25 +196,8 @@ if {$corner eq "slow"} {
   close $file
 
   # pins on each port's net, for the antenna values
-  set file [open $work/${level}_ports.txt w]
-  foreach port [$block getBTerms] {
-    if {[$port getSigType] in {POWER GROUND}} continue
-    set net [$port getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-      puts $file [join [list [$port getName] [$port getIoType] - - -] \t]
-      continue
-    }
-    foreach pin [$net getITerms] {
-      set master [[$pin getInst] getMaster]
-      puts $file [join [list [$port getName] [$port getIoType] [$master getName] [[$pin getMTerm] getName] [$pin getIoType]] \t]
-    }
-    foreach other [$net getBTerms] {
-      if {$other ne $port} {
-        puts $file [join [list [$port getName] [$port getIoType] PORT [$other getName] [$other getIoType]] \t]
-      }
-    }
-  }
-  close $file
+  source [file join [file dirname [file normalize [info script]]] .. lib pins.tcl]
+  write_port_pins $work/${level}_ports.txt
 
   # placed macros, for the merged GDS
   set file [open $work/${level}_macros.txt w]

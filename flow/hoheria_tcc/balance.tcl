@@ -11,6 +11,13 @@
 #
 # Procedures only: clock.tcl builds the chain on placement estimates, and
 # eco.tcl trims it on extracted parasitics at both corners.
+#
+# The trim swaps chain cells between delay cells of one footprint, so
+# that on the routed top it only changes masters in place. Resized cells of
+# another width were moved by the ECO's legalization (17 and 49 um in run
+# t22, +0.095 ns at the slow corner), and cells resized in place still had
+# their nets routed again with the other nets, off the trunk layers. Chain
+# cells of other masters are left as they are.
 
 namespace eval balance {
   # trimmed to within this at each corner, for the difference between the
@@ -20,11 +27,40 @@ namespace eval balance {
   # extracted parasitics, the estimate's known difference from sign-off
   # ahead of routing
   variable targets {0.0 0.0}
-  # masters that a chain cell may take; the cell that drives the tree stays
-  # a buffer, since a delay cell's output is slower than the clock slew
-  # limit allows at the tree's load
-  variable masters        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  # masters that a trimmed chain cell may take, all of one footprint with
+  # their pins in the same places; the cell that drives the tree stays a
+  # buffer, since a delay cell's output is slower than the clock slew limit
+  # allows at the tree's load, and is sized ahead of routing only
+  variable masters        {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
   variable driver_masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+}
+
+# The chain's masters must share size and pins, or a swap on the routed
+# top would leave wires that miss the new pins.
+proc balance::check_footprint {} {
+  variable masters
+  set first [[ord::get_db] findMaster [lindex $masters 0]]
+  foreach name $masters {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "balance: $name is not loaded"
+    }
+    if {[$master getWidth] != [$first getWidth] || [$master getHeight] != [$first getHeight]} {
+      error "balance: $name differs in size from [$first getName]"
+    }
+    foreach mterm [$first getMTerms] {
+      set other [$master findMTerm [$mterm getName]]
+      if {$other eq "NULL" || [$other getIoType] ne [$mterm getIoType]} {
+        error "balance: $name has no pin [$mterm getName] like [$first getName]"
+      }
+      set box [$mterm getBBox]
+      set other_box [$other getBBox]
+      if {[$box xMax] <= [$other_box xMin] || [$other_box xMax] <= [$box xMin] ||
+          [$box yMax] <= [$other_box yMin] || [$other_box yMax] <= [$box yMin]} {
+        error "balance: pin [$mterm getName] of $name lies apart from that of [$first getName]"
+      }
+    }
+  }
 }
 
 # Register clock pins on both sides of every path between the two clocks,
@@ -125,11 +161,11 @@ proc balance::chain {} {
 }
 
 # Trims the chain on the loaded parasitics: each round tries every other
-# master on every chain cell, keeps the one change that brings the worse
-# corner closest to its target, and stops when no change gains 3 ps or both
-# corners are within the goal. Chain cells of a master in 'kept' are left
-# as they are. Returns the changes made.
-proc balance::trim {pins derates {kept {}} {rounds 8}} {
+# master on every trimmed chain cell, keeps the one change that brings the
+# worse corner closest to its target, and stops when no change gains 3 ps
+# or both corners are within the goal. On a routed top (routed 1) the
+# driver is left as it is. Returns the changes made.
+proc balance::trim {pins derates {routed 0} {rounds 8}} {
   variable goal
   variable masters
   variable driver_masters
@@ -147,8 +183,14 @@ proc balance::trim {pins derates {kept {}} {rounds 8}} {
     foreach inst $cells {
       set name [$inst getName]
       set original [[$inst getMaster] getName]
-      if {$original in $kept} continue
-      set choices [expr {$name eq $driver ? $driver_masters : $masters}]
+      if {$name eq $driver} {
+        if {$routed} continue
+        set choices $driver_masters
+      } elseif {$original in $masters} {
+        set choices $masters
+      } else {
+        continue
+      }
       foreach master $choices {
         # Chain cells of one master at one place behave alike: one of each
         # is tried.

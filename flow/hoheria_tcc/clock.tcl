@@ -37,68 +37,84 @@ estimate_parasitics -placement
 # mean arrivals within 0.1 ns at each corner (balance.tcl). A chain at the
 # axi_clk root makes up the difference.
 #
-# Run t15 built it of 28 sg13g2_buf_4, whose delay grows 2.4 times from
-# the fast to the slow corner, while the core_clk registers' arrival grows
-# 2.2 times: balanced at the slow corner, axi_clk led by 0.11 ns at the
-# fast one. sg13g2_dlygate4sd3_1 grows 2.3 times, so the chain is made of
-# those, with a buffer at its end to drive the tree at a sharp edge, and is
-# sized with both corners at once.
-#
-# The estimate here reads the crossing registers' offsets differently from
-# sign-off: on run t15's tree, +0.045 ns fast and +0.370 ns slow here
-# against -0.112 ns and -0.024 ns at sign-off, since the core_clk paths
-# gain delay from the routed wires and the repairs after the tree. The
-# chain is sized to those differences, and trimmed again on the extracted
-# routed top (eco.tcl).
+# The chain is a buffer that drives the tree, a trim section of delay cells
+# of one footprint (balance.tcl), half of each master, so that the trim on
+# the routed top can swap either way in place, and a bulk of
+# sg13g2_dlygate4sd3_1. The bulk's delay grows from the fast to the slow
+# corner about as the core_clk registers' arrival does (2.3 and 2.2 times),
+# the trim section's more steeply: run t26, a chain of trim cells alone,
+# read -0.004 ns fast and +0.313 ns slow on the routed top, and no swap
+# could bring both corners within 0.1 ns. The estimate here reads the
+# crossing registers' offsets differently from the routed top, +0.189 ns
+# fast and +0.671 ns slow here against -0.004 and +0.313 there in run t26,
+# since the core_clk paths gain delay from the routed wires and the
+# repairs after the tree. The chain is sized to those differences.
 source [file dirname [info script]]/balance.tcl
-set balance::targets {0.157 0.394}
+balance::check_footprint
+set balance::targets {0.193 0.358}
+set trim_pairs 4
+lassign $balance::masters short long
 
 set port [[ord::get_db_block] findBTerm axi_clk]
 set port_box [$port getBBox]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set ::axi_chain_location [list [expr {double([$port_box xMax]) / $dbu + 5.0}] [expr {double([$port_box yMin]) / $dbu}]]
+# insert_buffer appends a number to the names it is given, so the new
+# cell's name is returned.
 proc insert_chain_cell {master index} {
+  set known [lmap inst [lindex [balance::chain] 0] {$inst getName}]
   set port [[ord::get_db_block] findBTerm axi_clk]
   insert_buffer -buffer_cell $master -net [get_nets [[$port getNet] getName]] -location $::axi_chain_location \
     -buffer_name axi_clk_delay_$index -net_name axi_clk_delayed_$index
   estimate_parasitics -placement
+  foreach inst [lindex [balance::chain] 0] {
+    if {[$inst getName] ni $known} {
+      return [$inst getName]
+    }
+  }
+  error "clock: no axi_clk chain cell was inserted"
 }
 
+# Driver and trim section, then the bulk's step measured
 set derates [balance::sdc_derates $::env(TOP_SDC)]
 set pins [balance::crossing_pins]
-# The driver of the tree; two small buffers that the trims can resize to
-# delay cells, since they only resize and the chain may need to grow after
-# routing (run t19's trunk-routed top read -0.113 ns fast and -0.123 ns
-# slow on a chain of delay cells alone); then one delay cell to measure its
-# step.
 insert_chain_cell sg13g2_buf_4 0
-insert_chain_cell sg13g2_buf_2 1
-insert_chain_cell sg13g2_buf_2 2
+for {set index 1} {$index <= 2 * $trim_pairs} {incr index} {
+  set cell [insert_chain_cell $short $index]
+  if {$index % 2 == 0} {
+    replace_cell $cell $long
+    estimate_parasitics -placement
+  }
+}
 set first [balance::offsets $pins $derates]
-insert_chain_cell sg13g2_dlygate4sd3_1 3
+set index [expr {2 * $trim_pairs + 1}]
+insert_chain_cell sg13g2_dlygate4sd3_1 $index
 set second [balance::offsets $pins $derates]
 set step [lmap a $second b $first {expr {$a - $b}}]
-set best_count 0
+
+# Bulk length
+set best_count 1
 set best_score [balance::score $second]
-for {set count 1} {$count <= 40} {incr count} {
-  set score [balance::score [lmap a $second d $step {expr {$a + $count * $d}}]]
+for {set count 2} {$count <= 40} {incr count} {
+  set score [balance::score [lmap a $second d $step {expr {$a + ($count - 1) * $d}}]]
   if {$score < $best_score} {
     set best_score $score
     set best_count $count
   }
 }
-for {set count 1} {$count <= $best_count} {incr count} {
-  insert_chain_cell sg13g2_dlygate4sd3_1 [expr {$count + 3}]
+for {set count 2} {$count <= $best_count} {incr count} {
+  insert_chain_cell sg13g2_dlygate4sd3_1 [incr index]
 }
-# The two small buffers are kept for the trim after routing.
-set changes [balance::trim $pins $derates {sg13g2_buf_2}]
+set changes [balance::trim $pins $derates]
 # Resizing left the parasitics of the chain's nets to be estimated again,
 # which repair needs first (EST-0104).
 estimate_parasitics -placement
 lassign [balance::chain] cells driver
 set final [balance::offsets $pins $derates]
-puts [format "clock: %d cells in the axi_clk chain (%d swapped), axi_clk less core_clk %+.3f ns fast, %+.3f ns slow in this estimate, against %+.3f and %+.3f" \
-        [llength $cells] [llength $changes] {*}$final {*}$balance::targets]
+set masters [lmap cell $cells {[$cell getMaster] getName}]
+puts [format "clock: %d cells in the axi_clk chain (%d %s, %d %s, %d sg13g2_dlygate4sd3_1, %d swapped by the trim), axi_clk less core_clk %+.3f ns fast, %+.3f ns slow in this estimate, against %+.3f and %+.3f" \
+        [llength $cells] [llength [lsearch -all -exact $masters $short]] $short [llength [lsearch -all -exact $masters $long]] $long \
+        [llength [lsearch -all -exact $masters sg13g2_dlygate4sd3_1]] [llength $changes] {*}$final {*}$balance::targets]
 
 # ============================================================================
 # Repair with the tree

@@ -15,7 +15,7 @@ export DESIGN_NICKNAME = hoheria_tcc
 # ============================================================================
 
 # The partition stands in the top as the LEF, Liberty and GDS of its routed
-# database. Synthesis (TOP_STAGE=synth) reads no view and keeps the
+# database, the LEF with the antenna areas behind its pins. Synthesis (TOP_STAGE=synth) reads no view and keeps the
 # partition as a black box with the ports of its RTL.
 PARTITION       := tcc_quadrant
 PARTITION_VIEWS := $(PROJECT_DIR)/build/$(PARTITION)/views
@@ -25,7 +25,7 @@ SRAM_LIB        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_NAME)_
 CELL_LIB         = $(PLATFORM_DIR)/lib/sg13g2_stdcell
 
 ifneq ($(TOP_STAGE),synth)
-export ADDITIONAL_LEFS      = $(PARTITION_VIEWS)/$(PARTITION).lef
+export ADDITIONAL_LEFS      = $(PARTITION_VIEWS)/$(PARTITION)_antenna.lef
 export ADDITIONAL_GDS       = $(PARTITION_GDS)
 export ADDITIONAL_SLOW_LIBS = $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/$(PARTITION)_fast.lib

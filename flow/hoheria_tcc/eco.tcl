@@ -6,14 +6,15 @@
 # flow's environment: it reads 5_3_fillcell.odb and writes 5_route.odb, so
 # a second call starts again from the same routed database.
 #
-# The routed top is extracted, its capacitance scaled to the slow and fast
-# corners as the partition's views are, and timed at both corners. Where
+# The routed top is timed at both corners on the parasitics that
+# eco_extract.tcl wrote in a session of its own. The axi_clk chain is
+# trimmed by swapping delay cells of one footprint in place. Where
 # setup, hold, slew or capacitance miss their ECO margins, the fill is taken
 # out, repair runs on the extracted parasitics, the new and changed cells
 # are legalized with every other cell locked, the wires of the nets whose
 # pins changed are removed and routed again, antennas are repaired, and the
-# fill is put back. With nothing to repair the database is written
-# unchanged.
+# fill is put back. With nothing to repair the database is written with
+# the swaps alone.
 #
 # Run t10 signed off with setup -0.069 ns and hold -0.001 ns where the
 # flow's estimate after global route had kept 0.35 ns and 0.15 ns, and
@@ -28,7 +29,6 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set spef_dir $::env(RESULTS_DIR)/eco
-file mkdir $spef_dir
 
 # ECO margins over the extracted timing. Extraction here uses the flow
 # platform's rules, sign-off the kit's; flat timing of run t10 read fast
@@ -42,19 +42,11 @@ set cap_margin   10
 # Timing on extracted parasitics
 # ============================================================================
 
-proc eco_extract {tag} {
-  global spef_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  # The capacitance of each corner is the nominal one scaled by the spread
-  # of the kit's rule sets, as for the partition's views.
-  # adjust_rc scales the extracted values, not the last adjusted ones.
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $spef_dir/${tag}_slow.spef
-  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-  write_spef $spef_dir/${tag}_fast.spef
-  read_spef -corner slow $spef_dir/${tag}_slow.spef
-  read_spef -corner fast $spef_dir/${tag}_fast.spef
+foreach corner {slow fast} {
+  if {![file readable $spef_dir/routed_$corner.spef]} {
+    error "eco: $spef_dir/routed_$corner.spef is missing, run eco_extract.tcl first"
+  }
+  read_spef -corner $corner $spef_dir/routed_$corner.spef
 }
 
 proc eco_figures {tag} {
@@ -67,22 +59,22 @@ proc eco_figures {tag} {
   return [list $setup $hold $slew $cap]
 }
 
-# Extraction reorders the wires and drops the router's minimum-area
-# patches from them (run t21's probe: axi_clk had 2 before and 0 after).
-# With the flow's trunk routing the trunks keep their wires through the
-# round, so each is kept with its patches first, and written back before
-# it is held for the round's detailed route.
-set trunk_route [expr {[info exists ::env(TRUNK_ROUTE)] && $::env(TRUNK_ROUTE) eq "1"}]
-set kept_trunks {}
-if {$trunk_route} {
-  set clock_ports [trunk::clock_ports]
-  set kept_trunks [trunk::nets $clock_ports]
-  foreach net $kept_trunks {
-    trunk::save_wire $net
-  }
-}
+# ============================================================================
+# Clock balance
+# ============================================================================
 
-eco_extract before
+# The axi_clk chain was sized on placement estimates (clock.tcl). It is
+# trimmed here on the extracted parasitics of both corners, before the
+# timing repair, which then sees the trimmed clocks. The swaps keep each
+# cell's footprint and pins, so no chain cell moves and no chain wire is
+# routed again.
+source $::env(LEVEL_DIR)/balance.tcl
+balance::check_footprint
+set balance_pins [balance::crossing_pins]
+set balance_changes [balance::trim $balance_pins [balance::sdc_derates $::env(TOP_SDC)] 1]
+lassign [balance::offsets $balance_pins [balance::sdc_derates $::env(TOP_SDC)]] balance_fast balance_slow
+puts [format "eco: %d chain cells swapped, axi_clk less core_clk %+.3f ns fast, %+.3f ns slow" \
+        [llength $balance_changes] $balance_fast $balance_slow]
 
 # Each cell's master, place and pin connections before repair, to find
 # what changed (repair also swaps the pins of commutative inputs).
@@ -99,36 +91,32 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_state $inst]
 }
 
-# ============================================================================
-# Clock balance
-# ============================================================================
-
-# The axi_clk chain was sized on placement estimates (clock.tcl). It is
-# trimmed here on the extracted parasitics of both corners, before the
-# timing repair, which then sees the trimmed clocks. A resized chain cell
-# is legalized and its nets routed again with the repair's changes.
-source $::env(LEVEL_DIR)/balance.tcl
-set balance_pins [balance::crossing_pins]
-set balance_changes [balance::trim $balance_pins [balance::sdc_derates $::env(TOP_SDC)]]
-lassign [balance::offsets $balance_pins [balance::sdc_derates $::env(TOP_SDC)]] balance_fast balance_slow
-puts [format "eco: %d chain cells resized, axi_clk less core_clk %+.3f ns fast, %+.3f ns slow" \
-        [llength $balance_changes] $balance_fast $balance_slow]
-
 lassign [eco_figures before] setup hold slew cap
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 
-if {![llength $balance_changes] && $setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0} {
-  # Extraction has dropped the wires' minimum-area patches in this session,
-  # so the routed database is copied as it was read.
-  puts "eco: nothing to repair, the routed database is written unchanged"
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0} {
+  puts "eco: nothing to repair, the routed database is written with [llength $balance_changes] chain swaps"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
 # ============================================================================
 # Repair
 # ============================================================================
+
+# With the flow's trunk routing the trunks keep their wires through the
+# round, so each is kept with its minimum-area patches first, and written
+# back before it is held for the round's detailed route.
+set trunk_route [expr {[info exists ::env(TRUNK_ROUTE)] && $::env(TRUNK_ROUTE) eq "1"}]
+set kept_trunks {}
+if {$trunk_route} {
+  set clock_ports [trunk::clock_ports]
+  set kept_trunks [trunk::nets $clock_ports]
+  foreach net $kept_trunks {
+    trunk::save_wire $net
+  }
+}
 
 remove_fillers
 global_route -start_incremental
@@ -168,10 +156,7 @@ if {[catch {check_placement -verbose} message]} {
 
 # Nets whose pins changed: those of every new, resized, moved or rewired
 # cell, before and after repair. Their wires are removed; every other wire
-# stays as it was timed. Detailed route, started on this database, refuses
-# the stored wires at off-grid partition pins and ports (DRT-1010, 47 nets
-# in runs t12 and t13, as in the partition's ECO trial of run q05), and the
-# round then routes the whole top again, below.
+# stays as it was timed.
 set changed [dict create]
 set touched 0
 foreach inst [$block getInsts] {
@@ -204,20 +189,23 @@ puts "eco: $touched new, resized, moved or rewired cells; wires of [dict size $c
 # ============================================================================
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-# An ECO's detailed route can stop on a pin without an access point on a
-# net that was not touched (DRT-1231), or refuse stored wires at off-grid
-# pins (DRT-1010). Then every signal wire is removed and the whole top
-# routed again along its global routes. Without the flow's trunk routing
-# the trunks were routed with the other nets and are routed again with
-# them: kept as plain wires, a trunk wire at a partition's clock pin was
-# refused too (DRT-1010, the balance trial on run t15's database). With it
-# (TRUNK_ROUTE=1) the trunks that the round did not change keep the routes
-# of their own step (trunk_step.tcl), held as special wires with their pins
-# taken off them (trunk::detach) until the antennas are repaired. Detailed
-# route then takes its access points from pin_access, as after global
-# route, and does not compute its own: computing them, it reached the
-# partitions' off-grid clock pins sideways on Metal5 and refused its own
-# wires there (DRT-1010, run t19); with pin_access it routed clean (t20).
+
+# Only the changed nets are routed. With the partitions' pins and the ports
+# off the top's tracks, detailed route refused the stored wires there
+# (DRT-1010, 47 nets in runs t12 and t13), and the round routed the whole
+# top again, which lost the setup margin of the repair (run t22: +0.10 ns
+# at this round's extraction, -0.102 ns at sign-off); the floorplan now
+# puts every pin on a track. A detailed route that stops, there or on a
+# pin without an access point (DRT-1231), falls back to removing every
+# signal wire and routing the whole top again along its global routes.
+#
+# With the flow's trunk routing (TRUNK_ROUTE=1) the trunks that the round
+# did not change keep the routes of their own step (trunk_step.tcl), held
+# as special wires with their pins taken off them (trunk::detach) until the
+# antennas are repaired, since detailed route also moves neighbouring
+# wires. Detailed route then takes its access points from pin_access, as
+# after global route: computing its own, it reached the partitions' clock
+# pins sideways on Metal5 (DRT-1010, run t19).
 proc eco_route_all {} {
   global block route_args trunk_route
   set removed 0
@@ -229,7 +217,11 @@ proc eco_route_all {} {
       incr removed
     }
   }
-  puts "eco: wires of $removed nets removed, the top is routed again"
+  puts "eco: fallback, wires of $removed nets removed, the top is routed again"
+  eco_route
+}
+proc eco_route {} {
+  global route_args trunk_route
   if {$trunk_route} {
     pin_access
     detailed_route {*}$route_args -no_pin_access
@@ -254,21 +246,18 @@ if {$trunk_route} {
   }
   set detached [trunk::detach $held]
   puts "eco: [llength $held] trunks held, [llength $detached] of their pins taken off"
+}
+if {[catch {eco_route} message]} {
+  puts "eco: detailed route of the [dict size $changed] changed nets stopped: $message"
   eco_route_all
-} elseif {[catch {detailed_route {*}$route_args} message]} {
-  puts "eco: detailed route of the changed nets stopped: $message"
-  eco_route_all
+} else {
+  puts "eco: the [dict size $changed] changed nets routed, every other wire kept"
 }
 
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   trunk::repair_antennas_locked [trunk::detached_cells $detached]
-  if {$trunk_route} {
-    pin_access
-    detailed_route {*}$route_args -no_pin_access
-  } else {
-    detailed_route {*}$route_args
-  }
+  eco_route
   incr rounds
 }
 if {[llength $detached]} {

@@ -54,13 +54,19 @@ set channel_min [micron_to_dbu $channel_min]
 set channel_max [micron_to_dbu $channel_max]
 
 # The partitions stand on the reserved TopMetal1 period, so that each one
-# meets the same pattern of reserved tracks. Pitch and west edge also keep
-# to the site grid where the channel limit allows it, which keeps the
-# partitions' Metal2 pins on the top's tracks.
+# meets the same pattern of reserved tracks. The period is 13.12 um, so the
+# partitions' columns, and their pins on them, stand 0.16 um off the 0.48
+# um site grid. The top's rows and its tracks below TopMetal1 are shifted
+# by the same offset, which puts every partition pin on a top track.
 set period  [micron_to_dbu [dict get $::rules::reserved $::top_supply_layer period]]
 set pitch   [grid_value [expr {$part_width + $channel_min}] [expr {$part_width + $channel_max}] $period $site_width]
 set channel [expr {$pitch - $part_width}]
 set west_x  [grid_value $channel_min $channel_max $period $site_width]
+if {$pitch % $site_width} {
+  error "floorplan: partition pitch [expr {double($pitch) / $dbu}] um is off the site grid"
+}
+set shift    [expr {$west_x % $site_width}]
+set margin_x [expr {$margin_x + $shift}]
 
 set count       [llength $partitions]
 set row_width   [expr {$west_x + ($count - 1) * $pitch + $part_width + $west_x - 2 * $margin_x}]
@@ -83,7 +89,21 @@ initialize_floorplan -site [$site getName] \
   -die_area  [list 0 0 [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]] \
   -core_area [list [expr {double($margin_x) / $dbu}] [expr {double($margin_y) / $dbu}] \
                    [expr {double($die_width - $margin_x) / $dbu}] [expr {double($core_top) / $dbu}]]
-make_level_tracks $::top_top_layer
+make_level_tracks $::top_top_layer [expr {double($shift) / $dbu}]
+
+# initialize_floorplan snaps the core to the site grid from the die origin,
+# so the rows are made again on the shifted columns.
+set core_x1 $margin_x
+set sites   [expr {$core_width / $site_width}]
+foreach row [$block getRows] {
+  set name   [$row getName]
+  set orient [$row getOrient]
+  set row_y  [lindex [$row getOrigin] 1]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $core_x1 $row_y $orient HORIZONTAL $sites $site_width
+}
+set core [$block getCoreArea]
+$block setCoreArea [odb::new_Rect $core_x1 [$core yMin] [expr {$core_x1 + $core_width}] [$core yMax]]
 
 puts [format "floorplan: cells %.0f um2, partition %.2f x %.2f um, pitch %.2f um, channel %.2f um" \
         $cell_area [expr {double($part_width) / $dbu}] [expr {double($part_height) / $dbu}] \
@@ -173,6 +193,18 @@ foreach clock [all_clocks] {
 if {[llength [dict get $order E]]} {
   error "floorplan: the top has no east pins"
 }
+
+# ============================================================================
+# Pins on tracks
+# ============================================================================
+
+# An ECO's detailed route refuses stored wires at a pin off its layer's
+# tracks (DRT-1010) and would route the whole top again.
+set off_track [off_track_pins $::top_top_layer]
+if {[llength $off_track]} {
+  error "floorplan: [llength $off_track] pins off their layer's tracks, first [lindex $off_track 0]"
+}
+puts [format "floorplan: every port and partition pin on its layer's tracks, columns shifted %.2f um" [expr {double($shift) / $dbu}]]
 
 # ============================================================================
 # Placement groups

@@ -17,11 +17,11 @@ set_routing_layers -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
 # Partition pin antennas
 # ============================================================================
 
-# The partition's abstract carries no antenna values, so the router cannot
-# see the gates behind its inputs or the gate area that its outputs drive.
 # A diode is put beside each partition input and beside each gate that a
-# partition output drives, then legalized. The router's own repair counts
-# these diodes like any other.
+# partition output drives, then legalized. They were placed while the
+# partition's abstract carried no antenna values; with the areas on its
+# pins the router's own repair counts the partition's gates and drivers
+# and these diodes together.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 if {$diode eq "NULL"} {
   error "route: sg13g2_antennanp is not loaded"

@@ -69,6 +69,32 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
 
 # ============================================================================
+# Wire parasitics
+# ============================================================================
+
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and
+# by 0.88 at the fast one, while the platform's layer values stand for both
+# corners in the estimates ahead of routing. Run t22 signed off with 0.22
+# fF per um of net length on 838 two-pin nets over 100 um at the slow
+# corner, against 0.173 fF per um here, and its worst path, kept with 0.38
+# ns of setup margin after global route, missed by 0.102 ns. Signal wires
+# and every layer are scaled as sign-off scales them; the clock's own
+# wire values are left to the tree (clock.tcl).
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set rc_lines [split [read $rc_file] "\n"]
+close $rc_file
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  if {[sta::find_scene $corner] eq "NULL"} continue
+  foreach line $rc_lines {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance]} {
+      set_wire_rc -signal -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
+
+# ============================================================================
 # Placement
 # ============================================================================
 

@@ -58,7 +58,6 @@ proc place_edge_pins {edge names low high layer} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set rule [dict get $::rules::layers $layer]
   set pitch [dict get $rule pitch]
-  set offset [dict get $rule offset]
   set width [expr {2 * [dict get $rule width]}]
   set depth 1.0
   set step [expr {($high - $low) / double([llength $names])}]
@@ -68,7 +67,7 @@ proc place_edge_pins {edge names low high layer} {
   set index 0
   foreach name $names {
     set along [expr {$low + ($index + 0.5) * $step}]
-    set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+    set along [snap_to_track $layer $along]
     switch $edge {
       N {
         set location [list $along [expr {[$die yMax] / double($dbu)}]]
@@ -90,4 +89,33 @@ proc place_edge_pins {edge names low high layer} {
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
+}
+
+# ============================================================================
+# Pins behind the ports
+# ============================================================================
+
+# Each port with the pins on its net, a line each, from which the antenna
+# areas of a LEF abstract's pins are summed: port, direction, master, pin
+# and the pin's direction, tab separated, with dashes for an open port.
+proc write_port_pins {path} {
+  set file [open $path w]
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+      puts $file [join [list [$port getName] [$port getIoType] - - -] \t]
+      continue
+    }
+    foreach pin [$net getITerms] {
+      set master [[$pin getInst] getMaster]
+      puts $file [join [list [$port getName] [$port getIoType] [$master getName] [[$pin getMTerm] getName] [$pin getIoType]] \t]
+    }
+    foreach other [$net getBTerms] {
+      if {$other ne $port} {
+        puts $file [join [list [$port getName] [$port getIoType] PORT [$other getName] [$other getIoType]] \t]
+      }
+    }
+  }
+  close $file
 }

@@ -42,31 +42,123 @@ proc apply_padding {} {
 
 # Each layer's own pitch in its direction. Across it, the pitch of the
 # nearest layer below that runs the other way, so that Metal1 to Metal5 share
-# the cells' 0.48 um column grid and the 0.42 um row grid.
-proc make_level_tracks {top_layer} {
+# the cells' 0.48 um column grid and the 0.42 um row grid. A level whose
+# blocks stand off that column grid gives the offset of their columns as
+# x_shift (microns). It moves every track whose column grid comes from a
+# layer without reserved tracks, and leaves the reserved layers on the
+# period of the rules.
+proc make_level_tracks {top_layer {x_shift 0.0}} {
   set names [dict keys $::rules::layers]
   set last [lsearch $names $top_layer]
   for {set index 0} {$index <= $last} {incr index} {
     set name [lindex $names $index]
     set own [dict get $::rules::layers $name]
     set other $own
+    set other_name $name
     foreach candidate [concat [lreverse [lrange $names 0 [expr {$index - 1}]]] [lrange $names [expr {$index + 1}] end]] {
       set fields [dict get $::rules::layers $candidate]
       if {[dict get $fields direction] ne [dict get $own direction]} {
         set other $fields
+        set other_name $candidate
         break
       }
     }
     if {[dict get $own direction] eq "horizontal"} {
       set x $other
+      set x_name $other_name
       set y $own
     } else {
       set x $own
+      set x_name $name
       set y $other
     }
-    make_tracks $name -x_offset [dict get $x offset] -x_pitch [dict get $x pitch] \
+    set x_offset [dict get $x offset]
+    if {![dict exists $::rules::reserved $x_name]} {
+      set x_offset [expr {$x_offset + $x_shift}]
+    }
+    make_tracks $name -x_offset $x_offset -x_pitch [dict get $x pitch] \
       -y_offset [dict get $y offset] -y_pitch [dict get $y pitch]
   }
+}
+
+# Origin and step (DBU) of a layer's tracks across its direction.
+proc track_pattern {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[$block getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$layer eq "NULL" || $grid eq "NULL"} {
+    error "track_pattern: $layer_name has no tracks"
+  }
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set pattern [$grid getGridPatternX 0]
+  } else {
+    set pattern [$grid getGridPatternY 0]
+  }
+  lassign $pattern origin count step
+  return [list $origin $step]
+}
+
+# A coordinate (microns) moved to the nearest track of a layer.
+proc snap_to_track {layer_name along} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [track_pattern $layer_name] origin step
+  set value [expr {round($along * $dbu)}]
+  return [expr {double($origin + round(double($value - $origin) / $step) * $step) / $dbu}]
+}
+
+# Pins whose centre across their layer's direction misses the layer's
+# tracks: every top port, and every pin of every block instance, on the
+# routing layers up to top_layer. Each is given as "name layer offset".
+proc off_track_pins {top_layer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layers [lrange [dict keys $::rules::layers] 0 [lsearch [dict keys $::rules::layers] $top_layer]]
+  set shapes {}
+  foreach port [$block getBTerms] {
+    foreach bpin [$port getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [$port getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[$inst getOrient] ne "R0"} {
+      error "off_track_pins: [$inst getName] stands [$inst getOrient], only R0 is checked"
+    }
+    lassign [$inst getOrigin] origin_x origin_y
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL"} continue
+          lappend shapes [list [$inst getName]/[[$iterm getMTerm] getName] [$layer getName] \
+                            [expr {[$box xMin] + $origin_x}] [expr {[$box yMin] + $origin_y}] \
+                            [expr {[$box xMax] + $origin_x}] [expr {[$box yMax] + $origin_y}]]
+        }
+      }
+    }
+  }
+  set found {}
+  foreach shape $shapes {
+    lassign $shape name layer x1 y1 x2 y2
+    if {$layer ni $layers} continue
+    lassign [track_pattern $layer] origin step
+    if {[dict get $::rules::layers $layer direction] eq "vertical"} {
+      set centre [expr {($x1 + $x2) / 2.0}]
+    } else {
+      set centre [expr {($y1 + $y2) / 2.0}]
+    }
+    set miss [expr {fmod($centre - $origin, $step)}]
+    if {$miss < 0} {
+      set miss [expr {$miss + $step}]
+    }
+    if {$miss > 0.5 && $miss < $step - 0.5} {
+      lappend found [list $name $layer [format %.3f [expr {$miss / $dbu}]]]
+    }
+  }
+  return $found
 }
 
 # ============================================================================

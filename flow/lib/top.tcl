@@ -56,8 +56,6 @@ proc place_pins_across {edge names master_name layer} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set rule [dict get $::rules::layers $layer]
-  set pitch [dict get $rule pitch]
-  set offset [dict get $rule offset]
   set size [list [expr {2 * [dict get $rule width]}] 1.0]
   foreach name $names {
     set pin [partition_pin_of $name $master_name]
@@ -66,7 +64,7 @@ proc place_pins_across {edge names master_name layer} {
     }
     set box [$pin getBBox]
     set along [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+    set along [snap_to_track $layer $along]
     switch $edge {
       S { set y [expr {double([$die yMin]) / $dbu}] }
       N { set y [expr {double([$die yMax]) / $dbu}] }

@@ -62,4 +62,10 @@ puts "views: wrote $out/tcc_quadrant_$corner.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/tcc_quadrant.lef
   puts "views: wrote $out/tcc_quadrant.lef"
+
+  # Pins on each port's net, from which the antenna areas of the abstract's
+  # pins are summed for the top's antenna repair
+  source [file dirname [info script]]/../lib/pins.tcl
+  write_port_pins $out/tcc_quadrant_ports.txt
+  puts "views: wrote $out/tcc_quadrant_ports.txt"
 }
