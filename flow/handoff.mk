@@ -31,6 +31,8 @@ HANDOFF_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_
 HANDOFF_TECH_LEF  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 HANDOFF_CELL_LEF  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 HANDOFF_SRAM_LEF  ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+HANDOFF_KIT_GDS   ?= $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
 # The top is timed with the partition's hand-off Liberty of the same corner.
 HANDOFF_LIBS_tcc_quadrant_slow = $(QUADRANT_VIEW_slow)
@@ -46,7 +48,7 @@ HANDOFF_PARTITION_hoheria_tcc = PARTITION=tcc_quadrant PARTITION_LEF=$(HANDOFF_D
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RESULTS_$(level))/6_final.odb \
                    $(HANDOFF_RESULTS_$(level))/6_final.gds $(HANDOFF_RULE_REPORT_$(level))) \
                  $(sort $(QUADRANT_VIEW_slow) $(QUADRANT_VIEW_typ) $(QUADRANT_VIEW_fast)) \
-                 $(HANDOFF_RCX_RULES) $(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEF) $(HANDOFF_SRAM_LEF) \
+                 $(HANDOFF_RCX_RULES) $(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEF) $(HANDOFF_SRAM_LEF) $(HANDOFF_KIT_GDS) \
                  $(PROJECT_DIR)/constraints/tcc_quadrant.sdc $(PROJECT_DIR)/constraints/hoheria_tcc.sdc
 
 # ============================================================================
@@ -90,6 +92,11 @@ handoff_timing = $(call handoff_run,$(1) own timing at $(2),$(HANDOFF_TIMING)/ti
   SDC=$(PROJECT_DIR)/constraints/$(1).sdc SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
   OUT=$(HANDOFF_TIMING)/timing_$(1)_$(2).tsv $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/timing.tcl)
 
+# $(call handoff_gds_check,FOLDER)
+handoff_gds_check = $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/gds.py check --partition tcc_quadrant \
+  --partition-gds $(1)/tcc_quadrant/tcc_quadrant.gds --top hoheria_tcc --top-gds $(1)/hoheria_tcc/hoheria_tcc.gds \
+  --macros $(HANDOFF_WORK)/hoheria_tcc/hoheria_tcc_macros.txt --kit $(HANDOFF_KIT_GDS)
+
 # $(call handoff_rule_report,LEVEL): the copy must be the report of this
 # level's database, written after it.
 define handoff_rule_report
@@ -128,9 +135,13 @@ handoff-views:
 	  $(HANDOFF_DIR)/manifest.txt
 	mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level) $(HANDOFF_WORK)/$(level))
 
-# layout and rule reports
-	cp $(QUADRANT_RESULTS)/6_final.gds $(HANDOFF_DIR)/tcc_quadrant/tcc_quadrant.gds
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/hoheria_tcc/hoheria_tcc.gds
+# The flow's merge defines the cells shared with the partition twice in the
+# top's GDS, so gds.py writes both layouts with one definition of each.
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/gds.py merge --partition tcc_quadrant --partition-gds $(QUADRANT_RESULTS)/6_final.gds \
+	  --top hoheria_tcc --top-gds $(TOP_RESULTS)/6_final.gds --partition-out $(HANDOFF_DIR)/tcc_quadrant/tcc_quadrant.gds \
+	  --top-out $(HANDOFF_DIR)/hoheria_tcc/hoheria_tcc.gds 2>&1 | tee $(HANDOFF_WORK)/gds_merge.log
+
+# rule reports
 	$(call handoff_rule_report,tcc_quadrant)
 	$(call handoff_rule_report,hoheria_tcc)
 
@@ -163,9 +174,7 @@ handoff-views:
 	$(call handoff_sdc,hoheria_tcc,shift,fast)
 
 # merged layout of the top
-	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/gds.py --partition tcc_quadrant \
-	  --partition-gds $(HANDOFF_DIR)/tcc_quadrant/tcc_quadrant.gds --top hoheria_tcc \
-	  --top-gds $(HANDOFF_DIR)/hoheria_tcc/hoheria_tcc.gds --macros $(HANDOFF_WORK)/hoheria_tcc/hoheria_tcc_macros.txt
+	$(call handoff_gds_check,$(HANDOFF_DIR))
 
 	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/manifest.py --dir $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) \
 	  --project $(PROJECT_DIR) --run "$(HANDOFF_RUN)" \
@@ -192,10 +201,7 @@ handoff-check:
 	$(call handoff_timing,hoheria_tcc,typ)
 	$(call handoff_timing,hoheria_tcc,fast)
 	@status=0; \
-	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/gds.py --partition tcc_quadrant \
-	  --partition-gds $(HANDOFF_DIR)/tcc_quadrant/tcc_quadrant.gds --top hoheria_tcc \
-	  --top-gds $(HANDOFF_DIR)/hoheria_tcc/hoheria_tcc.gds --macros $(HANDOFF_WORK)/hoheria_tcc/hoheria_tcc_macros.txt \
-	  2>&1 | tee $(HANDOFF_TIMING)/gds.txt || status=1; \
+	$(call handoff_gds_check,$(HANDOFF_DIR)) 2>&1 | tee $(HANDOFF_TIMING)/gds.txt || status=1; \
 	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/check.py --dir $(HANDOFF_DIR) --timing $(HANDOFF_TIMING) \
 	  --project $(PROJECT_DIR) --levels $(HANDOFF_LEVELS) --rules $(RULES_DIR)/rules.tcl --work $(HANDOFF_WORK) \
 	  2>&1 | tee $(HANDOFF_TIMING)/check.txt || status=1; \
@@ -207,10 +213,11 @@ handoff-check:
 
 # Each broken copy must fail the check with its own message: a LEF without
 # one pin, an empty SPEF, a Liberty table scaled by 1.05, two pins in each
-# other's place, constraints that source a file and a top LEF with one
-# reserved channel obstructed again. The copies are checked against the
-# timing tables of the last handoff-check. handoff-views must also refuse a
-# partition database that does not exist.
+# other's place, constraints that source a file, a top LEF with one
+# reserved channel obstructed again, a top GDS with the shapes of one cell
+# doubled and a partition GDS that defines one cell twice. The copies are
+# checked against the timing tables of the last handoff-check. handoff-views
+# must also refuse a partition database that does not exist.
 HANDOFF_NEGATIVE_DIR ?= $(PROJECT_DIR)/build/handoff_negative
 
 # $(call handoff_refused,CASE,MESSAGE)
@@ -218,6 +225,12 @@ define handoff_refused
 ! $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/check.py --dir $(HANDOFF_NEGATIVE_DIR)/$(1) --timing $(HANDOFF_TIMING) \
   --project $(PROJECT_DIR) --levels $(HANDOFF_LEVELS) --rules $(RULES_DIR)/rules.tcl --work $(HANDOFF_WORK) \
   > $(HANDOFF_NEGATIVE_DIR)/$(1).log 2>&1
+grep -E '$(2)' $(HANDOFF_NEGATIVE_DIR)/$(1).log
+endef
+
+# $(call handoff_gds_refused,CASE,MESSAGE)
+define handoff_gds_refused
+! $(call handoff_gds_check,$(HANDOFF_NEGATIVE_DIR)/$(1)) > $(HANDOFF_NEGATIVE_DIR)/$(1).log 2>&1
 grep -E '$(2)' $(HANDOFF_NEGATIVE_DIR)/$(1).log
 endef
 
@@ -234,6 +247,8 @@ handoff-negative:
 	$(call handoff_refused,pin_order,pin order of tcc_quadrant. edge S. differs)
 	$(call handoff_refused,sdc_source,hoheria_tcc_func_slow.sdc sources a file)
 	$(call handoff_refused,reserved_channel,hoheria_tcc.lef: OBS on TopMetal1 at .* covers the reserved channel at x = )
+	$(call handoff_gds_refused,gds_doubled,hoheria_tcc.gds: cell sg13g2_inv_1 holds [0-9]+ shapes or instances more than once)
+	$(call handoff_gds_refused,gds_redefined,tcc_quadrant.gds defines cell sg13g2_inv_1 2 times)
 	! $(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_NEGATIVE_DIR)/absent \
 	  QUADRANT_RESULTS=$(HANDOFF_NEGATIVE_DIR)/absent > $(HANDOFF_NEGATIVE_DIR)/absent.log 2>&1
 	grep 'absent/6_final.odb is missing' $(HANDOFF_NEGATIVE_DIR)/absent.log

@@ -51,6 +51,7 @@ def check_manifest(folder, levels):
         return {}
     listed = {}
     sources = {}
+    commit = None
     with open(path) as file:
         for line in file:
             fields = line.split()
@@ -58,10 +59,15 @@ def check_manifest(folder, levels):
                 listed[fields[3]] = (fields[1], int(fields[2]))
             elif fields[:1] == ["source"] and len(fields) == 6:
                 sources[(fields[1], fields[2])] = (fields[3], int(fields[4]), fields[5])
-            elif fields[:1] == ["commit"]:
-                print(f"  manifest: commit {fields[1]}")
+            elif fields[:1] == ["commit"] and len(fields) == 2:
+                commit = fields[1]
+                print(f"  manifest: commit {commit}")
+            elif fields[:1] == ["changed"] and len(fields) == 4:
+                print(f"  manifest: {fields[3]} changed since the commit by the recorded run")
             elif fields[:1] == ["run"]:
                 print(f"  manifest: run {' '.join(fields[1:])}")
+    if commit is None or not re.fullmatch(r"[0-9a-f]{40}", commit):
+        problem(f"manifest.txt names no commit hash ({commit})")
     for level in levels:
         present = sorted(os.listdir(os.path.join(folder, level))) if os.path.isdir(os.path.join(folder, level)) else []
         for name in present:
@@ -374,14 +380,17 @@ def check_pin_order(folder, level, project, size, lef_pins):
 # Constraints
 # ============================================================================
 
+# A $ inside a braced word is part of a name (synthesis writes
+# stage1$_DFF_P_), so braced words are left out for the variable rule.
 SDC_RULES = (
-    (r"^\s*source\b", "sources a file"),
-    (r"/opt/signoff", "names /opt/signoff"),
-    (r"-reference_pin", "counts a port delay from a pin inside the level"),
-    (r"at_mean_arrival|mean_clock_arrival", "calls a procedure of the sign-off constraints"),
-    (r"\[\s*expr\b", "computes a value"),
-    (r"\$", "reads a variable"),
+    (r"^\s*source\b", "sources a file", False),
+    (r"/opt/signoff", "names /opt/signoff", False),
+    (r"-reference_pin", "counts a port delay from a pin inside the level", False),
+    (r"at_mean_arrival|mean_clock_arrival", "calls a procedure of the sign-off constraints", False),
+    (r"\[\s*expr\b", "computes a value", False),
+    (r"\$", "reads a variable", True),
 )
+BRACED_WORD = re.compile(r"(?:^|(?<=[\s\[]))\{[^{}]*\}")
 
 
 def check_constraints(folder, level):
@@ -391,9 +400,10 @@ def check_constraints(folder, level):
             with open(os.path.join(folder, name)) as file:
                 lines = file.read().split("\n")
             commands = [line for line in lines if line.strip() and not line.lstrip().startswith("#")]
-            for pattern, meaning in SDC_RULES:
+            for pattern, meaning, unbraced in SDC_RULES:
                 hits = [index + 1 for index, line in enumerate(lines)
-                        if re.search(pattern, line) and not line.lstrip().startswith("#")]
+                        if re.search(pattern, BRACED_WORD.sub("{}", line) if unbraced else line)
+                        and not line.lstrip().startswith("#")]
                 if hits:
                     problem(f"{name} {meaning} (line {hits[0]})")
             for needed in ("create_clock", "set_input_delay", "set_output_delay"):

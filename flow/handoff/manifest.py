@@ -18,15 +18,45 @@ def sha256(path):
     return digest.hexdigest()
 
 
-# HEAD, marked dirty when the checkout has any change, untracked files
-# included, since the views were built from the files on disk.
-def commit(project):
-    head = subprocess.run(["git", "-C", project, "rev-parse", "HEAD"], capture_output=True, text=True)
-    if head.returncode != 0:
-        sys.exit(f"manifest: {project} is not a git checkout: {head.stderr.strip()}")
-    status = subprocess.run(["git", "-C", project, "status", "--porcelain"], capture_output=True, text=True,
-                            check=True)
-    return head.stdout.strip() + ("-dirty" if status.stdout.strip() else "")
+# The recorded sign-off run rewrites its figures in the checkout before the
+# hand-off is built, and that file is committed after the release. It is
+# listed with its own checksum. Any other file that differs from HEAD, an
+# untracked one included, stops the manifest, because the views would then
+# not come from the commit that it names.
+RECORDED = "runs/signoff.csv"
+
+
+def git(project, *command):
+    result = subprocess.run(["git", "-C", project, *command], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"manifest: git {command[0]} failed in {project}: {result.stderr.strip()}")
+    return result.stdout
+
+
+def origin(project):
+    head = git(project, "rev-parse", "HEAD").strip()
+    entries = git(project, "status", "--porcelain=v1", "-z", "--untracked-files=all").split("\0")
+    changed = []
+    refused = []
+    position = 0
+    while position < len(entries):
+        entry = entries[position]
+        position += 1
+        if not entry:
+            continue
+        status, path = entry[:2], entry[3:]
+        if status[0] in "RC":
+            position += 1
+        if path == RECORDED and "D" not in status and status != "??":
+            changed.append(path)
+        else:
+            refused.append((status, path))
+    if refused:
+        for status, path in refused:
+            print(f"manifest: {path} differs from commit {head} (git status '{status}')")
+        sys.exit(f"manifest: FAIL, only {RECORDED} may differ from commit {head}; "
+                 "build the release from a clean checkout")
+    return head, changed
 
 
 def main():
@@ -38,11 +68,19 @@ def main():
     parser.add_argument("--source", nargs=3, action="append", default=[], metavar=("LEVEL", "KIND", "PATH"))
     args = parser.parse_args()
 
+    head, changed = origin(args.project)
     lines = ["# Hoheria-TCC hand-off manifest",
-             f"commit  {commit(args.project)}",
+             f"commit  {head}",
              f"run     {args.run}",
-             "",
-             "# sources"]
+             ""]
+    if changed:
+        lines.append("# changed since the commit by the recorded sign-off run")
+        for name in changed:
+            path = os.path.join(args.project, name)
+            lines.append(f"changed {sha256(path)} {os.path.getsize(path):>12} {name}")
+    else:
+        lines.append("# no file differs from the commit")
+    lines += ["", "# sources"]
     for level, kind, path in args.source:
         if not os.path.isfile(path):
             sys.exit(f"manifest: source {path} is missing")

@@ -9,6 +9,12 @@ import re
 import shutil
 import sys
 
+import klayout.db as kdb
+
+from gds import BGNSTR, ENDLIB, ENDSTR, STRNAME, records, write
+
+DOUBLED_CELL = "sg13g2_inv_1"
+
 
 # Every file of the hand-off linked into the case folder, then the one to
 # break copied in its place.
@@ -99,7 +105,41 @@ def main():
     closed = f"     RECT  {x1:g} {y1:g} {x2:g} {y2:g} ;\n"
     replace(folder, f"{top}/{top}.lef", text[:block.start(1)] + closed + text[block.start(1):])
 
-    print(f"negative: 6 broken copies in {args.out}")
+    # top GDS with the shapes of one standard cell doubled
+    folder = make_case(args.source, args.out, "gds_doubled", args.levels)
+    layout = kdb.Layout()
+    layout.read(os.path.join(args.source, top, f"{top}.gds"))
+    cell = layout.cell(DOUBLED_CELL)
+    if cell is None or cell.is_empty():
+        sys.exit(f"negative: the top GDS has no cell {DOUBLED_CELL} with shapes")
+    for index in layout.layer_indexes():
+        for shape in list(cell.shapes(index).each()):
+            cell.shapes(index).insert(shape)
+    os.remove(os.path.join(folder, top, f"{top}.gds"))
+    write(layout, os.path.join(folder, top, f"{top}.gds"))
+
+    # partition GDS with the structure of that cell repeated ahead of ENDLIB
+    folder = make_case(args.source, args.out, "gds_redefined", args.levels)
+    with open(os.path.join(args.source, partition, f"{partition}.gds"), "rb") as file:
+        data = file.read()
+    spans = {}
+    for position, length, kind in records(data):
+        if kind == BGNSTR:
+            start = position
+        elif kind == STRNAME:
+            name = data[position + 4:position + length].rstrip(b"\0").decode("ascii", "replace")
+        elif kind == ENDSTR:
+            spans[name] = (start, position + length)
+        elif kind == ENDLIB:
+            end = position
+    if DOUBLED_CELL not in spans:
+        sys.exit(f"negative: the partition GDS has no structure {DOUBLED_CELL}")
+    first, last = spans[DOUBLED_CELL]
+    os.remove(os.path.join(folder, partition, f"{partition}.gds"))
+    with open(os.path.join(folder, partition, f"{partition}.gds"), "wb") as file:
+        file.write(data[:end] + data[first:last] + data[end:])
+
+    print(f"negative: 8 broken copies in {args.out}")
 
 
 if __name__ == "__main__":
