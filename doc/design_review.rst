@@ -121,9 +121,17 @@ each reading. Bench runs are named by their ``+test`` argument.
        offsets to the reserved TopMetal1 pattern, so no one strap
        position could continue into the strip for all four.
      - The partition pitch is a multiple of four TopMetal1 track pitches.
-     - Rule report on the routed top. Floorplan check in CI.
+       That period is 0.16 um off the 0.48 um site grid, so the top's rows
+       and Metal1 to Metal5 tracks are shifted by 0.16 um and every
+       partition pin lies on a top track.
+     - Rule report on the routed top. Floorplan check in CI. The top's
+       floorplan stage stops on a port or partition pin off its tracks,
+       seen failing on a moved port and partition
+       (``make top-floorplan-negative``).
      - floorplan check passes (run t02); the rule report on the routed
-       top finds no shape on a reserved TopMetal1 track (run t07)
+       top finds no shape on a reserved TopMetal1 track (run t07); no pin
+       off its tracks and the ECO round's detailed route keeps every
+       unchanged wire (run t26, c08_top_grid_eco.rst)
    * - R8
      - minor
      - Padding was narrowed to cells with five signal pins, while a nand2
@@ -185,6 +193,10 @@ each reading. Bench runs are named by their ``+test`` argument.
      - The interface document limits the skew between the clock pins to
        100 ps in either direction. The block's SDC adds 100 ps to the
        setup and hold uncertainty between the two clocks in every mode.
+       A chain at the ``axi_clk`` root holds the crossing registers'
+       mean arrivals within 100 ps of each other at both corners; on the
+       routed top it is trimmed only by swapping delay cells of one
+       footprint, so that no chain cell moves and no chain wire changes.
      - Sign-off timing of the top in both modes, which reads the SDC with
        the extra inter-clock uncertainty.
      - constraints hold the extra uncertainty; the axi_clk root is

@@ -345,7 +345,14 @@ The four partitions stand in a row along the south edge in quadrant order
 from west to east, with channels of at most 30 um between them and a
 south margin of rows for the input port buffers. The partition pitch is a
 multiple of four TopMetal1 track pitches, so every partition meets the
-same pattern of reserved TopMetal1 tracks. The top logic lies in a strip
+same pattern of reserved TopMetal1 tracks. That period (13.12 um) is not a
+multiple of the 0.48 um site width, so the partitions' columns stand
+0.16 um east of the column grid of the die origin. The top's rows and its
+Metal1 to Metal5 tracks are shifted east by the same 0.16 um, which puts
+every partition pin on a top track, and TopMetal1 keeps the period of its
+reserved tracks. The floorplan stage stops on a port or partition pin
+that is off its layer's tracks, because the ECO round's detailed route
+refuses stored wires at such a pin. The top logic lies in a strip
 along the north edge: the AXI slave, register file and reset
 synchronizers at the west end, each divider above its partition's
 ``cell_`` pins, and window, ranking and formatter in the middle under the
@@ -356,6 +363,10 @@ routed database. Each view is written in a session that loads only its
 own corner, from parasitics extracted with the kit's extraction rules
 (IHP_rcx_patterns.rules, the file that sign-off reads) with capacitance
 scaled by 1.12 at the slow and 0.88 at the fast corner, as sign-off does.
+The top's own estimates ahead of routing scale the wire capacitance of
+each corner in the same way. The top's LEF of the partition carries the
+antenna areas of the gates and drivers behind each pin, as the hand-off
+LEF does, so that the top's antenna repair sees them.
 
 8.3 First sizes
 ---------------
@@ -444,18 +455,22 @@ those paths, at the slow and at the fast corner. The tree keeps the kit's
 fanout limit of 8.
 
 The difference is made up by a chain at the ``axi_clk`` root: delay cells
-(``sg13g2_dlygate4sd3_1``), whose delay grows from the fast to the slow
-corner about as the ``core_clk`` registers' arrival does (2.3 and 2.2
-times), and a buffer at its end that drives the tree. A chain of buffers
-alone grows 2.4 times, so that balanced at one corner it misses at the
-other (run t15: -0.112 ns fast, -0.024 ns slow). The chain is sized
-after the tree on placement estimates of both corners, offset by their
-known difference from sign-off, and trimmed on the routed top's extracted
-parasitics of both corners by resizing chain cells until both corners lie
-within 50 ps, or no resizing gains 3 ps; two small buffers in the chain
-are left for that trim, so that it can lengthen the chain as well as
-shorten it. The balance is measured with sign-off's own parasitics of each
-corner.
+of two masters with one footprint and the same pins
+(``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``, both 3.84 um
+wide), and a buffer at its end that drives the tree. A chain of buffers
+alone grows 2.4 times from the fast to the slow corner, against 2.2 times
+for the ``core_clk`` registers' arrival, so that balanced at one corner
+it misses at the other (run t15: -0.112 ns fast, -0.024 ns slow). The
+chain is sized after the tree on placement estimates of both corners,
+offset by their difference from the extracted routed top (run t22), with
+about half of its delay cells of each master. The ECO round trims it on
+the routed top's extracted parasitics of both corners by swapping delay
+cells between the two masters until both corners lie within 50 ps, or no
+swap gains 3 ps. A swap keeps each cell in place and each wire of the
+chain as routed. A trim that resized chain cells to other widths had them
+moved by legalization (run t22, +0.095 ns at the slow corner), and cells
+resized in place had their nets routed again off the trunk layers. The
+balance is measured with sign-off's own parasitics of each corner.
 
 Every clock net from a clock pin to the last buffer level is a trunk net,
 and routes on Metal4 and Metal5 only. The partition's clock pin is on
@@ -466,7 +481,10 @@ where Metal4 above their trunk pins is free of supply straps and macros,
 and placed so again after the antenna diodes of global route are
 legalized. The trunk nets are then routed alone, on Metal4 and Metal5
 only, and held as fixed wires while the other nets are routed; the top's
-ECO round keeps their wires. A
+ECO round keeps their wires. The ECO round routes again only the nets
+whose pins its repair changed and keeps every other wire. A detailed
+route that stops there falls back to routing the whole top again, and the
+round's log says so. A
 memory whose clock net would also feed tree cells is given a buffer of
 its own, because no via stack fits on its Metal2 clock pin at the
 memory's edge.
