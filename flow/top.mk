@@ -97,16 +97,16 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha
 
 # final database, parasitics and GDS with the partition's GDS merged
 $(TOP_STAMPS)/final.sha: FORCE $(TOP_RESULTS)/5_route.odb $(QUADRANT_RESULTS)/6_final.gds
-	$(call update_stamp,$@,$(TOP_STAMPS)/eco.sha $(QUADRANT_RESULTS)/6_final.gds flow/handoff/gds.py)
+	$(call update_stamp,$@,$(TOP_STAMPS)/eco.sha $(QUADRANT_RESULTS)/6_final.gds)
 
 # The flow's merge defines the cells that the top shares with the
-# partition twice, so the top's GDS is written again with one definition
-# of each.
+# partition twice. Sign-off reads that GDS as it is. Written again with
+# one definition of each (gds.py merge), it also loses four duplicate
+# boxes of the partition's own cell, which would then differ from the
+# partition GDS that sign-off signs off and leaves out at the top. The
+# hand-off writes both levels again together.
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds &: $(TOP_STAMPS)/final.sha
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	$(or $(PYTHON_EXE),python3) flow/handoff/gds.py merge --partition tcc_quadrant \
-	  --partition-gds $(QUADRANT_RESULTS)/6_final.gds --top hoheria_tcc --top-gds $(TOP_RESULTS)/6_1_merged.gds \
-	  --partition-out $(TOP_WORK)/tcc_quadrant_merged.gds --top-out $(TOP_RESULTS)/6_final.gds
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-check top-floorplan-negative top-cts top-route \
         top-eco top-final
