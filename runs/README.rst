@@ -75,4 +75,6 @@ q23   tcc_quadrant     sign-off PASS   e171609     +0.281  0       +0.042 0     
 t25   hoheria_tcc      ECO, stopped    e171609     n/a     n/a     n/a    n/a      n/a     n/a         s05_chain_room_clean_run.rst
 t25b  hoheria_tcc      ECO, stopped    ba9e598     n/a     n/a     n/a    n/a      n/a     n/a         s05_chain_room_clean_run.rst
 t25c  hoheria_tcc      final, no s.o.  this record n/a     n/a     n/a    n/a      0       n/a         s05_chain_room_clean_run.rst
+t26   hoheria_tcc      sign-off, part  this record +0.204  0       +0.053 0        n/a     n/a         c08_top_grid_eco.rst
+t27   hoheria_tcc      slack only      this record +0.386  0       +0.060 0        n/a     n/a         c08_top_grid_eco.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================
