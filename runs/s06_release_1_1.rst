@@ -1,0 +1,116 @@
+..
+   ===========================================================================
+   s06_release_1_1.rst : clean make signoff of 4dccca2 and release 1.1
+   ===========================================================================
+
+========================================================
+Runs q24 and t28: make signoff at 4dccca2, release 1.1
+========================================================
+
+``make signoff RECORD=1 FLOW_THREADS=8`` ran as one command on a clean
+clone of commit 4dccca2 in the project's own checkout path, so that the
+lock check compared the locked limits (``PASS lock 2 of 2`` at both
+levels). Both levels were rebuilt from RTL to GDS, then signed off, then
+the project's checks ran. It took 93 minutes (5,600 s) and ended with
+exit status 0. ``signoff run --release`` at both levels and ``make
+handoff`` followed in the same clone, and runs/signoff.csv was committed
+from it afterwards.
+
+.. image:: pictures/t28_hoheria_tcc_route.png
+
+Verdicts
+========
+
+.. code-block:: text
+
+   SIGNOFF PASS tcc_quadrant: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hoheria_tcc: 30 passed; not applicable: frozen, rebuilt, faults, record
+   rule_report: tcc_quadrant has no exception
+   rule_report: hoheria_tcc has no exception
+   flat timing: func slow setup 0.227 hold 0.092
+   flat timing: func fast setup 2.564 hold 0.042
+   level figures: tcc_quadrant slow, all within their targets
+   level figures: tcc_quadrant fast, all within their targets
+   level figures: hoheria_tcc slow, all within their targets
+   level figures: hoheria_tcc fast, all within their targets
+   SCAN FLUSH PASS tcc_quadrant: 2 chains, 2789 flip-flops, 1787 cycles
+   SCAN FLUSH PASS hoheria_tcc: 11 chains, 14601 flip-flops, 1979 cycles
+   four_state: PASS
+
+The release runs compared each level's figures with runs/signoff.csv as
+the recorded run had written it, and ``make handoff`` (``HANDOFF_RUN='q24,
+t28'``, four threads) built and checked the views:
+
+.. code-block:: text
+
+   signoff run signoff/tcc_quadrant.toml --release   SIGNOFF PASS tcc_quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults   (9.9 min)
+   signoff run signoff/hoheria_tcc.toml --release    SIGNOFF PASS hoheria_tcc: 31 passed; not applicable: frozen, rebuilt, faults            (14.9 min)
+   make handoff                                      handoff check: PASS                                                                       (14.1 min)
+     manifest: commit 4dccca2b24fc47aaf4ddd51117cd05e48f91d05d
+     manifest: runs/signoff.csv changed since the commit by the recorded run
+     gds: hoheria_tcc.gds, 212 cells, 0 cells holding a shape more than once
+     timing hoheria_tcc   fast  clock_to_output   358 figures, worst  0.543%  scan_out[7] fall: model 2.6423, routed 2.6567 ns
+     reserved tracks: hoheria_tcc TopMetal1, 313 of 313 channels open over 1 area of hoheria_tcc, 2.460 um each side of the centre line
+
+The three ran side by side in the clone. The hand-off GDS of the top
+holds each cell once; the flow's own merged GDS, which sign-off read,
+still holds the 52 cells shared with the partition twice.
+
+The top's DRC ran without the kit's extra rules (signoff/hoheria_tcc.toml),
+and neither level's DRC checked density; the partition's ran the extra
+rules. The top's LVS left the partition as a black box, which its own
+sign-off in the same folder had passed.
+
+Figures
+=======
+
+The table below sets release 1.1 beside release 1.0 (record s03) and the
+first clean run with the trunk routing (record s04).
+
+================================== ================= ================= =================
+Figure                              q18 / t18 (1.0)   q22 / t22         q24 / t28 (1.1)
+================================== ================= ================= =================
+Partition setup / hold (ns)         +0.243 / +0.043   +0.281 / +0.042   +0.281 / +0.042
+Top setup / hold (ns)               +0.065 / +0.062   -0.102 / +0.020   +0.386 / +0.060
+Rule report, partition / top        573 / 936         0 / 10            0 / 0
+Balance slow / fast, sign-off (ns)  +0.030 / -0.042   +0.130 / -0.036   +0.040 / -0.073
+Flat timing setup / hold, slow      +0.065 / +0.244   -0.102 / +0.149   +0.227 / +0.092
+Flat timing setup / hold, fast      +2.474 / +0.038   +2.493 / +0.020   +2.564 / +0.042
+Top clock slew (ps)                 84.2              80.6              89.2
+Top core_clk insertion / skew (ns)  4.067 / 0.391     4.571 / 0.466     4.489 / 0.417
+Top IR drop, static                 0.074%            0.067%            0.088%
+Power, whole block (mW)             93.92             94.05             93.94
+Top placed cells                    23,736            not recorded      23,926
+Top die (um)                        4098.72 x 1678.32 4098.72 x 1678.32 4098.56 x 1678.32
+================================== ================= ================= =================
+
+The partition is the same as q22's and q23's: the flow's changes since
+then touch the top, and the partition's pins land where they did.
+
+The top is the same as t27's (record c08) at every stage logged: the tree
+stage built the same chain (three ``sg13g2_dlygate4sd3_1``, eight trim
+cells) and read +0.108 ns fast and +0.436 ns slow, and the ECO round read
+the same balance, swapped the same cell and routed the same 144 nets:
+
+.. code-block:: text
+
+   balance: axi_clk less core_clk -0.112 ns fast, -0.039 ns slow
+   balance: axi_clk_delay_33760 sg13g2_dlygate4sd1_1 -> sg13g2_dlygate4sd2_1, -0.074 ns fast, +0.040 ns slow
+   eco: before setup -0.080 ns, hold -0.035 ns, slew violators 0, capacitance violators 0
+   eco: 75 new, resized, moved or rewired cells; wires of 144 nets removed
+   eco: the 144 changed nets routed, every other wire kept
+
+The level figures on sign-off's parasitics read +0.040 ns slow and
+-0.073 ns fast at the crossing registers.
+
+Antennas with the stricter deck
+===============================
+
+The stricter copy of the kit's antenna deck (record s02) ran once by hand
+on t28's merged GDS, flat, in 28 minutes, as a diagnostic, not a project
+check. It flags one gate, with two gate shapes at (98.70 to 98.83,
+1603.5 to 1605.9) um, on Metal5, TopMetal1 and TopMetal2: the input of
+the hold delay cell ``hold4321`` on the port net ``s_axi_wdata[2]``, at a
+cumulative ratio of 202.24 against 200 from Metal5 on (Metal5 alone
+179.0), with no diode. No partition pin net is flagged, where t13 had one
+at 319. Sign-off's own antenna check passes at both levels.
