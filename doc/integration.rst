@@ -27,13 +27,13 @@ edge. Every figure in this document is given for R0.
 -----------
 
 The outlines of both levels are given below, as measured on the routed
-databases of runs q18 (partition) and t18 (top), those of release 1.0.
+databases of runs q24 (partition) and t28 (top), those of release 1.1.
 
 ================ ===== ============================== ================================== ===============
 Level            Run   Die (um)                       Core (um)                          Die area (um2)
 ================ ===== ============================== ================================== ===============
-hoheria_tcc      t18   (0, 0) to (4098.72, 1678.32)   (4.80, 3.78) to (4093.92, 1674.54) 6,878,963.75
-tcc_quadrant     q18   (0, 0) to (1002.24, 1398.60)   (4.80, 3.78) to (997.44, 1394.82)  1,401,732.86
+hoheria_tcc      t28   (0, 0) to (4098.56, 1678.32)   (4.96, 3.78) to (4093.60, 1674.54) 6,878,695.22
+tcc_quadrant     q24   (0, 0) to (1002.24, 1398.60)   (4.80, 3.78) to (997.44, 1394.82)  1,401,732.86
 ================ ===== ============================== ================================== ===============
 
 1.2 Partitions
@@ -43,7 +43,7 @@ The four partitions stand in a row along the south edge, in quadrant order
 from west to east, at a pitch of 1,023.36 um (78 TopMetal1 track periods
 of 13.12 um) with channels of 21.12 um between them. The rows under them
 hold the input port buffers, and the top logic fills a strip of 62 rows
-(234.36 um) along the north edge. The instances of run t18 are listed in
+(234.36 um) along the north edge. The instances of run t28 are listed in
 the next table.
 
 =============== ============ =========== ================ ======================================
@@ -61,13 +61,21 @@ chains 3 + 2N and 4 + 2N.
 1.3 Placement grid
 ------------------
 
-Every pin, supply strap and reserved track of the block lies on the kit's
-routing grid counted from the block's own origin. That grid is 0.48 um for
-Metal2 and Metal4, 0.42 um for Metal1, Metal3 and Metal5, and 3.28 um
-with an offset of 1.64 um for TopMetal1. The chip keeps them on its own
-grid when the origin of ``hoheria_tcc`` is placed on a multiple of 19.68 um
-in x (the least common multiple of 0.48 um and 3.28 um) and of 0.42 um in
-y.
+Every pin, supply strap and reserved track of the block lies on a routing
+grid counted from the block's own origin, with the kit's pitches. The
+grid is 0.42 um for Metal1, Metal3 and Metal5, 0.48 um with an offset of
+0.16 um for Metal2 and Metal4, and 3.28 um with an offset of 1.64 um for
+TopMetal1. The partitions stand on multiples of 13.12 um (section 1.2),
+which leaves their columns 0.16 um east of the 0.48 um grid of the die
+origin. The top's rows and its Metal1 to Metal5 tracks are shifted east
+by the same 0.16 um, so the core starts at x = 4.96 um and every
+partition pin lies on a top track.
+
+The chip keeps the pins, straps and reserved tracks on its own grid of the
+same pitches, with no offset on Metal2 and Metal4, when the origin of
+``hoheria_tcc`` is placed at x = 6.56 um plus a multiple of 19.68 um (the
+least common multiple of 0.48 um and 3.28 um) and on a multiple of 0.42 um
+in y. The Metal2 pins then lie on multiples of 0.48 um of the chip's grid.
 
 2 Pins and port budgets
 =======================
@@ -79,16 +87,16 @@ Each signal pin is 0.40 um wide and reaches 1.00 um into the die from its
 edge. The pins are listed below by edge in the committed pin order, which
 runs west to east on the north and south edges and south to north on the
 west edge. Bits of a bus follow in index order from bit 0. Positions are
-pin centres along the edge in run t18.
+pin centres along the edge in run t28.
 
 ==== ============================================================ ====== ==================================
 Edge Pins                                                         Layer  Centre along the edge (um)
 ==== ============================================================ ====== ==================================
-S    ``dig_q0_valid``, ``dig_q0_marker``, ``dig_q0_data[0:87]``   Metal2 482.88, 488.64, 494.88 to 1007.52
-S    ``dig_q1_valid``, ``dig_q1_marker``, ``dig_q1_data[0:87]``   Metal2 1506.24, 1512.00, 1518.24 to 2030.88
-S    ``dig_q2_valid``, ``dig_q2_marker``, ``dig_q2_data[0:87]``   Metal2 2529.60, 2535.36, 2541.60 to 3054.24
-S    ``dig_q3_valid``, ``dig_q3_marker``, ``dig_q3_data[0:87]``   Metal2 3552.96, 3558.72, 3564.96 to 4077.60
-N    ``ser_valid``, ``ser_frame[0:127]``                          Metal2 1791.36, 1795.20 to 2307.36
+S    ``dig_q0_valid``, ``dig_q0_marker``, ``dig_q0_data[0:87]``   Metal2 483.04, 488.80, 495.04 to 1007.68
+S    ``dig_q1_valid``, ``dig_q1_marker``, ``dig_q1_data[0:87]``   Metal2 1506.40, 1512.16, 1518.40 to 2031.04
+S    ``dig_q2_valid``, ``dig_q2_marker``, ``dig_q2_data[0:87]``   Metal2 2529.76, 2535.52, 2541.76 to 3054.40
+S    ``dig_q3_valid``, ``dig_q3_marker``, ``dig_q3_data[0:87]``   Metal2 3553.12, 3558.88, 3565.12 to 4077.76
+N    ``ser_valid``, ``ser_frame[0:127]``                          Metal2 1791.52, 1795.36 to 2307.04
 W    ``scan_in[0:10]``                                            Metal3 1441.02 to 1457.40
 W    ``scan_out[0:10]``                                           Metal3 1459.08 to 1475.04
 W    ``scan_en``                                                  Metal3 1476.72
@@ -117,7 +125,7 @@ W    ``s_axi_awaddr[0:16]``                                       Metal3 1647.66
 ==== ============================================================ ====== ==================================
 
 The two clock ports are on Metal5, where the clock trunk starts (section
-9.1 of the specification), in run t18 as in this table. Run t15 had them
+9.1 of the specification), in run t28 as in this table. Run t15 had them
 on Metal3, at the same positions. The supply pins are given in section 6.
 
 2.2 Pins of tcc_quadrant
@@ -139,7 +147,7 @@ W    ``scan_en``, ``test_mode``, ``scan_in[0]``, ``scan_out[0]``, Metal3 16.38 t
 ==== ============================================================ ====== ==========================
 
 The clock pin stands at the middle of the north edge on Metal4, in run
-q18 as in this table. Run q09 had it on Metal2 at the same position.
+q24 as in this table. Run q09 had it on Metal2 at the same position.
 
 2.3 Port environment
 --------------------
@@ -238,17 +246,17 @@ both modes, as the 100 ps added to the uncertainty between the clocks.
 
 The clock arrivals inside the block are given below at the slow corner
 (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), as the level figures
-of runs t18 and q18 give them. Each entry is the mean over the sinks, with
+of runs t28 and q24 give them. Each entry is the mean over the sinks, with
 the earliest and latest in parentheses, in ns.
 
 =================================================== ===== ===== ====================== ======================
 From the pin to                                     Run   Sinks Slow                   Fast
 =================================================== ===== ===== ====================== ======================
-hoheria_tcc ``core_clk``, top flip-flops            t18   3,348 4.067 (3.896, 4.287)   1.827 (1.712, 1.925)
-hoheria_tcc ``core_clk``, partition clock pins      t18   4     2.035 (1.860, 2.288)   0.923 (0.858, 0.980)
-hoheria_tcc ``axi_clk``, flip-flops                 t18   97    4.089 (4.080, 4.097)   1.772 (1.764, 1.780)
-tcc_quadrant ``core_clk``, flip-flops               q18   2,789 1.883 (1.792, 2.001)   0.833 (0.789, 0.924)
-tcc_quadrant ``core_clk``, memory clock pins        q18   4     1.452 (1.323, 1.529)   0.633 (0.571, 0.674)
+hoheria_tcc ``core_clk``, top flip-flops            t28   3,348 4.489 (4.255, 4.672)   2.027 (1.909, 2.114)
+hoheria_tcc ``core_clk``, partition clock pins      t28   4     2.344 (2.029, 2.736)   1.087 (0.984, 1.224)
+hoheria_tcc ``axi_clk``, flip-flops                 t28   97    4.466 (4.461, 4.471)   1.905 (1.900, 1.912)
+tcc_quadrant ``core_clk``, flip-flops               q24   2,789 2.029 (1.923, 2.133)   0.889 (0.825, 0.955)
+tcc_quadrant ``core_clk``, memory clock pins        q24   4     1.585 (1.450, 1.663)   0.675 (0.605, 0.728)
 =================================================== ===== ===== ====================== ======================
 
 A partition register is reached from the top's ``core_clk`` pin through
@@ -263,9 +271,9 @@ that mean.
 ============================== ===== ========= ====== ====== ====== =================
 Clock                          Run   Registers Slow   Typ    Fast   Port skew, slow
 ============================== ===== ========= ====== ====== ====== =================
-hoheria_tcc ``core_clk``       t18   133       4.067  2.617  1.827  0.097
-hoheria_tcc ``axi_clk``        t18   93        4.089  2.586  1.772  0.009
-tcc_quadrant ``core_clk``      q18   2,789     1.883  1.210  0.833  0.118
+hoheria_tcc ``core_clk``       t28   133       4.489  2.895  2.027  0.198
+hoheria_tcc ``axi_clk``        t28   93        4.466  2.808  1.905  0.005
+tcc_quadrant ``core_clk``      q24   2,789     2.029  1.296  0.889  0.107
 ============================== ===== ========= ====== ====== ====== =================
 
 The Liberty views of section 9 count their setup, hold and clock-to-output
@@ -404,9 +412,9 @@ level.
 ================================= ===== ================= ================= =====
 Level                             Run   VDD               VSS               Limit
 ================================= ===== ================= ================= =====
-tcc_quadrant                      q18   0.105% (1.26 mV)  0.082% (0.98 mV)  2.0%
-hoheria_tcc, own grid             t18   0.074% (0.883 mV) 0.065% (0.775 mV) 1.0%
-Both levels, worst of each added  t18   0.179%                              3.0%
+tcc_quadrant                      q24   0.104% (1.24 mV)  0.081% (0.98 mV)  2.0%
+hoheria_tcc, own grid             t28   0.088% (1.056 mV) 0.065% (0.779 mV) 1.0%
+Both levels, worst of each added  t28   0.192%                              3.0%
 ================================= ===== ================= ================= =====
 
 The chip's own drop from its supply to the TopMetal1 pins comes on top of
@@ -422,13 +430,13 @@ workload run (seed 1, 44,621 ns) at 120 MHz and 60 MHz.
 ============================== ===== ========== ================================================
 Part                           Run   Power (mW) Made up of (mW)
 ============================== ===== ========== ================================================
-One tcc_quadrant               q18   17.03      clock network 7.94, registers 6.64, logic 1.91,
+One tcc_quadrant               q24   17.02      clock network 7.92, registers 6.64, logic 1.92,
                                                 memories 0.53
-Top logic of hoheria_tcc       t18   25.79      clock network 14.40, registers 9.12, logic 2.27
-Whole block                    t18   93.92      four partitions 68.13, top logic 25.79
+Top logic of hoheria_tcc       t28   25.87      clock network 14.52, registers 9.11, logic 2.24
+Whole block                    t28   93.94      four partitions 68.07, top logic 25.87
 ============================== ===== ========== ================================================
 
-The top counts each partition with the 17.03 mW of run q18. Leakage is
+The top counts each partition with the 17.02 mW of run q24. Leakage is
 0.006 mW in a partition and 0.007 mW in the top logic. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
@@ -459,7 +467,7 @@ pattern that each partition keeps from its own origin is the top's. The
 Metal5 of the strip and of the south margin is the top's own routing
 layer and has no reserved tracks.
 
-The rule reports of runs q18 and t18 find no shape on a reserved Metal5
+The rule reports of runs q24 and t28 find no shape on a reserved Metal5
 or TopMetal1 track at either level.
 
 The hand-off LEF obstructs each layer that its level uses across the
@@ -477,11 +485,13 @@ itself keeps wide shapes 0.34 um from each centre line.
 =======================
 
 Every net inside the block passes the antenna check of sign-off at both
-levels (runs q18 and t18). The top places an antenna diode
+levels (runs q24 and t28). The top places an antenna diode
 (``sg13g2_antennanp``) beside each partition input and beside each gate
-that a partition output drives, because the partition's abstract carries
-no antenna areas for the router. The antenna repair on the top's global
-routes adds diodes where a net is still over.
+that a partition output drives. It reads the partition's abstract with
+the antenna areas of its pins, in the flow and in sign-off, so the antenna
+repair on the top's global routes counts the partition's gates and
+drivers together with these diodes, and adds diodes where a net is still
+over.
 
 The hand-off LEF of each level carries the areas that the chip's antenna
 check needs for its wires to the pins. Every connected input has
@@ -492,12 +502,12 @@ the level leaves unconnected carries no area. ``make handoff`` takes the
 values from the routed database and the library LEFs, so they belong to
 the run recorded in the manifest.
 
-Sign-off's check at the top does not see the gates behind the partition's
-inputs. A stricter copy of the kit's antenna deck, which counts a diode
-only where it joins the gate on the layers made so far, was run once by
-hand on the merged GDS of run t15. It found two gates just over the ratio
-of 200, at 200.25 (the input of a top hold buffer) and 200.97 (inside the
-partition). This deck is no check of the project.
+Up to release 1.0 sign-off's check at the top did not see the gates behind
+the partition's inputs. A stricter copy of the kit's antenna deck, which
+counts a diode only where it joins the gate on the layers made so far, was
+run once by hand on the merged GDS of run t15. It found two gates just
+over the ratio of 200, at 200.25 (the input of a top hold buffer) and
+200.97 (inside the partition). This deck is no check of the project.
 
 9 Hand-off views
 ================
@@ -507,9 +517,10 @@ writes the views into ``build/handoff/<level>/`` for ``tcc_quadrant`` and
 ``hoheria_tcc``, and checks them. Every view is made by the run recorded
 in the manifest (``build/handoff/manifest.txt``, which also holds the
 commit and the SHA-256 of every source and view). The name of the run is
-given as ``HANDOFF_RUN``. The figures of this document come from runs q18
-and t18 (release 1.0, commit ea7f869) unless a table names another run. The views of each level are listed below, where ``<corner>`` is
-slow, typ or fast.
+given as ``HANDOFF_RUN``. The figures of this document come from runs q24
+and t28 (release 1.1, commit 4dccca2) unless a table names another run.
+The views of each level are listed below, where ``<corner>`` is slow, typ
+or fast.
 
 ========================================= ===================================================
 File                                      Content
@@ -550,11 +561,10 @@ timing. It also holds the views to each other and to the committed pin
 order, and the partition's layout in the top's GDS to the places of the
 top's database. It fails when any of these differ.
 
-Runs q18 and t18 (release 1.0) end SIGNOFF PASS at both levels, and so
-does ``signoff run --release``. The block is not yet signed off, because
-one of the specification's own figures still misses: the rule reports
-list 573 exceptions in the partition (run q18) and 936 in the top (run
-t18). They are clock trunk pieces on Metal2 and Metal3; none is on a
-reserved track and no diode stands against a padded cell. The balance of
-``axi_clk`` against ``core_clk`` at the registers that cross is within
-its 100 ps at both corners (+0.030 ns slow, -0.042 ns fast, run t18).
+Runs q24 and t28 (release 1.1) end SIGNOFF PASS at both levels, and so
+does ``signoff run --release``. The project's own checks also pass on
+them, so the block is signed off. The rule reports list no exception at
+either level, and every clock trunk is routed on Metal4 and Metal5 only.
+The balance of ``axi_clk`` against ``core_clk`` at the registers that
+cross is within its 100 ps at both corners (+0.040 ns slow, -0.073 ns
+fast, run t28).
