@@ -103,6 +103,26 @@ the same balance, swapped the same cell and routed the same 144 nets:
 The level figures on sign-off's parasitics read +0.040 ns slow and
 -0.073 ns fast at the crossing registers.
 
+The ten worst setup endpoints of the top at the slow corner in mode func,
+from sign-off's own timing (t22's are in record c08):
+
+.. code-block:: text
+
+   +0.386 u_rank/entry_time[7] <- u_rank/gen_entry[0].row[5]
+   +0.452 u_rank/not_lower[45] <- u_window/crossing_sum_e[83]
+   +0.476 u_quadrant3/rst_sync_n <- u_core_reset/delayed[2]
+   +0.522 u_rank/not_lower[55] <- u_window/crossing_sum_e[99]
+   +0.523 u_rank/not_lower[51] <- u_window/crossing_sum_e[114]
+   +0.557 u_rank/not_lower[54] <- u_window/crossing_sum_e[164]
+   +0.572 u_quadrant2/rst_sync_n <- u_core_reset/delayed[2]
+   +0.594 u_rank/not_lower[32] <- u_window/crossing_sum_e[98]
+   +0.595 u_rank/not_lower[52] <- u_window/crossing_sum_e[99]
+   +0.707 u_quadrant0/rst_sync_n <- u_core_reset/delayed[2]
+
+The four partitions' clock pins at the top spread from 2.029 to 2.736 ns
+at the slow corner (0.707 ns, against 0.43 ns in t18); sign-off's clock
+and timing checks pass with it.
+
 Antennas with the stricter deck
 ===============================
 
