@@ -54,7 +54,16 @@ t28'``, four threads) built and checked the views:
 
 The three ran side by side in the clone. The hand-off GDS of the top
 holds each cell once; the flow's own merged GDS, which sign-off read,
-still holds the 52 cells shared with the partition twice.
+still holds the 52 cells shared with the partition twice. ``make
+handoff-negative`` on the release's hand-off refused all eight broken
+copies, among them the two new GDS cases (a cell's shapes doubled in the
+top, a cell defined twice in the partition):
+
+.. code-block:: text
+
+   gds: hoheria_tcc.gds: cell sg13g2_inv_1 holds 38 shapes or instances more than once, first 1/0 box (0,-150;1440,150) 2 times
+   gds: tcc_quadrant.gds defines cell sg13g2_inv_1 2 times
+   handoff negative: every broken hand-off was refused
 
 The top's DRC ran without the kit's extra rules (signoff/hoheria_tcc.toml),
 and neither level's DRC checked density; the partition's ran the extra
