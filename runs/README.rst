@@ -79,4 +79,6 @@ t26   hoheria_tcc      sign-off, part  this record +0.204  0       +0.053 0     
 t27   hoheria_tcc      slack only      this record +0.386  0       +0.060 0        n/a     n/a         c08_top_grid_eco.rst
 q24   tcc_quadrant     sign-off PASS   4dccca2     +0.281  0       +0.042 0        0       398,413     s06_release_1_1.rst
 t28   hoheria_tcc      sign-off PASS   4dccca2     +0.386  0       +0.060 0        0       449,940     s06_release_1_1.rst
+q25   tcc_quadrant     sign-off PASS   8e60df8     +0.281  0       +0.042 0        0       398,413     s06_release_1_1.rst
+t29   hoheria_tcc      sign-off PASS   8e60df8     +0.386  0       +0.060 0        0       449,940     s06_release_1_1.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

@@ -1,11 +1,18 @@
 ..
    ===========================================================================
-   s06_release_1_1.rst : clean make signoff of 4dccca2 and release 1.1
+   s06_release_1_1.rst : clean make signoff runs and release 1.1
    ===========================================================================
 
-========================================================
-Runs q24 and t28: make signoff at 4dccca2, release 1.1
-========================================================
+==================================================================
+Runs q24, t28, q25 and t29: make signoff at 4dccca2 and 8e60df8
+==================================================================
+
+Release 1.1 is commit 8e60df8 (runs q25 and t29). Its flow files equal
+those of 4dccca2, whose clean run (q24 and t28) came first and is
+described below; 4dccca2 still listed the two misses of run t22 in
+signoff/pending, which q24 and t28 met, so the list was emptied and the
+release made again from a clean checkout of 8e60df8. The last section
+gives the second run.
 
 ``make signoff RECORD=1 FLOW_THREADS=8`` ran as one command on a clean
 clone of commit 4dccca2 in the project's own checkout path, so that the
@@ -143,3 +150,37 @@ the hold delay cell ``hold4321`` on the port net ``s_axi_wdata[2]``, at a
 cumulative ratio of 202.24 against 200 from Metal5 on (Metal5 alone
 179.0), with no diode. No partition pin net is flagged, where t13 had one
 at 319. Sign-off's own antenna check passes at both levels.
+
+Runs q25 and t29: the release at 8e60df8
+========================================
+
+``make signoff RECORD=1 FLOW_THREADS=8`` on a clean clone of 8e60df8 in
+the project's own checkout path took 96 minutes (5,771 s) and ended with
+exit status 0. Every verdict and figure above repeats: the partition's
+and the top's sign-off, the rule reports, flat timing, the level figures
+(+0.040 ns slow, -0.073 ns fast), the scan flush and the four-state
+simulation, and the ECO round read the same balance, swapped the same
+cell and routed the same 144 nets. The recorded figures equal those of
+q24 and t28, so runs/signoff.csv did not change.
+
+.. code-block:: text
+
+   SIGNOFF PASS tcc_quadrant: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hoheria_tcc: 30 passed; not applicable: frozen, rebuilt, faults, record
+   rule_report: tcc_quadrant has no exception
+   rule_report: hoheria_tcc has no exception
+   flat timing: func slow setup 0.227 hold 0.092
+   flat timing: func fast setup 2.564 hold 0.042
+   SCAN FLUSH PASS hoheria_tcc: 11 chains, 14601 flip-flops, 1979 cycles
+   four_state: PASS
+
+The release runs and the hand-off followed in the same clone, side by
+side:
+
+.. code-block:: text
+
+   signoff run signoff/tcc_quadrant.toml --release   SIGNOFF PASS tcc_quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults   (11.0 min)
+   signoff run signoff/hoheria_tcc.toml --release    SIGNOFF PASS hoheria_tcc: 31 passed; not applicable: frozen, rebuilt, faults            (16.0 min)
+   make handoff                                      handoff check: PASS                                                                       (12.7 min)
+     manifest: commit 8e60df8ad5de01be6f5cd6db96c2422819cbccee
+     # no file differs from the commit

@@ -12,10 +12,10 @@ hardened once and placed four times, and the top `hoheria_tcc`.
 
 ![Routed top, run t28 (release 1.1)](runs/pictures/t28_hoheria_tcc_route.png)
 
-**Status: release 1.1 is commit 4dccca2, signed off at both levels with
+**Status: release 1.1 is commit 8e60df8, signed off at both levels with
 every project check passing.** One `make signoff RECORD=1` from a clean
-checkout of 4dccca2, in the project's own checkout path (runs q24 and
-t28, runs/s06_release_1_1.rst, 93 minutes on 8 threads), ended SIGNOFF
+checkout of 8e60df8, in the project's own checkout path (runs q25 and
+t29, runs/s06_release_1_1.rst, 96 minutes on 8 threads), ended SIGNOFF
 PASS at both levels with the locked limits compared, and every project
 check passed: the rule report with no exception at either level, flat
 timing, the level figures (the clock balance of `axi_clk` against
@@ -24,11 +24,15 @@ the four-state reset simulation. `signoff run --release` at both levels
 and `make handoff` followed in the same clone: SIGNOFF PASS at both
 levels with the figures compared against runs/signoff.csv, and the
 hand-off check passed.
-signoff/pending is empty. Release 1.0 (ea7f869) was not signed off: its
-rule report listed 573 and 936 clock trunk pieces. Every figure below is
-from runs q24 and t28 unless a row says otherwise, runs/README.rst gives
-the commit of each run, and runs/signoff.csv holds the figures of q24 and
-t28.
+signoff/pending is empty at 8e60df8. The first clean run of the same
+flow, of commit 4dccca2 (runs q24 and t28), gave the same figures, but
+that commit still listed the two misses of run t22 in signoff/pending,
+so the release was made again from 8e60df8, whose flow files equal
+4dccca2's. Release 1.0 (ea7f869) was not signed off: its rule report
+listed 573 and 936 clock trunk pieces. Every figure below is from runs
+q24 and t28, which q25 and t29 repeat, unless a row says otherwise;
+runs/README.rst gives the commit of each run, and runs/signoff.csv holds
+the figures of q25 and t29.
 
 ## Targets and results
 
@@ -87,8 +91,9 @@ Closed at this commit:
 - Constraints of both levels in modes func and shift.
 - `make signoff RECORD=1` as one command from a clean checkout in the
   project's own checkout path, with the lock check comparing the limits
-  (runs q24 and t28, commit 4dccca2): SIGNOFF PASS at both levels, every
-  project check passing, and `signoff run --release` at both levels.
+  (runs q25 and t29, commit 8e60df8, and before them q24 and t28 of
+  4dccca2): SIGNOFF PASS at both levels, every project check passing,
+  and `signoff run --release` at both levels.
 - Project checks on both final databases: rule report, flat timing,
   level figures, scan flush, four-state reset simulation, each with a
   negative target that must fail on a broken input.
