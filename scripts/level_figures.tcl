@@ -6,6 +6,7 @@
 # LIBS, SPEF, SDC, SECTIONS, SIGNOFF_REPORT, LIMITS and OUT set
 
 package require json
+source [file dirname [info script]]/../flow/lib/clock_figures.tcl
 
 set level    $::env(LEVEL)
 set corner   $::env(CORNER)
@@ -143,31 +144,12 @@ if {"clocks" in $sections} {
   say [format "  %-10s %-10s %6s %8s %8s %8s %8s  %s" clock sinks pins "min ns" "max ns" "mean ns" "skew ns" "latest pin"]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set found [dict create flops {} macros {}]
-    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-      set late  [get_property $pin arrival_max_rise]
-      set early [get_property $pin arrival_min_rise]
-      if {![string is double -strict $late] || ![string is double -strict $early]} {
-        error "level_figures: $name has no arrival at [get_full_name $pin]"
-      }
-      set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-      set kind [expr {[$master isBlock] ? "macros" : "flops"}]
-      dict lappend found $kind [list [expr {($late + $early) / 2.0}] [get_full_name $pin]]
-    }
-    if {![llength [dict get $found flops]]} {
-      error "level_figures: $name reaches no flip-flop"
-    }
+    set found [clock_figures::arrivals $clock]
     foreach kind {flops macros} {
-      set sinks [lsort -real -index 0 [dict get $found $kind]]
-      if {![llength $sinks]} {
-        continue
-      }
-      set times [lmap sink $sinks {lindex $sink 0}]
-      set low   [lindex $times 0]
-      set high  [lindex $times end]
-      set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      say [format "  %-10s %-10s %6d %8.3f %8.3f %8.3f %8.3f  %s" $name $kind [llength $times] \
-             $low $high $mean [expr {$high - $low}] [lindex $sinks end 1]]
+      if {![dict exists $found $kind]} continue
+      lassign [dict get $found $kind] low high mean count latest
+      say [format "  %-10s %-10s %6d %8.3f %8.3f %8.3f %8.3f  %s" $name $kind $count \
+             $low $high $mean [expr {$high - $low}] $latest]
       dict set arrivals $name $kind [list $low $high $mean]
     }
   }
@@ -179,6 +161,22 @@ if {"clocks" in $sections} {
       lassign [dict get $kinds flops] low high
       at_most "$name skew" [expr {$high - $low}] "flops, latest less earliest, ns" 0.5
     }
+  }
+
+  # Every net of each clock's tree, from the port through buffers,
+  # inverters, delay cells and clock gates to the register, gate and macro
+  # clock pins, has at most 0.3 ns of slew at each of its load pins at the
+  # slow corner. Sign-off's clock slew figure counts register pins only.
+  if {$corner eq "slow"} {
+    set rows [clock_figures::net_slews]
+    set over [lsearch -all -inline -regexp [lmap row $rows {expr {[lindex $row 2] > 0.300 ? $row : ""}}] .]
+    foreach row [lrange $over 0 19] {
+      puts [format "  clock net over 0.300 ns: %-10s %-48s %.3f ns at %s" {*}$row]
+    }
+    set worst [lindex $rows 0]
+    at_most "clock net slew" [lindex $worst 2] \
+      [format "worst of %d nets, ns, %s" [llength $rows] [lindex $worst 1]] 0.300
+    say [format "  %-22s %9d  %s" "clock nets over bound" [llength $over] "of [llength $rows] clock tree nets"]
   }
 
   # At the top, the partitions' clock pins lie within 150 ps of each other
@@ -205,35 +203,11 @@ if {"clocks" in $sections} {
 # path from one clock to the other. The mean arrival of the axi_clk ones
 # must lie within 0.1 ns of the core_clk ones at each corner.
 if {"clocks" in $sections && [llength [get_clocks -quiet axi_clk]] && [llength [get_clocks -quiet core_clk]]} {
-  set crossing [dict create axi_clk {} core_clk {}]
-  foreach {from to} {axi_clk core_clk core_clk axi_clk} {
-    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-                 -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    foreach path $paths {
-      foreach {point clock} [list [get_property $path startpoint] $from [get_property $path endpoint] $to] {
-        set inst [$point instance]
-        if {$inst eq "NULL" || $inst eq ""} continue
-        if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
-        foreach pin [get_pins -of_objects $inst -filter "is_clock"] {
-          dict set crossing $clock [get_full_name $pin] $pin
-        }
-      }
-    }
+  set means [clock_figures::crossing_means]
+  foreach clock {axi_clk core_clk} mean $means {
+    say [format "  %-22s %9.3f  %-30s" "$clock crossing" [lindex $mean 0] "mean of [lindex $mean 1] registers, ns"]
   }
-  set means {}
-  foreach clock {axi_clk core_clk} {
-    set pins [dict values [dict get $crossing $clock]]
-    if {![llength $pins]} {
-      error "level_figures: no $clock register crosses to the other clock"
-    }
-    set total 0.0
-    foreach pin $pins {
-      set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-    }
-    lappend means [expr {$total / [llength $pins]}]
-    say [format "  %-22s %9.3f  %-30s" "$clock crossing" [lindex $means end] "mean of [llength $pins] registers, ns"]
-  }
-  set balance [expr {[lindex $means 0] - [lindex $means 1]}]
+  set balance [expr {[lindex $means 0 0] - [lindex $means 1 0]}]
   at_most "axi_clk - core_clk" [expr {abs($balance)}] [format "|%+.3f| ns at crossing registers" $balance] 0.10
 }
 

@@ -24,6 +24,16 @@ source $::env(QUADRANT_SDC)
 estimate_parasitics -placement
 
 # ============================================================================
+# Port buffer and long nets
+# ============================================================================
+
+# The port drove the tree's first buffer 850 um away with 0.309 ns of slew
+# at the slow corner (run q30). A buffer beside the port drives the tree.
+source [file dirname [info script]]/../lib/clock_nets.tcl
+clock_nets::port_buffer core_clk
+clock_nets::repeat
+
+# ============================================================================
 # Registers on trunk nets
 # ============================================================================
 
