@@ -66,7 +66,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha
 
 # clock tree and repair with the tree
 $(TOP_STAMPS)/cts.sha: FORCE $(TOP_RESULTS)/3_place.odb
-	$(call update_stamp,$@,$(TOP_STAMPS)/place.sha constraints/hoheria_tcc.sdc flow/hoheria_tcc/clock.tcl flow/hoheria_tcc/balance.tcl \
+	$(call update_stamp,$@,$(TOP_STAMPS)/place.sha constraints/hoheria_tcc.sdc flow/hoheria_tcc/clock.tcl flow/hoheria_tcc/balance.tcl flow/hoheria_tcc/branches.tcl \
 	  flow/hoheria_tcc/partition_clock.tcl)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
@@ -84,18 +84,21 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.sha
 	$(if $(filter 1,$(TRUNK_ROUTE)),$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/antenna_step.tcl RUN_LOG_NAME_STEM=5_2_antenna)
 	$(TOP_ORFS) do-5_3_fillcell do-5_route.sdc
 
-# timing ECO round on the extracted routed top: eco_extract.tcl writes the
-# parasitics in a session of its own, eco.tcl reads 5_3_fillcell.odb and
-# writes 5_route.odb only once it has ended
+# timing ECO round on the extracted routed top, its check one corner and
+# mode to a session on its own result, and up to two mends (eco_round.sh);
+# 5_route.odb stands only once the check has passed
 $(TOP_STAMPS)/eco.sha: FORCE $(TOP_RESULTS)/5_3_fillcell.odb
-	$(call update_stamp,$@,$(TOP_STAMPS)/route.sha flow/hoheria_tcc/eco_extract.tcl flow/hoheria_tcc/eco.tcl \
-	  flow/hoheria_tcc/balance.tcl)
+	$(call update_stamp,$@,$(TOP_STAMPS)/route.sha flow/hoheria_tcc/eco_round.sh flow/hoheria_tcc/eco_extract.tcl \
+	  flow/hoheria_tcc/eco.tcl flow/hoheria_tcc/eco_check.tcl flow/hoheria_tcc/balance.tcl flow/hoheria_tcc/branches.tcl)
+
+TOP_ECO_ENV = ECO_ORFS='$(TOP_ORFS)' ECO_RESULTS=$(TOP_RESULTS) \
+              ECO_LOGS=$(TOP_WORK)/logs/ihp-sg13g2/hoheria_tcc/base ECO_THREADS=$(FLOW_THREADS) \
+              ECO_LIBS_slow="$(firstword $(QUADRANT_VIEW_slow)) $(QUADRANT_VIEWS)/tcc_quadrant_slow.lib" \
+              ECO_LIBS_fast="$(firstword $(QUADRANT_VIEW_fast)) $(QUADRANT_VIEWS)/tcc_quadrant_fast.lib" \
+              ECO_SDC=$(PROJECT_DIR)/constraints/hoheria_tcc.sdc
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha
-	rm -f $@ $(TOP_RESULTS)/eco/routed_slow.spef $(TOP_RESULTS)/eco/routed_fast.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hoheria_tcc/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hoheria_tcc/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@test -s $@ || { echo "eco: 5_route.odb was not written, see the log 5_4_eco.log"; exit 1; }
+	env $(TOP_ECO_ENV) flow/hoheria_tcc/eco_round.sh || { rm -f $@; exit 1; }
 
 # final database, parasitics and GDS with the partition's GDS merged
 $(TOP_STAMPS)/final.sha: FORCE $(TOP_RESULTS)/5_route.odb $(QUADRANT_RESULTS)/6_final.gds

@@ -103,9 +103,13 @@ proc branches::place_gate_roots {} {
   puts [format "branches: %d gate tree roots placed beside their gates, the farthest was %.0f um away" $moved $longest]
 }
 
-# the gate or the ungated root that heads a register's branch
+# The branch that a register belongs to: its clock gate, or for an
+# ungated register the leaf buffer that drives it. In run t34 the ungated
+# tree alone spread its 1,093 registers over 0.408 ns at the slow corner,
+# most of the top's 0.513 ns, so each of its leaves is balanced apart.
 proc branches::root_of {pin} {
   variable registers_root
+  set leaf ""
   while {1} {
     set net [$pin getNet]
     set driver "NULL"
@@ -120,8 +124,14 @@ proc branches::root_of {pin} {
       error "branches: [[$pin getInst] getName] reaches no clock gate and no $registers_root"
     }
     set inst [$driver getInst]
-    if {[is_gate $inst] || [$inst getName] eq $registers_root} {
+    if {[is_gate $inst]} {
       return [$inst getName]
+    }
+    if {$leaf eq "" && ![string match *core_clk_branch_* [$inst getName]]} {
+      set leaf [$inst getName]
+    }
+    if {[$inst getName] eq $registers_root} {
+      return $leaf
     }
     set pin [$inst findITerm A]
     if {$pin eq "NULL"} {
@@ -161,14 +171,41 @@ proc branches::middles {members} {
   return $middles
 }
 
-# the clock input at which a branch's delay cells go in
+# The clock input at which a branch's delay cells go in: a gate's clock
+# pin, a leaf's input, or the register pins of a leaf net that also drives
+# further tree buffers, so that the rest of its tree keeps its timing.
 proc branches::root_pin {root} {
   set inst [[ord::get_db_block] findInst $root]
-  return [get_pins $root/[expr {[is_gate $inst] ? "CLK" : "A"}]]
+  if {[is_gate $inst]} {
+    return [get_pins $root/CLK]
+  }
+  set loads {}
+  set mixed 0
+  set chain ""
+  foreach pin [[[$inst findITerm X] getNet] getITerms] {
+    if {![$pin isInputSignal]} continue
+    set load [$pin getInst]
+    if {[string match *core_clk_branch_* [$load getName]]} {
+      set chain [$load getName]
+    } elseif {[string match sg13g2_buf_* [[$load getMaster] getName]] || [string match sg13g2_dlygate* [[$load getMaster] getName]]} {
+      set mixed 1
+    } else {
+      lappend loads [get_pins [$load getName]/[[$pin getMTerm] getName]]
+    }
+  }
+  # A mixed leaf's registers already behind their first cell get the next
+  # cell ahead of it.
+  if {$mixed && $chain ne ""} {
+    return [get_pins $chain/A]
+  }
+  return [expr {$mixed ? $loads : [get_pins $root/A]}]
 }
 
 # The chain of up to five delay cells whose steps add up closest to a
-# shortfall, with a charge of 10 ps for each cell.
+# shortfall, with a charge of 10 ps for each cell. A chain of more than
+# 0.2 ns without an sg13g2_dlygate4sd1_1 or sd2_1 is charged 50 ps more,
+# so that the trim on the routed top finds a cell to swap on most
+# branches.
 proc branches::plan {shortfall steps} {
   variable masters
   set best {}
@@ -178,6 +215,9 @@ proc branches::plan {shortfall steps} {
     lassign [lindex $pending end] chain sum first
     set pending [lrange $pending 0 end-1]
     set score [expr {abs($shortfall - $sum) + 0.01 * [llength $chain]}]
+    if {$sum > 0.2 && ![llength [lsearch -all -inline -regexp $chain {dlygate4sd[12]_1}]]} {
+      set score [expr {$score + 0.05}]
+    }
     if {$score < $best_score} {
       set best $chain
       set best_score $score
@@ -195,14 +235,27 @@ proc branches::plan {shortfall steps} {
 }
 
 # one delay cell at a root pin, placed beside the cell that owns the pin
-proc branches::insert {pin master} {
+# The branch that a cell serves is kept on it as a property, which the
+# trim on the routed top reads.
+proc branches::insert {pins master root} {
   variable count
-  set owner [sta::sta_to_db_inst [$pin instance]]
-  insert_buffer -buffer_cell $master -load_pins $pin -location [location $owner] \
+  set owner [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+  insert_buffer -buffer_cell $master -load_pins $pins -location [location $owner] \
     -buffer_name core_clk_branch_$count -net_name core_clk_branch_$count
   incr count
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  return [get_cells -of_objects $driver]
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  odb::dbStringProperty_create [sta::sta_to_db_inst $cell] branch_root $root
+  return $cell
+}
+
+# A new cell stands on the cell beside which it was put until it is
+# legalized, and legalized chains moved up to 90 um apart in the dividers'
+# dense rows, 0.2 ns later than the estimate that planned them (run a4).
+# Each round is therefore planned on legal places.
+proc branches::legalize {} {
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 proc branches::balance {} {
@@ -211,21 +264,20 @@ proc branches::balance {} {
   variable tolerance
   variable rounds
   set start [clock seconds]
-  place_gate_roots
 
   set members [members]
-  if {![dict exists $members $registers_root]} {
+  set gates [lmap root [dict keys $members] {expr {[is_gate [[ord::get_db_block] findInst $root]] ? $root : [continue]}}]
+  if {[llength $gates] == [dict size $members]} {
     error "branches: no register reaches $registers_root"
   }
   set before [middles $members]
   set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $before] 0]
-  set gates [lsearch -all -inline -not -exact [dict keys $members] $registers_root]
 
   # Step of each master, measured at the earliest gate, which keeps the
   # cell. Removing a cell here left the parasitics inconsistent for the
   # next insertion (EST-0104).
   set earliest [lindex [lsort -real -stride 2 -index 1 [dict filter $before script {root middle} {expr {$root in $gates}}]] 0]
-  set cell [insert [root_pin $earliest] [lindex $masters 0]]
+  set cell [insert [root_pin $earliest] [lindex $masters 0] $earliest]
   set steps [dict create]
   foreach master $masters {
     replace_cell $cell $master
@@ -234,8 +286,13 @@ proc branches::balance {} {
   }
   puts "branches: steps [join [lmap {master step} $steps {format "%s %.3f" $master $step}] ", "] ns"
 
-  set target [dict get $before $latest]
-  puts [format "branches: %d branches, latest %s at %.3f ns" [dict size $members] $latest $target]
+  # The latest branch gets an sg13g2_dlygate4sd2_1 too, so that the trim
+  # on the routed top can move it earlier, and the target moves with it.
+  set latest_cell [insert [root_pin $latest] sg13g2_dlygate4sd2_1 $latest]
+  legalize
+  set target [dict get [middles [dict create $latest [dict get $members $latest]]] $latest]
+  puts [format "branches: %d branches, latest %s at %.3f ns, %.3f with its trim cell" [dict size $members] $latest \
+          [dict get $before $latest] $target]
   set kept [lindex $masters end]
   foreach master $masters {
     if {[dict get $steps $master] <= $target - [dict get $before $earliest] + $tolerance} {
@@ -245,7 +302,21 @@ proc branches::balance {} {
   }
   replace_cell $cell $kept
   estimate_parasitics -placement
-  set cells [dict create $earliest [list $cell]]
+  set cells [dict create $earliest [list $cell] $latest [list $latest_cell]]
+
+  # The ungated leaves first share a chain at the ungated root that brings
+  # the latest of them to the target, so that the common part of their
+  # delay is on the path that they share and each leaf's own cells make up
+  # only its difference to the latest.
+  set leaves [lsearch -all -inline -not -regexp [lmap root [dict keys $members] {expr {$root in $gates ? "" : $root}}] {^$}]
+  set leaf_high [tcl::mathfunc::max {*}[lmap leaf $leaves {dict get $before $leaf}]]
+  set shared {}
+  foreach master [plan [expr {$target - $leaf_high}] $steps] {
+    lappend shared [insert [get_pins $registers_root/A] $master ungated]
+  }
+  legalize
+  puts [format "branches: latest ungated leaf at %.3f ns, %d cells shared by the ungated leaves: %s" $leaf_high \
+          [llength $shared] [lmap cell $shared {get_property $cell ref_name}]]
 
   # Each branch's chain planned again from its error, a few rounds. An
   # insertion after a swap or a removal needs the parasitics estimated
@@ -298,30 +369,13 @@ proc branches::balance {} {
     estimate_parasitics -placement
     foreach insertion $insertions {
       lassign $insertion root master
-      dict lappend cells $root [insert [root_pin $root] $master]
+      dict lappend cells $root [insert [root_pin $root] $master $root]
     }
-    estimate_parasitics -placement
+    legalize
   }
-
-  # The ungated branch holds a third of the registers. The size of its
-  # root buffer trims it in finer steps than a delay cell.
-  set best ""
-  set best_error 1e9
-  foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
-    replace_cell $registers_root $master
-    estimate_parasitics -placement
-    set error [expr {abs([dict get [middles [dict create $registers_root [dict get $members $registers_root]]] $registers_root] - $target)}]
-    if {$error < $best_error} {
-      set best $master
-      set best_error $error
-    }
-  }
-  replace_cell $registers_root $best
-  estimate_parasitics -placement
-  puts [format "branches: %s is %s" $registers_root $best]
 
   set after [middles $members]
-  set total 0
+  set total [llength $shared]
   dict for {root middle} $before {
     set added [expr {[dict exists $cells $root] ? [llength [dict get $cells $root]] : 0}]
     incr total $added
@@ -332,4 +386,111 @@ proc branches::balance {} {
   set low  [tcl::mathfunc::min {*}[dict values $after]]
   set high [tcl::mathfunc::max {*}[dict values $after]]
   puts [format "branches: %d delay cells, branch middles %.3f to %.3f ns, target %.3f, %d s" $total $low $high $target [expr {[clock seconds] - $start}]]
+}
+
+# ============================================================================
+# Trim on the routed top
+# ============================================================================
+
+# The routed wires grow the branches unevenly, so the ECO round trims them
+# on the extracted parasitics of the slow corner. A trim only swaps a
+# branch cell between sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1, which
+# share footprint and pins (about 84 ps apart at the slow corner), so no
+# cell moves and no wire is routed again.
+namespace eval branches {
+  variable trim_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+}
+
+# The round's session holds both corners, and a pin's early arrival is
+# then the fast corner's, so the late arrival alone is used, which is the
+# slow corner's with the late derate on every stage.
+proc branches::arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# earliest and latest register of each branch
+proc branches::extremes {members} {
+  set result [dict create]
+  dict for {root pins} $members {
+    set times [lmap pin $pins {arrival $pin}]
+    dict set result $root [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  return $result
+}
+
+# the swappable cells of each branch, from the property that the tree
+# stage left on them
+proc branches::trim_cells {} {
+  variable trim_masters
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $trim_masters} continue
+    set property [odb::dbStringProperty_find $inst branch_root]
+    if {$property eq "NULL"} continue
+    dict lappend cells [$property getValue] $inst
+  }
+  return $cells
+}
+
+proc branches::spread {members} {
+  set lows {}
+  set highs {}
+  dict for {root range} [extremes $members] {
+    lappend lows [lindex $range 0]
+    lappend highs [lindex $range 1]
+  }
+  return [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
+}
+
+# Each pass swaps every branch within 5 ps of the latest register one step
+# earlier and every branch within 5 ps of the earliest one step later, and
+# is kept while the spread of the clock's registers falls by 1 ps or more.
+proc branches::trim {} {
+  variable trim_masters
+  lassign $trim_masters short long
+  set members [members]
+  set cells [trim_cells]
+  set spread [spread $members]
+  set first $spread
+  set swaps 0
+  set movable 0
+  dict for {root pins} $members {
+    if {[dict exists $cells $root]} {
+      incr movable
+    }
+  }
+  for {set pass 0} {$pass < 50} {incr pass} {
+    set ranges [extremes $members]
+    set high [tcl::mathfunc::max {*}[lmap {root range} $ranges {lindex $range 1}]]
+    set low  [tcl::mathfunc::min {*}[lmap {root range} $ranges {lindex $range 0}]]
+    set changes {}
+    dict for {root range} $ranges {
+      if {![dict exists $cells $root]} continue
+      foreach {edge near from to} [list $high [lindex $range 1] $long $short $low [lindex $range 0] $short $long] {
+        if {abs($near - $edge) > 0.005} continue
+        foreach inst [dict get $cells $root] {
+          if {[[$inst getMaster] getName] eq $from} {
+            lappend changes [list [$inst getName] $from $to]
+            break
+          }
+        }
+      }
+    }
+    if {![llength $changes]} break
+    foreach change $changes {
+      replace_cell [get_cells [lindex $change 0]] [lindex $change 2]
+    }
+    set next [spread $members]
+    if {$next > $spread - 0.001} {
+      foreach change $changes {
+        replace_cell [get_cells [lindex $change 0]] [lindex $change 1]
+      }
+      break
+    }
+    set spread $next
+    incr swaps [llength $changes]
+  }
+  puts [format "branches: %d of %d branches with cells to swap, %d trim swaps, core_clk register spread %.3f -> %.3f ns at the slow corner" \
+          $movable [dict size $members] $swaps $first $spread]
+  return $spread
 }

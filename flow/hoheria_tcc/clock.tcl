@@ -70,6 +70,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 estimate_parasitics -placement
 
+# ============================================================================
+# Port buffer and long nets
+# ============================================================================
+
+# The port drove the tree's first buffer 1,041 um away with 0.453 ns of
+# slew at the slow corner, and a net of the clock gates' tree drove six
+# gates over 2,310 um with 0.389 ns (run t34). A buffer beside the port
+# drives the tree (the partition branch gets its own root beside the port
+# below), and long tree nets get repeaters ahead of the branch balance.
+# The gate tree roots go beside their gates first, since a gate's weak
+# output would otherwise drive the long wire.
+source [file dirname [info script]]/branches.tcl
+branches::place_gate_roots
+source [file dirname [info script]]/../lib/clock_nets.tcl
+clock_nets::port_buffer core_clk
+clock_nets::repeat
+
 # A leaf of sg13g2_buf_4 whose registers are spread out can exceed the
 # clock slew limit of 150 ps (185 ps at the typical corner in run t30).
 # Such a leaf driver becomes sg13g2_buf_8, at 120 ps of estimated slew at

@@ -20,19 +20,39 @@
 # flow's estimate after global route had kept 0.35 ns and 0.15 ns, and
 # with slew over the limit on partition output nets.
 
+# With ECO_MEND set to the list that eco_check.tcl wrote, the round mends
+# what the check of its own result found: it reads 5_route.odb and the
+# check's parasitics, trims the clocks again where the list says so, and
+# gives each listed data pin a delay cell.
+set mend_list [expr {[info exists ::env(ECO_MEND)] ? $::env(ECO_MEND) : ""}]
+set mend_round [expr {[info exists ::env(ECO_MEND_ROUND)] ? $::env(ECO_MEND_ROUND) : 0}]
+set mend_items {}
+if {$mend_list ne ""} {
+  set channel [open $mend_list]
+  set mend_items [split [string trim [read $channel]] \n]
+  close $channel
+}
+
+# The flow's own SDC of this stage is left out. It holds the port budgets
+# of the registers that the tree stage chose, 92.5 ps later at the slow
+# corner than sign-off's choice on the routed t34, it leaves scan_en free
+# and it lost the ends of the reset ports' maximum delays. The round reads
+# the constraints as sign-off does instead: mode func, on the routed
+# parasitics, which the budgets are measured on.
+set spef_dir $::env(RESULTS_DIR)/eco
+file mkdir $spef_dir
+close [open $spef_dir/none.sdc w]
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design [expr {$mend_list eq "" ? "5_3_fillcell.odb" : "5_route.odb"}] eco/none.sdc
 source $::env(LEVEL_DIR)/setup.tcl
 set_routing_layers -clock [lindex $::rules::clock_layers 0]-[lindex $::rules::clock_layers end]
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set spef_dir $::env(RESULTS_DIR)/eco
 
-# ECO margins over the extracted timing. Extraction here uses the flow
-# platform's rules, sign-off the kit's; flat timing of run t10 read fast
-# hold 0.018 ns worse with the first than sign-off with the second.
+# ECO margins over the extracted timing, for the nets that the round
+# routes again after its timing. The check after the round reads its
+# result one corner to a session and mends what they moved.
 set setup_margin 0.15
 set hold_margin  0.06
 set slew_margin  10
@@ -42,12 +62,22 @@ set cap_margin   10
 # Timing on extracted parasitics
 # ============================================================================
 
-foreach corner {slow fast} {
-  if {![file readable $spef_dir/routed_$corner.spef]} {
-    error "eco: $spef_dir/routed_$corner.spef is missing, run eco_extract.tcl first"
+set spef_tag [expr {$mend_list eq "" ? "routed" : "check"}]
+proc read_parasitics {} {
+  foreach corner {slow fast} {
+    set path $::spef_dir/${::spef_tag}_$corner.spef
+    if {![file readable $path]} {
+      error "eco: $path is missing, run eco_extract.tcl first"
+    }
+    read_spef -corner $corner $path
   }
-  read_spef -corner $corner $spef_dir/routed_$corner.spef
 }
+read_parasitics
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
 
 proc eco_figures {tag} {
   set setup [sta::worst_slack -max]
@@ -68,13 +98,23 @@ proc eco_figures {tag} {
 # timing repair, which then sees the trimmed clocks. The swaps keep each
 # cell's footprint and pins, so no chain cell moves and no chain wire is
 # routed again.
+# The core_clk branches are trimmed first (branches.tcl), since the
+# axi_clk balance is measured against the core_clk registers.
+source $::env(LEVEL_DIR)/partition_clock.tcl
+source $::env(LEVEL_DIR)/branches.tcl
+if {$mend_list eq "" || [lsearch -glob $mend_items "trim skew *"] >= 0} {
+  branches::trim
+}
 source $::env(LEVEL_DIR)/balance.tcl
 balance::check_footprint
-set balance_pins [balance::crossing_pins]
-set balance_changes [balance::trim $balance_pins [balance::sdc_derates $::env(TOP_SDC)] 1]
-lassign [balance::offsets $balance_pins [balance::sdc_derates $::env(TOP_SDC)]] balance_fast balance_slow
-puts [format "eco: %d chain cells swapped, axi_clk less core_clk %+.3f ns fast, %+.3f ns slow" \
-        [llength $balance_changes] $balance_fast $balance_slow]
+set balance_changes {}
+if {$mend_list eq "" || [lsearch -glob $mend_items "trim *"] >= 0} {
+  set balance_pins [balance::crossing_pins]
+  set balance_changes [balance::trim $balance_pins [balance::sdc_derates $::env(TOP_SDC)] 1]
+  lassign [balance::offsets $balance_pins [balance::sdc_derates $::env(TOP_SDC)]] balance_fast balance_slow
+  puts [format "eco: %d chain cells swapped, axi_clk less core_clk %+.3f ns fast, %+.3f ns slow" \
+          [llength $balance_changes] $balance_fast $balance_slow]
+}
 
 # Each cell's master, place and pin connections before repair, to find
 # what changed (repair also swaps the pins of commutative inputs).
@@ -95,7 +135,22 @@ lassign [eco_figures before] setup hold slew cap
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 
-if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0} {
+# A hold line holds the slack and then the pin's full name, which may hold
+# escaped brackets.
+set mend_pins {}
+foreach item $mend_items {
+  set fields [split $item " "]
+  if {[lindex $fields 0] eq "hold"} {
+    lappend mend_pins [join [lrange $fields 2 end] " "]
+  }
+}
+set mend_pins [lsort -unique $mend_pins]
+if {$mend_list ne "" && ![llength $mend_pins]} {
+  puts "eco: mend with the trims alone, the routed database is written with [llength $balance_changes] chain swaps"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+if {$mend_list eq "" && $setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0} {
   puts "eco: nothing to repair, the routed database is written with [llength $balance_changes] chain swaps"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -121,14 +176,16 @@ if {$trunk_route} {
 remove_fillers
 global_route -start_incremental
 
-if {$slew > 0 || $cap > 0} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint -verbose
-}
-if {$setup < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -match_cell_footprint -verbose
-}
-if {$hold < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal -match_cell_footprint -verbose
+if {$mend_list eq ""} {
+  if {$slew > 0 || $cap > 0} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint -verbose
+  }
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -match_cell_footprint -verbose
+  }
+  if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal -match_cell_footprint -verbose
+  }
 }
 
 # Hold repair leaves a few endpoints under its margin (RSZ-0064): in run
@@ -136,13 +193,27 @@ if {$hold < $hold_margin} {
 # +0.021 ns. Each such data pin gets a delay cell of its own, beside its
 # register, where the pin's setup slack keeps the setup margin with the
 # cell's slow delay added.
+# In a mend, the pins are those that the check listed, and the check has
+# judged their setup room on its own timing.
 set mend_master sg13g2_dlygate4sd1_1
 set mend_delay  0.25
+set mend_prefix [expr {$mend_list eq "" ? "hold_mend" : "check_mend_$mend_round"}]
 set mended {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {[catch {get_property $pin lib_pin_name} name] || $name ni {D SCD}} continue
-  if {[get_property $pin slack_max] < $setup_margin + $mend_delay} {
+if {$mend_list eq ""} {
+  set candidates [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+    get_property $path endpoint
+  }]
+} else {
+  set candidates [lmap name $mend_pins {get_pins $name}]
+}
+foreach pin $candidates {
+  if {[catch {get_property $pin lib_pin_name} name] || $name ni {D SCD}} {
+    if {$mend_list ne ""} {
+      error "eco: [get_full_name $pin] is listed for a mend but is no register data pin"
+    }
+    continue
+  }
+  if {$mend_list eq "" && [get_property $pin slack_max] < $setup_margin + $mend_delay} {
     puts "eco: [get_full_name $pin] left under the hold margin, no setup room for a delay cell"
     continue
   }
@@ -151,7 +222,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_p
   lassign [$register getLocation] x y
   insert_buffer -buffer_cell $mend_master -load_pins $pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name hold_mend_[llength $mended] -net_name hold_mend_net_[llength $mended]
+    -buffer_name ${mend_prefix}_[llength $mended] -net_name ${mend_prefix}_net_[llength $mended]
   lappend mended [get_full_name $pin]
 }
 puts "eco: [llength $mended] data pins under the hold margin after repair given a delay cell each"

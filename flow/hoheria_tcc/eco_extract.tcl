@@ -7,9 +7,15 @@
 # and 0 after), so it runs in a session of its own, and the ECO round
 # reads its SPEF onto the routed database as detailed route left it.
 
+# ECO_EXTRACT_INPUT and ECO_EXTRACT_TAG choose the database and the names
+# of the SPEFs: the round's own input (routed_*) or its result for the
+# check (check_*).
+set input [expr {[info exists ::env(ECO_EXTRACT_INPUT)] ? $::env(ECO_EXTRACT_INPUT) : "5_3_fillcell.odb"}]
+set tag   [expr {[info exists ::env(ECO_EXTRACT_TAG)] ? $::env(ECO_EXTRACT_TAG) : "routed"}]
+
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $input 5_route.sdc
 
 set spef_dir $::env(RESULTS_DIR)/eco
 file mkdir $spef_dir
@@ -20,7 +26,7 @@ file mkdir $spef_dir
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $spef_dir/routed_slow.spef
+write_spef $spef_dir/${tag}_slow.spef
 adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $spef_dir/routed_fast.spef
-puts "eco_extract: wrote $spef_dir/routed_slow.spef and routed_fast.spef"
+write_spef $spef_dir/${tag}_fast.spef
+puts "eco_extract: wrote $spef_dir/${tag}_slow.spef and ${tag}_fast.spef from $input"
