@@ -25,8 +25,11 @@ added R14 to R23. The spare cell and clock branch plan of release 1.3
 (specification, sections 9.1 and 9.5) was read before it was written
 into the specification, which added S1 to S5, and then, once written, by
 a reviewer who had not written it, reading the specification and the
-flow scripts and querying trial databases, which added R24 to R35. Each finding
-has a test or run that covers it. The status column says whether that
+flow scripts and querying trial databases, which added R24 to R35. The clock port buffers, the long clock net
+repeaters, the leaf balance and the ECO round's trim, constraints and
+check of release 1.3 (specification, section 9.1) were read in the same
+way by a reviewer who had not written them, which added R36 to R46. Each
+finding has a test or run that covers it. The status column says whether that
 test or run exists and passes, and names the run record behind it.
 
 2 Findings
@@ -488,3 +491,92 @@ each reading. Bench runs are named by their ``+test`` argument.
      - ``make spare-check-negative`` in CI.
      - the group-count and distance lines, and the wired gate's line, are
        required; closed
+   * - R36
+     - serious
+     - The routed trim swaps only existing ``sg13g2_dlygate4sd1_1`` and
+       ``sd2_1`` cells, and the latest branch had none by construction,
+       and short branches had at most a ``sg13g2_buf_1``.
+     - The latest branch gets an ``sd2_1`` of its own and the target moves
+       with it; a chain over 0.2 ns is planned with an ``sd1_1`` or
+       ``sd2_1`` where that costs under 50 ps; the round logs how many
+       branches have cells to swap.
+     - ``branches:`` lines of the ECO round's log.
+     - run a4; see runs/c10_clock_slew_and_trim.rst
+   * - R37
+     - serious
+     - The trim stopped at the first swap that did not cut the spread by
+       2 ps, so two branches tied at an extreme, or an extreme branch
+       without a cell, ended it.
+     - Each pass moves every branch within 5 ps of either extreme and is
+       kept while the spread falls by 1 ps.
+     - ECO round's trim line.
+     - run a4; see runs/c10_clock_slew_and_trim.rst
+   * - R38
+     - serious
+     - A leaf that also drives tree buffers got its first cell at its
+       registers' pins, and the next insertion found no pins to take.
+     - The next cell goes in ahead of the first, found by its name on the
+       leaf's net; each cell carries its branch as a property.
+     - Tree stage of the top runs a3 to a5.
+     - runs a3 to a5 built their trees; closed
+   * - R39
+     - serious
+     - Nothing in the plan raised flat setup at the slow corner, which the
+       check and the mend judge only on the partition's view.
+     - Cause traced (reset recovery into the partitions, record c10); the
+       spares take resets with room under the fanout limit; flat timing
+       fails under +0.200 ns at the slow corner in mode func.
+     - ``make flat-timing`` (seen failing on t34 at +0.081 ns).
+     - open until the candidate's flat timing
+   * - R40
+     - minor
+     - 5 ps of hold margin in the check may not cover flat timing, which
+       read hold 16 ps worse than sign-off on t33.
+     - Flat timing keeps its own +0.030 ns bound at the fast corner.
+     - ``make flat-timing``.
+     - open until the candidate's flat timing
+   * - R41
+     - minor
+     - The check left out slow-corner hold and signal slew and
+       capacitance.
+     - Both are timed and stop the flow when missed.
+     - Check sessions on t34's database.
+     - t34: slow hold +0.245 ns, no slew or capacitance violation; closed
+   * - R42
+     - minor
+     - A hold miss at a clock gate enable, a reset pin or a port would end
+       the mend in a Tcl error.
+     - The check names such a miss and stops the flow.
+     - ``eco_check`` judging session.
+     - closed by reading; no such miss in a2
+   * - R43
+     - minor
+     - A mend for skew alone left the ``axi_clk`` chain as it was.
+     - Any trim in a mend trims both.
+     - ``eco.tcl`` in mend mode.
+     - closed by reading
+   * - R44
+     - minor
+     - The repeater bound on estimated slew, times the routed to estimated
+       ratio seen on a gate tree net, could still exceed 0.3 ns.
+     - Nets over 800 um get repeaters whatever their estimate; the level
+       figures and the check measure routed slew.
+     - Level figures' clock net slew.
+     - a2: 0.211 ns at the check; see runs/c10_clock_slew_and_trim.rst
+   * - R45
+     - minor
+     - Pin names with escaped brackets passed through text and
+       ``lindex`` would lose their backslashes.
+     - The check and the mend split lines on spaces and keep the name
+       whole.
+     - Check on t34 with a raised hold bound.
+     - a listed pin read back and found; closed
+   * - R46
+     - minor
+     - ``axi_clk`` has no ``sg13g2_buf_16`` at its port, and the tree
+       stage's stamp left out branches.tcl.
+     - The specification names the chain's first ``sg13g2_buf_4`` as the
+       port buffer; the stamp lists branches.tcl.
+     - flow/top.mk.
+     - closed
+

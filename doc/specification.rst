@@ -470,8 +470,13 @@ latest partition pin is reached by 2.736 ns at most, and the top's
 ``core_clk`` registers' mean arrival is 4.489 ns at most, both release
 1.1's figures.
 
-The top's 48 clock gates each start a branch of their own, and the
-ungated registers share one more. The tree builder's own latency balancer
+The top's 48 clock gates each start a branch of their own, and so does
+each leaf buffer of the ungated registers' tree. In run t34 that tree
+alone spread its 1,093 registers over 0.408 ns at sign-off, of the top's
+0.513 ns, while the estimate after the tree spread them over less than
+0.2 ns: the leaf nets route on the lower layers, which the estimate on
+the trunk layers does not see, and the routed trim below needs a delay
+cell on each leaf to work with. The tree builder's own latency balancer
 is switched off (``-no_insertion_delay``): at release 1.2 it put up to
 nine ``sg13g2_buf_8`` delay buffers on a branch, up to 1.3 mm ahead of the
 gates they delayed, which overshot by up to 0.6 ns and left the top's
@@ -484,13 +489,47 @@ root buffer of each gate's own tree is put beside the gate, since the tree
 builder places it at the middle of the gate's registers, up to 500 um
 away, where the gate's output slews by up to 0.35 ns. The stage then
 estimates each branch's earliest and latest register at the slow
-corner and puts delay cells of the masters above at the branch's root,
-beside the gate, until the middle of every branch lies within 30 ps of
-that of the latest branch, or five rounds have run (the steps leave up to
-about 50 ps). This runs ahead of the root balance above, which then reads
+corner. The ungated leaves first share delay cells at the ungated root
+(``clkbuf_core_registers``) that bring the latest leaf to the latest
+branch, so that the common part of their delay is on the path that they
+share. The latest branch gets an ``sg13g2_dlygate4sd2_1`` of its own,
+which moves the target with it, so that the routed trim below can move
+every branch. Delay cells of the masters above then go in at each
+branch's root, beside the gate or the leaf buffer (for a leaf that also
+drives further tree buffers, at its registers' clock pins), until the
+middle of every branch lies within 30 ps of the target, or five rounds
+have run (the steps leave up to about 50 ps). A chain of more than 0.2 ns
+is planned with at least one ``sg13g2_dlygate4sd1_1`` or ``sd2_1`` where
+that costs less than 50 ps of error, since the trim can swap only those.
+Chains of those two masters alone took five cells on many branches and
+spread the registers over 0.348 ns in the estimate (run a3, against 0.174
+ns in a2). Each cell carries the name of its branch as a property for the
+trim. This runs ahead of the root balance above, which then reads
 the final mean. The registers of one clock, spares included, must then
 lie within 0.5 ns of each other at the slow corner at both levels (0.322
 ns in the partition at release 1.2).
+
+Each clock port drives one buffer placed beside it, which drives the
+tree, at both levels: an ``sg13g2_buf_16`` for ``core_clk``, and for
+``axi_clk`` the ``sg13g2_buf_4`` at the head of its delay chain (below). At the top the partition branch's first
+buffer also stands beside the port, on the port's net. In run t34 the
+top's port drove the tree's first buffer over 1,041 um with 0.453 ns of
+slew at the slow corner, and in run q30 the partition's port drove its
+tree's first buffer over 850 um with 0.309 ns. Before the branch balance,
+every tree net above the leaves whose driver and loads span more than 400
+um and whose estimated slew exceeds 0.18 ns, or which spans more than 800
+um, gets repeaters. Its loads are split in two along the longer side
+where they lie more than 200 um apart, and each half, or all of them,
+gets an ``sg13g2_buf_16`` halfway between the driver and their centre,
+for up to five rounds. The bounds are set well under the limit, because
+the estimate read a net of the gates' tree, six gates over 2,310 um, at
+0.221 ns where it routed at 0.389 ns (run t34). Leaf nets get no
+repeaters, since a repeater would delay some registers of a branch
+against the rest. Every net of a clock tree, from the port to the
+register, gate and macro clock pins, must have at most 0.3 ns of slew at
+its load pins at the slow corner. The level figures measure it at both
+levels on the routed parasitics, since sign-off's clock slew counts
+register pins only.
 
 Inside the partition the tree builder uses ``sg13g2_buf_8`` on the
 branches, every 300 um at most, and ``sg13g2_buf_4`` at the leaves. A
@@ -524,6 +563,57 @@ chain as routed. A trim that resized chain cells to other widths had them
 moved by legalization (run t22, +0.095 ns at the slow corner), and cells
 resized in place had their nets routed again off the trunk layers. The
 balance is measured with sign-off's own parasitics of each corner.
+
+The routed wires grow the ``core_clk`` branches unevenly, so the ECO
+round trims them on the routed top's extracted parasitics at the slow
+corner, ahead of the ``axi_clk`` chain's trim and the timing repair. A
+trim swaps branch cells between ``sg13g2_dlygate4sd1_1`` and
+``sg13g2_dlygate4sd2_1`` (about 84 ps apart at the slow corner). Each
+pass moves every branch whose latest register lies within 5 ps of the
+clock's latest one step earlier, and every branch whose earliest lies
+within 5 ps of the clock's earliest one step later, and is kept while the
+spread of the top's registers falls by 1 ps or more. A swap
+keeps each cell in place and every wire as routed. An earlier trim
+inserted new delay cells on the routed top instead (run z5, 0.405 ns of
+skew). Their pins took new via stacks through the wires of other nets,
+which were routed again after the round's timing, 512 of them, and the
+arrivals that they moved went unseen: the top's hold at the fast corner
+fell to -0.0005 ns. A swap adds no pin, so no unchanged net is routed
+again for the trim.
+
+The round reads the routed top as sign-off does: the kit's extraction
+rules, the capacitance of each corner scaled by 1.12 (slow) and 0.88
+(fast), and the project's constraints in mode ``func`` measured on the
+routed parasitics. The flow's own constraints of the stage are left out,
+since they fix the port budgets to the registers that the tree stage
+chose, which on the routed t34 lay 92.5 ps from sign-off's choice at the
+slow corner, and they leave ``scan_en`` free. Read so, the round's timing
+of t34's final database equalled sign-off's within 0.5 ps on every
+register path, and within 4.8 ps at every endpoint with both corners in
+one session.
+
+The round's result is then checked as sign-off will read it. It is
+extracted again, and each corner and mode is timed in a session of its
+own, with only that corner's libraries and the partition's view of that
+corner: setup and hold in mode
+``func`` at the slow corner, hold in modes ``func`` and ``shift`` at the
+fast corner, slew and capacitance against their limits at both,
+the ``core_clk`` register skew and the clock net slew at the slow corner,
+and the ``axi_clk`` balance at both, each measured as the level figures
+measure it. The check keeps 5 ps of margin on hold, setup,
+skew and the balance. A data pin under the hold bound gets an
+``sg13g2_dlygate4sd1_1`` beside its register if its setup slack at the
+slow corner is at least 0.255 ns, a skew or a balance over its bound gets
+the trims again, only the changed nets are routed again, and the result
+is checked again. The check therefore also measures, and trims again, a
+round that fell back to routing the whole top. A hold miss left after two
+mends, a pin without that setup room, a hold miss at a pin that is not a
+register's data pin (a clock gate's enable, a reset pin, a port), a
+missed setup or a slew or capacitance violation stops the flow with a
+message that names what was missed, since sign-off would fail on it. A
+skew, a balance or a clock net slew still over its bound after the trims
+is printed and left to the level figures, which fail on it, so that the
+release can state the miss.
 
 Every clock net from a clock pin to the last buffer level is a trunk net,
 and routes on Metal4 and Metal5 only. The partition's clock pin is on

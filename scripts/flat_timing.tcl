@@ -325,8 +325,20 @@ close $row
 puts [format "flat timing: %s %s setup %.3f hold %.3f%s" $mode $corner [dict get $figures max worst] \
         [dict get $figures min worst] [expr {$development ? " (development, no top parasitics)" : ""}]]
 
-# Hold at the fast corner keeps 30 ps over the bar, in both modes.
+# Hold at the fast corner keeps 30 ps over the bar, in both modes, and
+# setup at the slow corner in mode func keeps 200 ps, so that a metal-only
+# fix has room across the partitions' edge.
+set failed 0
 if {$corner eq "fast" && !$development && [dict get $figures min worst] < 0.030} {
   puts [format "flat timing: %s %s hold %.3f ns is under the 0.030 ns target" $mode $corner [dict get $figures min worst]]
-  exit 1
+  set failed 1
 }
+if {$corner eq "slow" && $mode eq "func" && !$development && [dict get $figures max worst] < 0.200} {
+  puts [format "flat timing: %s %s setup %.3f ns is under the 0.200 ns target" $mode $corner [dict get $figures max worst]]
+  set failed 1
+}
+if {!$development && [dict get $figures max worst] < 0.0} {
+  puts [format "flat timing: %s %s setup %.3f ns is negative" $mode $corner [dict get $figures max worst]]
+  set failed 1
+}
+exit $failed

@@ -82,6 +82,23 @@ set ::env(SLEW_MARGIN) 50
 unset -nocomplain ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 
 # ============================================================================
+# Reset tree
+# ============================================================================
+
+# the top's reset tree into the partitions, from its synchronizer
+source [file dirname [info script]]/../lib/reset_tree.tcl
+set reset_roots {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set pin [$inst findITerm rst_sync_n]
+  if {[[$inst getMaster] isBlock] && $pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    lappend reset_roots [reset_tree::root $pin]
+  }
+}
+foreach net [lsort -unique $reset_roots] {
+  reset_tree::strengthen $net 250
+}
+
+# ============================================================================
 # Room for the trunk's via stacks
 # ============================================================================
 

@@ -49,9 +49,25 @@ proc spare_pin_nets {pin_name filter} {
   return $found
 }
 
-# The net of the entry nearest to x, y.
-proc spare_nearest_net {x y entries} {
+# The net of the entry nearest to x, y. With room given, only nets with
+# fewer loads than that count, if there is one.
+proc spare_nearest_net {x y entries {room 0}} {
   set best ""
+  if {$room > 0} {
+    set free {}
+    foreach entry $entries {
+      set loads 0
+      foreach pin [[lindex $entry 2] getITerms] {
+        incr loads [$pin isInputSignal]
+      }
+      if {$loads < $room} {
+        lappend free $entry
+      }
+    }
+    if {[llength $free]} {
+      set entries $free
+    }
+  }
   foreach entry $entries {
     lassign $entry ix iy net
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
@@ -195,7 +211,11 @@ proc spare_place {insts cx cy} {
 # given. clocks is a list of {tag root_net}. Every input of a gate and
 # every flip-flop D is tied low, at most spare_tie_fanout pins a tie cell.
 # A flip-flop's scan enable and reset are the nets of the nearest register
-# of its own clock, so that repair buffers them with the rest.
+# of its own clock, so that repair buffers them with the rest. The reset
+# is taken from a net with room under the kit's fanout limit of 8: in run
+# q29 two spares pushed lane reset nets over it, and repair put two fanout
+# buffers in series on the partition's worst reset recovery path.
+set ::spare_reset_room 8
 proc spare_group {level group x y clocks} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -254,7 +274,7 @@ proc spare_group {level group x y clocks} {
     }
     [$inst findITerm CLK] connect $root
     [$inst findITerm SCE] connect [spare_nearest_net $cx $cy $::spare_enables]
-    [$inst findITerm RESET_B] connect [spare_nearest_net $cx $cy [dict get $::spare_resets $root]]
+    [$inst findITerm RESET_B] connect [spare_nearest_net $cx $cy [dict get $::spare_resets $root] $::spare_reset_room]
   }
 
   spare_place [concat [lmap entry $flops {lindex $entry 0}] $insts $ties] $cx $cy

@@ -73,6 +73,13 @@ foreach name {Metal2 Metal4} {
 unset -nocomplain ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 
 # ============================================================================
+# Reset tree
+# ============================================================================
+
+source [file dirname [info script]]/../lib/reset_tree.tcl
+reset_tree::strengthen [[[ord::get_db_block] findBTerm rst_sync_n] getNet] 250
+
+# ============================================================================
 # Room for the trunk's via stacks
 # ============================================================================
 
