@@ -490,9 +490,12 @@ builder places it at the middle of the gate's registers, up to 500 um
 away, where the gate's output slews by up to 0.35 ns. The stage then
 estimates each branch's earliest and latest register at the slow
 corner. The ungated leaves first share delay cells at the ungated root
-(``clkbuf_core_registers``) that bring the latest leaf to the latest
-branch, so that the common part of their delay is on the path that they
-share. The latest branch gets an ``sg13g2_dlygate4sd2_1`` of its own,
+(``clkbuf_core_registers``), so that the common part of their delay is on
+the path that they share. The shared cells bring the latest leaf to one
+``sg13g2_dlygate4sd1_1`` step under the target, so that every leaf keeps a
+cell of its own to swap (with the whole difference shared, 140 of the 190
+branches of run a4 had none). The
+latest branch gets an ``sg13g2_dlygate4sd2_1`` of its own,
 which moves the target with it, so that the routed trim below can move
 every branch. Delay cells of the masters above then go in at each
 branch's root, beside the gate or the leaf buffer (for a leaf that also
@@ -568,11 +571,14 @@ The routed wires grow the ``core_clk`` branches unevenly, so the ECO
 round trims them on the routed top's extracted parasitics at the slow
 corner, ahead of the ``axi_clk`` chain's trim and the timing repair. A
 trim swaps branch cells between ``sg13g2_dlygate4sd1_1`` and
-``sg13g2_dlygate4sd2_1`` (about 84 ps apart at the slow corner). Each
-pass moves every branch whose latest register lies within 5 ps of the
-clock's latest one step earlier, and every branch whose earliest lies
-within 5 ps of the clock's earliest one step later, and is kept while the
-spread of the top's registers falls by 1 ps or more. A swap
+``sg13g2_dlygate4sd2_1`` (about 84 ps apart at the slow corner). A
+planned pass chooses, for the common target that gives the smallest
+spread, the number of swaps that brings each branch's middle closest to
+it, and is kept only if the routed timing then reads the spread 2 ps
+smaller. Then each pass moves every branch whose latest register lies
+within 5 ps of the clock's latest one step earlier, and every branch
+whose earliest lies within 5 ps of the clock's earliest one step later,
+and is kept while the spread falls by 1 ps or more. A swap
 keeps each cell in place and every wire as routed. An earlier trim
 inserted new delay cells on the routed top instead (run z5, 0.405 ns of
 skew). Their pins took new via stacks through the wires of other nets,

@@ -203,7 +203,7 @@ proc branches::root_pin {root} {
 
 # The chain of up to five delay cells whose steps add up closest to a
 # shortfall, with a charge of 10 ps for each cell. A chain of more than
-# 0.2 ns without an sg13g2_dlygate4sd1_1 or sd2_1 is charged 50 ps more,
+# 0.15 ns without an sg13g2_dlygate4sd1_1 or sd2_1 is charged 50 ps more,
 # so that the trim on the routed top finds a cell to swap on most
 # branches.
 proc branches::plan {shortfall steps} {
@@ -215,7 +215,7 @@ proc branches::plan {shortfall steps} {
     lassign [lindex $pending end] chain sum first
     set pending [lrange $pending 0 end-1]
     set score [expr {abs($shortfall - $sum) + 0.01 * [llength $chain]}]
-    if {$sum > 0.2 && ![llength [lsearch -all -inline -regexp $chain {dlygate4sd[12]_1}]]} {
+    if {$sum > 0.15 && ![llength [lsearch -all -inline -regexp $chain {dlygate4sd[12]_1}]]} {
       set score [expr {$score + 0.05}]
     }
     if {$score < $best_score} {
@@ -305,13 +305,15 @@ proc branches::balance {} {
   set cells [dict create $earliest [list $cell] $latest [list $latest_cell]]
 
   # The ungated leaves first share a chain at the ungated root that brings
-  # the latest of them to the target, so that the common part of their
-  # delay is on the path that they share and each leaf's own cells make up
-  # only its difference to the latest.
+  # the latest of them to one sg13g2_dlygate4sd1_1 step under the target,
+  # so that the common part of their delay is on the path that they share
+  # and every leaf keeps a cell of its own that the routed trim can swap.
+  # With the whole difference shared, 140 of the 190 branches of run a4
+  # had no such cell, and the trim could not move its extremes.
   set leaves [lsearch -all -inline -not -regexp [lmap root [dict keys $members] {expr {$root in $gates ? "" : $root}}] {^$}]
   set leaf_high [tcl::mathfunc::max {*}[lmap leaf $leaves {dict get $before $leaf}]]
   set shared {}
-  foreach master [plan [expr {$target - $leaf_high}] $steps] {
+  foreach master [plan [expr {$target - $leaf_high - [dict get $steps sg13g2_dlygate4sd1_1]}] $steps] {
     lappend shared [insert [get_pins $registers_root/A] $master ungated]
   }
   legalize
@@ -442,9 +444,12 @@ proc branches::spread {members} {
   return [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
 }
 
-# Each pass swaps every branch within 5 ps of the latest register one step
-# earlier and every branch within 5 ps of the earliest one step later, and
-# is kept while the spread of the clock's registers falls by 1 ps or more.
+# Each pass picks the swaps of every branch at once: for a common target,
+# each branch takes the number of swaps (sd2_1 to sd1_1 earlier, sd1_1 to
+# sd2_1 later) that brings its middle closest to it, and the target that
+# gives the smallest spread of the clock's registers is applied. A pass is
+# kept only if the routed timing then reads a spread at least 2 ps
+# smaller, and the next pass plans with the step that it measured.
 proc branches::trim {} {
   variable trim_masters
   lassign $trim_masters short long
@@ -452,6 +457,7 @@ proc branches::trim {} {
   set cells [trim_cells]
   set spread [spread $members]
   set first $spread
+  set step 0.084
   set swaps 0
   set movable 0
   dict for {root pins} $members {
@@ -459,7 +465,54 @@ proc branches::trim {} {
       incr movable
     }
   }
-  for {set pass 0} {$pass < 50} {incr pass} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set ranges [extremes $members]
+    set plan [trim_plan $ranges $cells $step]
+    lassign $plan planned moves
+    if {$planned > $spread - 0.002 || ![dict size $moves]} break
+    set changes {}
+    dict for {root count} $moves {
+      set from [expr {$count < 0 ? $long : $short}]
+      set to   [expr {$count < 0 ? $short : $long}]
+      set left [expr {abs($count)}]
+      foreach inst [dict get $cells $root] {
+        if {$left == 0} break
+        if {[[$inst getMaster] getName] eq $from} {
+          lappend changes [list [$inst getName] $from $to]
+          incr left -1
+        }
+      }
+    }
+    foreach change $changes {
+      replace_cell [get_cells [lindex $change 0]] [lindex $change 2]
+    }
+    set next [spread $members]
+    puts [format "branches: trim pass %d, %d swaps, spread %.3f planned, %.3f read" $pass [llength $changes] $planned $next]
+    if {$next > $spread - 0.002} {
+      foreach change $changes {
+        replace_cell [get_cells [lindex $change 0]] [lindex $change 1]
+      }
+      break
+    }
+    # the step as the moved branches read it
+    set moved [extremes $members]
+    set total 0.0
+    set count 0
+    dict for {root shift} $moves {
+      set before [expr {([lindex [dict get $ranges $root] 0] + [lindex [dict get $ranges $root] 1]) / 2.0}]
+      set after  [expr {([lindex [dict get $moved $root] 0] + [lindex [dict get $moved $root] 1]) / 2.0}]
+      set total [expr {$total + ($after - $before) / $shift}]
+      incr count
+    }
+    set step [expr {$total / $count}]
+    set spread $next
+    incr swaps [llength $changes]
+  }
+  # Then the extremes alone: every branch within 5 ps of the latest
+  # register one step earlier and every branch within 5 ps of the earliest
+  # one step later, kept while the spread falls by 1 ps or more. A planned
+  # pass can miss where the step of a swap differs from branch to branch.
+  for {set pass 0} {$pass < 40} {incr pass} {
     set ranges [extremes $members]
     set high [tcl::mathfunc::max {*}[lmap {root range} $ranges {lindex $range 1}]]
     set low  [tcl::mathfunc::min {*}[lmap {root range} $ranges {lindex $range 0}]]
@@ -493,4 +546,49 @@ proc branches::trim {} {
   puts [format "branches: %d of %d branches with cells to swap, %d trim swaps, core_clk register spread %.3f -> %.3f ns at the slow corner" \
           $movable [dict size $members] $swaps $first $spread]
   return $spread
+}
+
+# The planned spread and the swaps of each branch (negative: earlier) for
+# the best common target, with each branch's range moved by whole steps.
+proc branches::trim_plan {ranges cells step} {
+  variable trim_masters
+  lassign $trim_masters short long
+  set limits [dict create]
+  dict for {root range} $ranges {
+    set earlier 0
+    set later 0
+    if {[dict exists $cells $root]} {
+      foreach inst [dict get $cells $root] {
+        if {[[$inst getMaster] getName] eq $long} {
+          incr earlier
+        } else {
+          incr later
+        }
+      }
+    }
+    dict set limits $root [list $earlier $later]
+  }
+  set best [list 1e9 {}]
+  dict for {candidate range} $ranges {
+    set target [expr {([lindex $range 0] + [lindex $range 1]) / 2.0}]
+    set low 1e9
+    set high -1e9
+    set moves [dict create]
+    dict for {root range} $ranges {
+      lassign $range first last
+      lassign [dict get $limits $root] earlier later
+      set middle [expr {($first + $last) / 2.0}]
+      set count [expr {round(($target - $middle) / $step)}]
+      set count [expr {max(-$earlier, min($later, $count))}]
+      if {$count != 0} {
+        dict set moves $root $count
+      }
+      set low  [expr {min($low, $first + $count * $step)}]
+      set high [expr {max($high, $last + $count * $step)}]
+    }
+    if {$high - $low < [lindex $best 0]} {
+      set best [list [expr {$high - $low}] $moves]
+    }
+  }
+  return $best
 }
