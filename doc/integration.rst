@@ -628,3 +628,12 @@ scan enable and reset need no new wire. The cells stand locked where they
 were placed, so the base layers of the release are kept. Such a fix is
 judged against the release's routed database by sign-off's ``[frozen]``
 check with ``base_layers``.
+
+The top's flow checks its own routed result as sign-off will time it
+before it writes the routed database (flow/hoheria_tcc/eco_check.tcl):
+the database is extracted again, and each corner and mode is timed in a
+session of its own with the partition's view of that corner. Hold misses
+at register data pins are mended with a delay cell each, and a miss that
+sign-off would fail and no mend can take stops the flow by name. A
+metal-only fix at the top can be judged by the same sessions on its
+patched database before it goes to sign-off.

@@ -518,8 +518,8 @@ tree, at both levels: an ``sg13g2_buf_16`` for ``core_clk``, and for
 buffer also stands beside the port, on the port's net. In run t34 the
 top's port drove the tree's first buffer over 1,041 um with 0.453 ns of
 slew at the slow corner, and in run q30 the partition's port drove its
-tree's first buffer over 850 um with 0.309 ns. Before the branch balance,
-every tree net above the leaves whose driver and loads span more than 400
+tree's first buffer over 850 um with 0.309 ns. At the top, before the
+branch balance, every tree net above the leaves whose driver and loads span more than 400
 um and whose estimated slew exceeds 0.18 ns, or which spans more than 800
 um, gets repeaters. Its loads are split in two along the longer side
 where they lie more than 200 um apart, and each half, or all of them,
@@ -528,7 +528,10 @@ for up to five rounds. The bounds are set well under the limit, because
 the estimate read a net of the gates' tree, six gates over 2,310 um, at
 0.221 ns where it routed at 0.389 ns (run t34). Leaf nets get no
 repeaters, since a repeater would delay some registers of a branch
-against the rest. Every net of a clock tree, from the port to the
+against the rest. The partition gets none either: its tree has no branch
+balance after the tree builder's own, and repeaters on one subtree put
+its registers 0.599 ns apart (run q31); with the port buffer alone its
+worst clock net read 0.208 ns (run a1). Every net of a clock tree, from the port to the
 register, gate and macro clock pins, must have at most 0.3 ns of slew at
 its load pins at the slow corner. The level figures measure it at both
 levels on the routed parasitics, since sign-off's clock slew counts

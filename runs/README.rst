@@ -108,4 +108,10 @@ xe1   hoheria_tcc      timing checks   27e85e2     +0.669  0       +0.055 0     
 z5    hoheria_tcc      ECO, extract    pre-df3922a +0.090  0       -0.001 0        n/a     n/a         c09_spares_and_branches.rst
 q30   tcc_quadrant     sign-off PASS   27e85e2     +0.253  0       +0.058 0        0       386,710     s09_second_clean_run.rst
 t34   hoheria_tcc      sign-off PASS   27e85e2     +0.399  0       +0.052 0        0       426,275     s09_second_clean_run.rst
+a1    tcc_quadrant     views           pre-cb2ca64 +0.518  0       n/a    n/a      n/a     n/a         c10_clock_slew_and_trim.rst
+a2    hoheria_tcc      final, check    pre-799e487 +0.529  0       +0.056 0        n/a     n/a         c10_clock_slew_and_trim.rst
+a3    hoheria_tcc      clock tree      pre-799e487 +0.148  0       n/a    n/a      n/a     n/a         c10_clock_slew_and_trim.rst
+a4    hoheria_tcc      ECO, check      pre-799e487 +0.461  0       +0.062 0        n/a     n/a         c10_clock_slew_and_trim.rst
+a5    hoheria_tcc      clock tree      pre-799e487 +0.081  0       n/a    n/a      n/a     n/a         c10_clock_slew_and_trim.rst
+a6    hoheria_tcc      clock tree      pre-a277694 +0.182  0       n/a    n/a      n/a     n/a         c10_clock_slew_and_trim.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

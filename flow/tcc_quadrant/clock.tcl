@@ -29,9 +29,11 @@ estimate_parasitics -placement
 
 # The port drove the tree's first buffer 850 um away with 0.309 ns of slew
 # at the slow corner (run q30). A buffer beside the port drives the tree.
+# No repeaters follow: the partition's tree has no branch balance after
+# the tree builder's own, and two repeaters on one subtree put its
+# registers 0.14 ns late (run q31, skew 0.599 ns).
 source [file dirname [info script]]/../lib/clock_nets.tcl
 clock_nets::port_buffer core_clk
-clock_nets::repeat
 
 # ============================================================================
 # Registers on trunk nets
