@@ -619,6 +619,27 @@ proc trunk::route {nets report iterations} {
     }
   }
 
+  # A trunk net's guide above the trunk layers (one TopMetal1 box on two
+  # of the top's register tree nets in run t36, after the antenna repair's
+  # incremental global route) stops the router with DRT-0155. Each such
+  # guide is put on the top trunk layer, over the same box.
+  set top_layer [$tech findLayer [lindex $::rules::clock_layers end]]
+  set lifted 0
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] <= [$top_layer getRoutingLevel]} continue
+      set box [$guide getBox]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set congested [$guide isCongested]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $top_layer $top_layer [odb::new_Rect {*}$corners] $congested
+      incr lifted
+    }
+  }
+  if {$lifted} {
+    puts "trunk: $lifted guides above [$top_layer getName] put on it"
+  }
+
   set low  [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
   set high [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
   set_routing_layers -signal [lindex $::rules::clock_layers 0]-[lindex $::rules::clock_layers end]
