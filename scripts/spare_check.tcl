@@ -635,10 +635,12 @@ dict for {name entry} $spares {
     }
   }
 
+  # Hold repair may put a delay cell on the scan enable's tree (hold6013
+  # in run t36), so delay cells pass as buffers do.
   if {[dict exists $nets SCE]} {
-    set source [source_of [dict get $nets SCE] {buffer}]
+    set source [source_of [dict get $nets SCE] {buffer delay}]
     if {$source ne {port scan_en}} {
-      fail connection "$name/SCE reaches [source_text $source], not port scan_en through buffers"
+      fail connection "$name/SCE reaches [source_text $source], not port scan_en through buffers and delay cells"
     }
   }
 

@@ -144,11 +144,14 @@ partition_clock::balance $::env(PARTITION_INSERTION)
 # the tree of sg13g2_buf_8 and sg13g2_buf_4 and the partition branch the
 # routed top read 0.211 ns fast and 0.624 ns slow below the estimate in
 # run y1, and 0.151 and 0.475 ns below in run t30, where the trim then had
-# one swap left in that direction and ended at +0.090 ns slow. The targets
-# are the mean of the two runs.
+# one swap left in that direction and ended at +0.090 ns slow. With the
+# core_clk branches' delay cells of release 1.3 the routed top read 0.139
+# ns fast and 0.335 ns slow below the estimate (run t36), and the trim
+# section, pushed to its short end by this stage, left +0.134 ns slow. The
+# targets are that run's.
 source [file dirname [info script]]/balance.tcl
 balance::check_footprint
-set balance::targets {0.181 0.550}
+set balance::targets {0.139 0.335}
 set trim_pairs 4
 lassign $balance::masters short long
 
