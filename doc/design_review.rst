@@ -501,7 +501,9 @@ each reading. Bench runs are named by their ``+test`` argument.
        ``sd2_1`` where that costs under 50 ps; the round logs how many
        branches have cells to swap.
      - ``branches:`` lines of the ECO round's log.
-     - run a4; see runs/c10_clock_slew_and_trim.rst
+     - a4 showed the fault (50 of 190 branches); t36: 186 of 190, 79
+       swaps, 0.460 to 0.418 ns in the round, 0.398 ns at its check
+       (runs/s10_candidate_attempt.rst); closed
    * - R37
      - serious
      - The trim stopped at the first swap that did not cut the spread by
@@ -510,7 +512,8 @@ each reading. Bench runs are named by their ``+test`` argument.
      - Each pass moves every branch within 5 ps of either extreme and is
        kept while the spread falls by 1 ps.
      - ECO round's trim line.
-     - run a4; see runs/c10_clock_slew_and_trim.rst
+     - a6 estimate with six branches moved by hand (0.252 to 0.216 ns),
+       t36 (0.460 to 0.418 ns); closed
    * - R38
      - serious
      - A leaf that also drives tree buffers got its first cell at its

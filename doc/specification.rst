@@ -892,6 +892,11 @@ Planned cells                  19,000 partition, 13,000 top
 Power in data taking           at most 292.64 mW for the whole block on the
                                workload's traffic window (section 9.4)
 Register skew                  0.5 ns per clock and level, slow corner
+Clock net slew                 at most 0.3 ns at every load pin of every
+                               clock tree net, slow corner, both levels
+Flat setup                     at least +0.200 ns at the slow corner in mode
+                               func, so that a metal-only fix has room
+                               across the partitions' edge
 Hold margin at the top         at least 30 ps at the fast corner, at sign-off
                                and in flat timing, so that a metal-only fix
                                does not start from a path at the bar

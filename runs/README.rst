@@ -114,4 +114,7 @@ a3    hoheria_tcc      clock tree      pre-799e487 +0.148  0       n/a    n/a   
 a4    hoheria_tcc      ECO, check      pre-799e487 +0.461  0       +0.062 0        n/a     n/a         c10_clock_slew_and_trim.rst
 a5    hoheria_tcc      clock tree      pre-799e487 +0.081  0       n/a    n/a      n/a     n/a         c10_clock_slew_and_trim.rst
 a6    hoheria_tcc      clock tree      pre-a277694 +0.182  0       n/a    n/a      n/a     n/a         c10_clock_slew_and_trim.rst
+q31   tcc_quadrant     views, stopped  a277694     +1.298  0       n/a    n/a      n/a     n/a         s10_candidate_attempt.rst
+q32   tcc_quadrant     sign-off PASS   50254b4     +1.324  0       +0.039 0        0       388,058     s10_candidate_attempt.rst
+t36   hoheria_tcc      sign-off PASS   50254b4+fix +0.289  0       +0.050 0        0       440,371     s10_candidate_attempt.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

@@ -127,7 +127,7 @@ estimated spread 0.175 ns as the level figures count it). Its trim,
 tried on the estimate with six ``u_divider2`` branches moved one step
 late by hand (spread 0.252 ns), rejected its planned pass (0.214 ns
 planned, 0.290 ns read) and brought the spread back to 0.216 ns by moving
-the extremes. The candidate run has this flow.
+the extremes. Runs q31 to t36 (record s10) have this flow.
 
 The ECO round against sign-off
 ==============================

@@ -10,24 +10,43 @@ frame, 32 core cycles after the crossing arrives. The core runs at
 over AXI4-Lite. The block has two levels: the partition `tcc_quadrant`,
 hardened once and placed four times, and the top `hoheria_tcc`.
 
-![Routed top, run t34](runs/pictures/t34_hoheria_tcc_route.png)
+![Routed top, run t36](runs/pictures/t36_hoheria_tcc_route.png)
 
 **Status: release 1.2 (commit 7dca90b) is the current release, signed off
 at both levels with every project check passing. Release 1.3 is open at
-this commit: spare cells for metal-only fixes are built and checked at
-both levels, the top's hold margin is met, and the top's register skew
-misses its new bound by 13 ps.** The latest clean `make signoff
-RECORD=1` (runs q30 and t34 of commit 27e85e2, 105 minutes on 8 threads,
-runs/s09_second_clean_run.rst) ended SIGNOFF PASS at both levels with
-the lock compared and the power goal met (274.231 mW). The rule report,
-flat timing, scan flush, four-state reset and the spare check passed at
-both levels; the level figures failed on the top's `core_clk` register
-skew, 0.513 ns at the slow corner against 0.5 ns. The hold at the fast
-corner is +0.052 ns at sign-off and in flat timing (target +0.030).
-runs/signoff.csv holds q30's and t34's figures. The first clean run of
-the spare flow (q29 and t33 of 7134a93, runs/s08_spares_clean_run.rst)
-missed both top targets (0.952 ns, +0.021 ns). Later commits change only
-records and the top's extra-rule DRC configuration.
+this commit: no candidate run of one commit has ended yet.** The clock
+and ECO plan of release 1.3 (specification, section 9.1) is built: a
+buffer beside each clock port, repeaters on the top's long clock nets,
+each ungated leaf balanced as a branch of its own, a trim of the
+branches by in-place swaps on the routed top, the ECO round reading the
+project's constraints as sign-off does, and a check of the round's
+result one corner and mode to a session that mends hold misses or stops
+the flow by name. Reset trees get strong drivers before global route,
+and flat timing now fails under +0.200 ns of setup at the slow corner.
+The first candidate attempt (runs q32 and t36 of 50254b4,
+runs/s10_candidate_attempt.rst) ended SIGNOFF PASS at the partition with
+its setup at +1.324 ns (+0.253 in q30), its flip-flop skew at 0.486 ns
+and its worst clock net at 0.194 ns; its top stopped in the trunk route
+on a guide above Metal5, fixed in 42b7028. Resumed by hand from its
+global route with that fix (so not a clean run of one commit), t36 ended
+SIGNOFF PASS with the top's `core_clk` register skew at 0.398 ns (0.513
+in t34), hold at the fast corner +0.050 ns, setup +0.289 ns, flat setup
++0.289 ns at the slow corner and flat hold +0.039 ns at the fast corner,
+power 275.955 mW (goal 292.64); its level figures fail on the `axi_clk`
+balance at the slow corner (+0.134 ns against 0.1 ns), whose chain the
+tree stage had sized on targets that release 1.3's delay cells made
+stale (new targets in this commit, not yet run). Every other level figure
+of t36 passes: clock net slew 0.229 ns, partition pins 20 ps apart, the
+latest at 2.077 ns, register insertion 4.038 ns; the rule report is zero
+at both levels, scan flush and four-state reset pass, and the spare check
+passes once it takes a delay cell on the scan enable's tree as a buffer,
+as this commit's check does (runs/s10_candidate_attempt.rst).
+runs/signoff.csv still holds q30's and t34's figures (commit 27e85e2,
+runs/s09_second_clean_run.rst), the latest clean run of one commit: SIGNOFF
+PASS at both levels, every project check passing but the level figures
+on the top's `core_clk` register skew (0.513 ns against 0.5 ns) and, by
+the bounds added since, the clock net slew (0.453 ns against 0.3 ns) and
+flat setup (+0.081 ns against +0.200 ns).
 
 Release 1.2 stays buildable at commit 7dca90b (runs q27 and t31,
 runs/s07_release_1_2.rst, README of that commit), release 1.1 at 8e60df8
@@ -58,14 +77,15 @@ q30 equals q29.
 | Spare cells, connections by kind, locked at their places | every spare | every spare (`make spare-check`) | q29, t33 |
 | Top core_clk flip-flop skew, slow, spares included | at most 0.5 ns | **0.513 ns, missed by 13 ps** (0.876; t33 0.952) | t34 |
 | Top hold, fast, sign-off / flat timing | at least +0.030 ns | +0.052 / +0.052 ns (+0.010 / +0.010; t33 +0.021 / +0.005) | t34 |
-| Partition flip-flop skew, slow | at most 0.5 ns | 0.448 ns (0.322) | q29 |
+| Partition flip-flop skew, slow | at most 0.5 ns | 0.486 ns (q30 0.448; 0.322) | q32 |
+| Clock net slew, every clock tree net, slow | at most 0.3 ns | partition 0.194 ns (q30 0.309); top **0.453 ns in t34, missed** (a2 0.211) | q32, t34 |
 | Partition clock pins at the top, spread, slow / fast | at most 150 ps each | 86 / 54 ps (74 / 46) | t34 |
 | Latest partition clock pin, slow | at most 2.736 ns | 1.794 ns (1.683) | t34 |
 | Top core_clk flip-flops, mean arrival, slow | at most 4.489 ns | 3.474 ns (3.447) | t34 |
 | axi_clk against core_clk, registers that cross | within 100 ps at each corner | +0.008 ns slow, +0.046 ns fast | t34 |
-| Partition sign-off setup / hold | 0 | +0.253 / +0.058 ns (+0.636 / +0.067) | q29 |
-| Partition clock slew | at most 150 ps | 122.8 ps | q29 |
-| Partition DRC (extra rules included), LVS, antenna, IR drop | clean, 2.0% | clean, clean, clean, 0.115% | q29 |
+| Partition sign-off setup / hold | 0 | +1.324 / +0.039 ns (q30 +0.253 / +0.058; +0.636 / +0.067) | q32 |
+| Partition clock slew (register pins, sign-off) | at most 150 ps | 114.0 ps (q30 122.8) | q32 |
+| Partition DRC (extra rules included), LVS, antenna, IR drop | clean, 2.0% | clean, clean, clean, 0.086% (q30 0.115%) | q32 |
 | Partition utilization, (cells + memories) / core | 52% +- 2 | 51.10% (50.39%) | q29 |
 | Partition aspect (height / width) | 1.4 | 1.395 (1002.24 x 1398.60 um die) | q29 |
 | Top sign-off setup / hold, slow | 0 | +0.399 / +0.245 ns | t34 |
@@ -73,7 +93,7 @@ q30 equals q29.
 | Top IR drop | 1.0% | 0.088% | t34 |
 | Top LVS / DRC without the extra rules | clean | clean / clean | t34 |
 | Top DRC with the kit's extra rules | clean | see the open list | t33 |
-| Flat timing, func, setup / hold | 0 | +0.081 / +0.234 ns slow; +2.622 / +0.052 ns fast | t34 |
+| Flat timing, func, setup / hold | setup at least +0.200 ns slow, hold at least +0.030 ns fast | **+0.081** / +0.234 ns slow; +2.622 / +0.052 ns fast | t34 |
 | Scan flush, final netlists | every chain whole | partition 2 chains, 2,851 flip-flops; top 11 chains, 14,913 flip-flops, spares included | q30, t34 |
 | Four-state reset simulation, control outputs | no X or Z | 9 ports known | t34 |
 | Rule report exceptions | 0 | 0 at both levels | q30, t34 |
@@ -170,34 +190,64 @@ Closed at this commit:
 - Partition timing views, each corner in a session of its own, extracted
   with the kit's rules file, the file that sign-off reads.
 
+- Clock net slew (specification, section 9.1): a buffer beside each
+  clock port at both levels, repeaters on the top's clock nets above the
+  leaves, and a 0.3 ns bound on every clock tree net at the slow corner in
+  the level figures (fails on t34 at 0.453 ns and q30 at 0.309 ns; q32
+  reads 0.194 ns, a2 0.211 ns).
+- The top's ECO round reads the project's constraints in mode func on
+  the routed parasitics, as sign-off does (the flow's own constraints
+  had the port budgets 92.5 ps off sign-off's); on t34 the round's method
+  then read every register path within 0.5 ps of sign-off (record c10).
+  Its result is extracted again and checked one corner and mode to a
+  session, with up to two mends and a stop that names what was missed
+  (flow/hoheria_tcc/eco_check.tcl, eco_round.sh).
+- Reset trees: every buffer of a long reset net gets an `sg13g2_buf_16`
+  before global route at both levels, and spare flip-flops take resets
+  with room under the fanout limit; the partition's setup is +1.324 ns in
+  q32 (+0.253 ns in q30).
+- Flat timing fails under +0.200 ns of setup at the slow corner in mode
+  func (seen failing on t34 at +0.081 ns).
+- Review rows R36 to R46 of the clock and ECO plan (doc/design_review.rst).
+
 Open:
 
-- Release 1.3 is not declared. Its candidate needs the skew bound below
-  met in a clean `make signoff RECORD=1` (or, after the third attempt
-  below, its miss listed as the one failing check), then a second clean
-  run of the committed candidate, `signoff run --release` at both levels
-  and `make handoff` in its clone, and the top's DRC with the extra rules
-  on the candidate's GDS.
+- Release 1.3 is not declared. Its candidate needs a clean `make signoff
+  RECORD=1` of one commit from 42b7028 on, then a second clean run of the
+  committed candidate, `signoff run --release` at both levels and `make
+  handoff` in its clone, and the top's DRC with the extra rules on the
+  candidate's GDS, started as the first run of a session since a part may
+  run 180 minutes.
 - The top's `core_clk` register skew at the slow corner: 0.513 ns in t34
-  against 0.5 ns, so the level figures fail (best clean figure; 0.952 ns
-  in t33, 0.876 ns at release 1.2). Cause (records c09, s08, s09): the
-  tree builder's own latency balancer put up to nine delay buffers far up
-  the gate branches; switched off, with the branches balanced by delay
-  cells on placement estimates (attempt 1, t33), the branches still grow
-  unevenly once routed, and the ungated tree alone spans about 0.4 ns.
-  Attempt 2, each gate tree's root buffer beside its gate (t34), brought
-  0.513 ns. Attempt 3, a trim of the branches on the routed top's
-  extracted parasitics in the ECO round, read 0.438 ns on t33 but routed
-  the new clock nets on Metal2 and Metal3 (experiment z1); with those
-  nets routed as trunks in a session of their own it read 0.405 ns with a
-  rule report of zero, but -0.0005 ns of fast hold, because 512 nets
-  routed again after the round's timing moved clock arrivals unseen
-  (experiment z5). Attempt 3 is not in the flow.
-- The top's hold at the fast corner is met (+0.052 ns, t34) with the
-  roots beside their gates and the ECO's mend of endpoints that hold
-  repair leaves (RSZ-0064); the mend had nothing to do in t34 and put one
-  cell in experiment xe1. Flat setup across the partitions' edge is
-  +0.081 ns at the slow corner in t34 (+0.548 ns in t31).
+  against 0.5 ns (0.952 ns in t33, 0.876 ns at release 1.2). The ungated
+  tree alone spread its registers over 0.408 ns once routed, while the
+  estimate after the tree read under 0.2 ns (record c10). Each ungated
+  leaf is now a branch of its own, every branch keeps a cell that the
+  routed trim can swap in place, and the ECO check measures the skew on
+  the routed top. Experiment a2 (leaf balance without a working trim)
+  read 0.486 ns at its check; t36, with 186 of 190 branches trimmable,
+  read 0.398 ns after 79 trim swaps, at its check and at sign-off (not a
+  clean run, see above).
+- The top's hold at the fast corner: +0.052 ns in t34, and +0.056 ns at
+  a2's check (target +0.030). The check now mends what the round leaves
+  under +0.035 ns on its own result.
+- Flat setup at the slow corner: +0.081 ns in t34 (+0.548 ns in t31),
+  under the new +0.200 ns bound, on reset recovery into the partitions
+  (record c10: a reset net left without its repeater by the partition's
+  repair, spare resets over the fanout limit, the top's reset trunk, and
+  the launch and capture branches). The reset trees' strong drivers and
+  the spares' reset choice are in the flow; t36 reads +0.289 ns. The root balance
+  of the top registers against the partitions keeps its 0.1 ns window
+  (cause D of record c10), not changed.
+- The `axi_clk` balance at the slow corner: +0.134 ns in t36 against 0.1
+  ns, left by the ECO check to the level figures after two mends found no
+  chain cell left to swap. The tree stage's chain targets (0.181 and
+  0.550 ns over the estimate) predate release 1.3's branch delay cells;
+  t36's own (0.139 and 0.335 ns) are in this commit and not yet run.
+- The top's DRC with the kit's extra rules on t34's GDS, run with a
+  patience of 1.8 (324 minutes a part): the five parts that ended on t33's
+  GDS ended again, clean; the front-end and latch-up parts had not ended
+  after 324 minutes, and the run timed out (22:30 to 03:59).
 - The top's DRC with the kit's extra rules (`make drc-extra`) on t33's
   GDS: five of the seven deck parts ended clean; the extra front-end part
   (NW, Act, Gat, fill rules) and the latch-up part (LU.c, LU.c1) had not
@@ -207,8 +257,9 @@ Open:
   must start at least three hours ahead. Not run on t34's GDS. The
   stricter copy of the kit's antenna deck found no gate over the ratio on
   t33's merged GDS (run by hand, runs/s08_spares_clean_run.rst).
-- The partition's setup slack fell from +0.636 to +0.253 ns and its
-  clock skew rose from 0.322 to 0.448 ns with the spares (q29); both pass.
+- The partition's flip-flop skew is 0.486 ns in q32 (0.448 ns in q30),
+  close to its 0.5 ns bound; the spares on the ungated tree added a
+  buffer level there (record c10).
 - Registers clocked in every cycle of data taking that hold their value
   (7.6 mW for the block, record p02) are not gated.
 - The top's registers are balanced to the partitions' at the slow corner
