@@ -481,7 +481,8 @@ each reading. Bench runs are named by their ``+test`` argument.
      - minor
      - The extra-rule DRC configuration shared the top's name and folder.
      - Named ``hoheria_tcc_drc``, run only by ``make drc-extra`` with a
-       folder of its own.
+       folder of its own; its configuration is written into build/ with
+       the patience given to make.
      - ``make drc-extra``.
      - writes build/signoff/hoheria_tcc_drc; closed
    * - R35

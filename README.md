@@ -133,7 +133,8 @@ Closed at this commit:
   `spare-check-negative-top`). Sign-off's equiv, rtl, structure and
   gatesim pass with them (runs x1, q29, t33; records c09 and s08).
 - The top's DRC with the kit's extra rules has a configuration and make
-  target of its own (`make drc-extra`, signoff/hoheria_tcc_drc.toml).
+  target of its own (`make drc-extra DRC_PATIENCE=N`, which writes its
+  configuration into build/signoff-config from the top's shared settings).
 - Pictures of both levels at 1,600 pixels or more: routed layout, units,
   clock tree, spares and a detail (`make pictures`, runs/pictures/q29_*
   and t33_*).
