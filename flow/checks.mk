@@ -263,6 +263,38 @@ spare-check-negative-top:
 	@echo "spare check negative: the top's two broken databases were refused"
 
 # ============================================================================
+# Fanout room of reset and scan enable trees
+# ============================================================================
+
+# Free fanout that a metal-only fix finds on the reset and scan enable
+# trees of the routed levels. The negative run moves one RESET_B onto a
+# full net of the partition's reset tree and must be refused.
+FANOUT_DIR  := $(PROJECT_DIR)/build/checks/fanout
+FANOUT_ROOM  = openroad -no_init -exit -threads 1 $(PROJECT_DIR)/scripts/fanout_room.tcl
+
+.PHONY: fanout-room fanout-room-negative
+fanout-room:
+	@mkdir -p $(FANOUT_DIR)
+	@status=0; \
+	for level in tcc_quadrant hoheria_tcc; do \
+	  LEVEL=$$level DATABASE=$(PROJECT_DIR)/build/$$level/results/ihp-sg13g2/$$level/base/6_final.odb \
+	    REPORT=$(FANOUT_DIR)/$$level.txt $(FANOUT_ROOM) > $(FANOUT_DIR)/$$level.log 2>&1 || status=1; \
+	  grep -E '^fanout_room:|^Error' $(FANOUT_DIR)/$$level.log || { echo "fanout room: $$level did not run"; status=1; }; \
+	  test -s $(FANOUT_DIR)/$$level.txt && cat $(FANOUT_DIR)/$$level.txt; \
+	done; \
+	exit $$status
+
+fanout-room-negative:
+	@mkdir -p $(FANOUT_DIR)/negative
+	test -s $(QUADRANT_RESULTS)/6_final.odb || { echo "fanout-room-negative: $(QUADRANT_RESULTS)/6_final.odb is missing"; exit 1; }
+	DATABASE=$(QUADRANT_RESULTS)/6_final.odb OUT=$(FANOUT_DIR)/negative/full.odb \
+	  openroad -no_init -exit -threads 1 $(PROJECT_DIR)/scripts/fanout_room_negative.tcl > $(FANOUT_DIR)/negative/make.log 2>&1
+	! LEVEL=tcc_quadrant DATABASE=$(FANOUT_DIR)/negative/full.odb REPORT=$(FANOUT_DIR)/negative/full.txt \
+	  $(FANOUT_ROOM) > $(FANOUT_DIR)/negative/full.log 2>&1
+	grep -q '^fanout_room: FAIL' $(FANOUT_DIR)/negative/full.log
+	@echo "fanout room negative: the overloaded reset net was refused"
+
+# ============================================================================
 # Pictures
 # ============================================================================
 
