@@ -273,7 +273,8 @@ proc png_size {path} {
 }
 
 # Save a box of the layout with a title above it and a legend below it.
-# A legend entry is {colour text}, or {note text} for a line of text.
+# A legend entry is {colour text}, or {note text} for a sentence, which
+# gets a row of its own under the entries.
 # A box shown whole fills the long side of the picture. A window of the
 # layout comes with its own scale (microns a pixel) and ends at the north
 # edge, so its legend goes above it, under the title.
@@ -285,7 +286,9 @@ proc picture {name box title legend drawn {scale ""}} {
   set width   [expr {$x2 - $x1}]
   set height  [expr {$y2 - $y1}]
   set window  [expr {$scale ne ""}]
-  set longest [tcl::mathfunc::max {*}[lmap item $legend {string length [lindex $item 1]}]]
+  set entries [lsearch -all -inline -not -index 0 $legend note]
+  set notes   [lsearch -all -inline -index 0 $legend note]
+  set longest [tcl::mathfunc::max 0 {*}[lmap item $entries {string length [lindex $item 1]}]]
   set column  [expr {$::margin + $::char_width * ($longest + 4)}]
   set rows    1
   foreach pass {1 2} {
@@ -295,7 +298,7 @@ proc picture {name box title legend drawn {scale ""}} {
       set scale [expr {$height / ($::long_side - 2.0 * $::margin - $::title_row - $rows * $::legend_row)}]
     }
     set columns [expr {max(1, int($width / $scale / $column))}]
-    set rows    [expr {([llength $legend] + $columns - 1) / $columns}]
+    set rows    [expr {([llength $entries] + $columns - 1) / $columns + [llength $notes]}]
   }
 
   set below [expr {$window ? 0 : $rows}]
@@ -309,16 +312,18 @@ proc picture {name box title legend drawn {scale ""}} {
   set top [expr {$window ? $y2 + ($::margin / 2.0 + $rows * $::legend_row) * $scale
                          : $y1 - $::margin / 2.0 * $scale}]
   set entry 0
-  foreach item $legend {
+  foreach item $entries {
     lassign $item colour text
     set x [expr {$x1 + ($entry % $columns) * $column * $scale}]
     set y [expr {$top - ($entry / $columns + 0.5) * $::legend_row * $scale}]
-    if {$colour eq "note"} {
-      add_label -position [list $x $y] -anchor "left center" -color white -size $::legend_size $text
-    } else {
-      add_label -position [list $x $y] -anchor "left center" -color $colour -size $::legend_size "\u25a0 $text"
-    }
+    add_label -position [list $x $y] -anchor "left center" -color $colour -size $::legend_size "\u25a0 $text"
     incr entry
+  }
+  set row [expr {([llength $entries] + $columns - 1) / $columns}]
+  foreach item $notes {
+    set y [expr {$top - ($row + 0.5) * $::legend_row * $scale}]
+    add_label -position [list $x1 $y] -anchor "left center" -color white -size $::legend_size [lindex $item 1]
+    incr row
   }
 
   set path [file join $::out ${::level}_$name.png]
@@ -391,6 +396,35 @@ proc show_layout {dimmed} {
   gui::set_display_controls "Misc/Labels" visible true
 }
 
+# Blocks and the layers of their VDD and VSS pins. Instance pins are shown
+# or hidden all together, so a block's supply pins stay in the pictures
+# and the legend names them. At the top they are the partitions' own
+# TopMetal1 stripes.
+set block_instances {}
+set supply_layers   {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  lappend block_instances $inst
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne "NULL"} {
+          lappend supply_layers [[$shape getTechLayer] getName]
+        }
+      }
+    }
+  }
+}
+set supply_layers [lmap layer [routing_layers] {expr {$layer in $supply_layers ? $layer : [continue]}}]
+
+# The viewer draws a diagonal across the corner of every instance outline
+# that is at least 5 pixels tall, at the master's origin, and no display
+# control hides it. The legend therefore explains the line.
+set orientation_note [list note "The diagonal across a corner of an outline marks the orientation of its instance."]
+set block_notes      [expr {[llength $block_instances] ? [list $orientation_note] : {}}]
+
 # The detail window is 200 um wide at 0.125 um a pixel, where single cells
 # and wires can be told apart. It ends at the north edge, so that its
 # title and legend sit outside the die. With partition blocks it is the
@@ -426,11 +460,17 @@ proc draw {} {
     lappend legend [list [dict get $::layer_colours $layer] \
       [expr {$layer eq "Metal1" ? "Metal1 and cell pins" : $layer}]]
   }
-  lappend legend [list note "Power grid not shown."]
+  if {[llength $::supply_layers]} {
+    lappend legend [list note "Power grid not shown, except the VDD and VSS pins of blocks\
+      ([join $::supply_layers {, }])."]
+  } else {
+    lappend legend [list note "Power grid not shown."]
+  }
   show_layout 0
-  picture route $die "routed layout, [count_text $wires nets]" $legend $wires
+  picture route $die "routed layout, [count_text $wires nets]" [concat $legend $::block_notes] $wires
   set window [zoom_window]
-  picture zoom $window [format "routed layout, window %.0f %.0f %.0f %.0f um" {*}$window] $legend $wires 0.125
+  picture zoom $window [format "routed layout, window %.0f %.0f %.0f %.0f um" {*}$window] \
+    [concat $legend [list $::orientation_note]] $wires 0.125
 
   # Placement by unit
   gui::set_display_controls "Layers/*" visible false
@@ -446,7 +486,7 @@ proc draw {} {
     set y [expr {min(max($y, $::die_y1 + $::margin * $scale), $::die_y2 - $::margin * $scale)}]
     add_label -position [list $x $y] -color white -size $::legend_size $text
   }
-  picture units $die "placement by unit" $::unit_legend [llength $::unit_marks]
+  picture units $die "placement by unit" [concat $::unit_legend $::block_notes] [llength $::unit_marks]
   gui::clear_highlights -1
 
   # Clock tree
@@ -468,7 +508,7 @@ proc draw {} {
     [list cyan    "buffers and inverters, [count_text [llength [dict get $::clock_kinds buffers]] cells]"] \
     [list magenta "clock gates, [count_text [llength [dict get $::clock_kinds gates]] cells]"] \
     [list orange  "delay cells, [count_text [llength [dict get $::clock_kinds delays]] cells]"]]
-  picture clock $die "clock tree from [join $::clock_ports {, }]" $legend \
+  picture clock $die "clock tree from [join $::clock_ports {, }]" [concat $legend $::block_notes] \
     [expr {[llength $::clock_nets] * [dict size $::clock_cells]}]
   gui::clear_highlights -1
 
@@ -492,7 +532,7 @@ proc draw {} {
   } else {
     lappend legend [list note "No instance is named spare_* in this database."]
   }
-  picture spares $die "spare cells" $legend $::placed
+  picture spares $die "spare cells" [concat $legend $::block_notes] $::placed
   gui::clear_highlights -1
 }
 
