@@ -117,4 +117,6 @@ a6    hoheria_tcc      clock tree      pre-a277694 +0.182  0       n/a    n/a   
 q31   tcc_quadrant     views, stopped  a277694     +1.298  0       n/a    n/a      n/a     n/a         s10_candidate_attempt.rst
 q32   tcc_quadrant     sign-off PASS   50254b4     +1.324  0       +0.039 0        0       388,058     s10_candidate_attempt.rst
 t36   hoheria_tcc      sign-off PASS   50254b4+fix +0.289  0       +0.050 0        0       440,371     s10_candidate_attempt.rst
+q33   tcc_quadrant     sign-off PASS   0a5c3a0     +1.324  0       +0.039 0        0       388,058     s11_release_1_3_candidate.rst
+t37   hoheria_tcc      sign-off PASS   0a5c3a0     +0.688  0       +0.059 0        0       440,248     s11_release_1_3_candidate.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

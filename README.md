@@ -10,43 +10,30 @@ frame, 32 core cycles after the crossing arrives. The core runs at
 over AXI4-Lite. The block has two levels: the partition `tcc_quadrant`,
 hardened once and placed four times, and the top `hoheria_tcc`.
 
-![Routed top, run t36](runs/pictures/t36_hoheria_tcc_route.png)
+![Routed top, run t37](runs/pictures/t37_hoheria_tcc_route.png)
 
 **Status: release 1.2 (commit 7dca90b) is the current release, signed off
-at both levels with every project check passing. Release 1.3 is open at
-this commit: no candidate run of one commit has ended yet.** The clock
-and ECO plan of release 1.3 (specification, section 9.1) is built: a
-buffer beside each clock port, repeaters on the top's long clock nets,
-each ungated leaf balanced as a branch of its own, a trim of the
-branches by in-place swaps on the routed top, the ECO round reading the
-project's constraints as sign-off does, and a check of the round's
-result one corner and mode to a session that mends hold misses or stops
-the flow by name. Reset trees get strong drivers before global route,
-and flat timing now fails under +0.200 ns of setup at the slow corner.
-The first candidate attempt (runs q32 and t36 of 50254b4,
-runs/s10_candidate_attempt.rst) ended SIGNOFF PASS at the partition with
-its setup at +1.324 ns (+0.253 in q30), its flip-flop skew at 0.486 ns
-and its worst clock net at 0.194 ns; its top stopped in the trunk route
-on a guide above Metal5, fixed in 42b7028. Resumed by hand from its
-global route with that fix (so not a clean run of one commit), t36 ended
-SIGNOFF PASS with the top's `core_clk` register skew at 0.398 ns (0.513
-in t34), hold at the fast corner +0.050 ns, setup +0.289 ns, flat setup
-+0.289 ns at the slow corner and flat hold +0.039 ns at the fast corner,
-power 275.955 mW (goal 292.64); its level figures fail on the `axi_clk`
-balance at the slow corner (+0.134 ns against 0.1 ns), whose chain the
-tree stage had sized on targets that release 1.3's delay cells made
-stale (new targets in this commit, not yet run). Every other level figure
-of t36 passes: clock net slew 0.229 ns, partition pins 20 ps apart, the
-latest at 2.077 ns, register insertion 4.038 ns; the rule report is zero
-at both levels, scan flush and four-state reset pass, and the spare check
-passes once it takes a delay cell on the scan enable's tree as a buffer,
-as this commit's check does (runs/s10_candidate_attempt.rst).
-runs/signoff.csv still holds q30's and t34's figures (commit 27e85e2,
-runs/s09_second_clean_run.rst), the latest clean run of one commit: SIGNOFF
-PASS at both levels, every project check passing but the level figures
-on the top's `core_clk` register skew (0.513 ns against 0.5 ns) and, by
-the bounds added since, the clock net slew (0.453 ns against 0.3 ns) and
-flat setup (+0.081 ns against +0.200 ns).
+at both levels with every project check passing. Release 1.3 has its
+candidate: runs q33 and t37, a clean `make signoff RECORD=1` of commit
+0a5c3a0 (runs/s11_release_1_3_candidate.rst), ended SIGNOFF PASS at both
+levels with every project check passing, the level figures included.**
+The candidate commit is the one that first carries this paragraph and
+record s11; its flow files are 0a5c3a0's. Release 1.3 is declared once a
+second clean run of the candidate commit, `signoff run --release` at
+both levels and `make handoff` repeat it, and the top's DRC with the
+kit's extra rules (started on t37's GDS, patience 1.55) has ended clean
+or timed out twice. The clock and ECO plan of release 1.3 (specification,
+section 9.1) is built: a buffer beside each clock port, repeaters on the
+top's long clock nets, each ungated leaf balanced as a branch of its own,
+a trim of the branches by in-place swaps on the routed top, the ECO round
+reading the project's constraints as sign-off does, and a check of the
+round's result one corner and mode to a session. Reset trees get strong
+drivers before global route. In t37 the top's `core_clk` register skew
+is 0.403 ns (0.876 at release 1.2), the `axi_clk` balance +0.005 ns slow
+and -0.037 ns fast, the worst clock net 0.257 ns, hold at the fast corner
++0.059 ns at sign-off and +0.039 ns in flat timing, flat setup +0.688 ns
+at the slow corner, and the whole block draws 276.018 mW (goal 292.64).
+runs/signoff.csv holds q33's and t37's figures.
 
 Release 1.2 stays buildable at commit 7dca90b (runs q27 and t31,
 runs/s07_release_1_2.rst, README of that commit), release 1.1 at 8e60df8
@@ -59,48 +46,48 @@ The targets are the specification's (doc/specification.rst, section 11).
 Sign-off timing is in mode func, per corner, with the partition timed by
 its Liberty views at the top; flat timing reads both levels' netlists,
 the partition's parasitics and sign-off's own parasitics of the top at
-each corner (`make flat-timing`). Figures are from runs q30 and t34
-(commit 27e85e2) unless a row names another run; release 1.2's figures
-(q27, t31) are given in parentheses where they differ. The partition's
-q30 equals q29.
+each corner (`make flat-timing`). Figures are from runs q33 and t37
+(commit 0a5c3a0, the release 1.3 candidate, runs/s11_release_1_3_candidate.rst)
+unless a row names another run; release 1.2's figures (q27, t31) are
+given in parentheses where they differ. q33 equals q32 in every figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Channels per core cycle | at least 16 | 16 | b01, q29 |
-| Cycles between frames | at most 3 | 3 | b01, q29 |
-| Latency, every frame | fixed, at most 36 | 32 on every frame of ten runs | b01, q29 |
-| Mutants caught, main / control draw | 85% / 70% | partition 96.7% / 90%, top 93.3% / 90% | q29, t33, b03 |
-| Line / branch coverage, RTL | at least 90% / 90% | 100% / 100% at both levels | q29, t33 |
-| Power, whole block, workload's traffic window, typical | at most 292.64 mW | 274.231 mW: four partitions 226.436, top logic 47.795 (269.397) | t34 |
-| Spare cells, share of cell area | 1% to 3% | partition 2.21% (558 cells, 31 groups), top 2.38% (723 cells, 42 groups) | q29, t33 |
-| Spare cells, largest distance from a placed cell to a complete group | at most 200 um | 188.49 um / 185.85 um | q29, t33 |
-| Spare cells, connections by kind, locked at their places | every spare | every spare (`make spare-check`) | q29, t33 |
-| Top core_clk flip-flop skew, slow, spares included | at most 0.5 ns | **0.513 ns, missed by 13 ps** (0.876; t33 0.952) | t34 |
-| Top hold, fast, sign-off / flat timing | at least +0.030 ns | +0.052 / +0.052 ns (+0.010 / +0.010; t33 +0.021 / +0.005) | t34 |
-| Partition flip-flop skew, slow | at most 0.5 ns | 0.486 ns (q30 0.448; 0.322) | q32 |
-| Clock net slew, every clock tree net, slow | at most 0.3 ns | partition 0.194 ns (q30 0.309); top **0.453 ns in t34, missed** (a2 0.211) | q32, t34 |
-| Partition clock pins at the top, spread, slow / fast | at most 150 ps each | 86 / 54 ps (74 / 46) | t34 |
-| Latest partition clock pin, slow | at most 2.736 ns | 1.794 ns (1.683) | t34 |
-| Top core_clk flip-flops, mean arrival, slow | at most 4.489 ns | 3.474 ns (3.447) | t34 |
-| axi_clk against core_clk, registers that cross | within 100 ps at each corner | +0.008 ns slow, +0.046 ns fast | t34 |
-| Partition sign-off setup / hold | 0 | +1.324 / +0.039 ns (q30 +0.253 / +0.058; +0.636 / +0.067) | q32 |
-| Partition clock slew (register pins, sign-off) | at most 150 ps | 114.0 ps (q30 122.8) | q32 |
-| Partition DRC (extra rules included), LVS, antenna, IR drop | clean, 2.0% | clean, clean, clean, 0.086% (q30 0.115%) | q32 |
-| Partition utilization, (cells + memories) / core | 52% +- 2 | 51.10% (50.39%) | q29 |
+| Channels per core cycle | at least 16 | 16 | b01, q33 |
+| Cycles between frames | at most 3 | 3 | b01, q33 |
+| Latency, every frame | fixed, at most 36 | 32 on every frame of ten runs | b01, q33 |
+| Mutants caught, main / control draw | 85% / 70% | partition 96.7% / 90%, top 93.3% / 90% | q33, t37, b03 |
+| Line / branch coverage, RTL | at least 90% / 90% | 100% / 100% at both levels | q33, t37 |
+| Power, whole block, workload's traffic window, typical | at most 292.64 mW | 276.018 mW: four partitions 226.178, top logic 49.840 (269.397) | t37 |
+| Spare cells, share of cell area | 1% to 3% | partition 2.20% (558 cells, 31 groups), top 2.32% (723 cells, 42 groups) | q33, t37 |
+| Spare cells, largest distance from a placed cell to a complete group | at most 200 um | 188.25 um / 185.85 um | q33, t37 |
+| Spare cells, connections by kind, locked at their places | every spare | every spare (`make spare-check`) | q33, t37 |
+| Top core_clk flip-flop skew, slow, spares included | at most 0.5 ns | 0.403 ns (0.876; t34 0.513) | t37 |
+| Top hold, fast, sign-off / flat timing | at least +0.030 ns | +0.059 / +0.039 ns (+0.010 / +0.010) | t37 |
+| Partition flip-flop skew, slow | at most 0.5 ns | 0.486 ns (0.322) | q33 |
+| Clock net slew, every clock tree net, slow | at most 0.3 ns | partition 0.194 ns, top 0.257 ns (t34 0.309 / 0.453) | q33, t37 |
+| Partition clock pins at the top, spread, slow / fast | at most 150 ps each | 31 / 12 ps (74 / 46) | t37 |
+| Latest partition clock pin, slow | at most 2.736 ns | 2.162 ns (1.683) | t37 |
+| Top core_clk flip-flops, mean arrival, slow | at most 4.489 ns | 4.057 ns (3.447) | t37 |
+| axi_clk against core_clk, registers that cross | within 100 ps at each corner | +0.005 ns slow, -0.037 ns fast (+0.047, +0.040) | t37 |
+| Partition sign-off setup / hold | 0 | +1.324 / +0.039 ns (+0.636 / +0.067) | q33 |
+| Partition clock slew (register pins, sign-off) | at most 150 ps | 114.0 ps | q33 |
+| Partition DRC (extra rules included), LVS, antenna, IR drop | clean, 2.0% | clean, clean, clean, 0.086% | q33 |
+| Partition utilization, (cells + memories) / core | 52% +- 2 | 51.20% (50.39%) | q33 |
 | Partition aspect (height / width) | 1.4 | 1.395 (1002.24 x 1398.60 um die) | q29 |
-| Top sign-off setup / hold, slow | 0 | +0.399 / +0.245 ns | t34 |
-| Top clock slew | at most 150 ps | 116.1 ps | t34 |
-| Top IR drop | 1.0% | 0.088% | t34 |
-| Top LVS / DRC without the extra rules | clean | clean / clean | t34 |
-| Top DRC with the kit's extra rules | clean | see the open list | t33 |
-| Flat timing, func, setup / hold | setup at least +0.200 ns slow, hold at least +0.030 ns fast | **+0.081** / +0.234 ns slow; +2.622 / +0.052 ns fast | t34 |
-| Scan flush, final netlists | every chain whole | partition 2 chains, 2,851 flip-flops; top 11 chains, 14,913 flip-flops, spares included | q30, t34 |
-| Four-state reset simulation, control outputs | no X or Z | 9 ports known | t34 |
-| Rule report exceptions | 0 | 0 at both levels | q30, t34 |
-| Logic cells, synthesis (sign-off's size check) | planned 19,000 / 13,000; at most 1.5 times | partition 19,133, top 16,256; 92,788 at all levels | q29, t33 |
-| Placed cells, final database, fill left out | none | partition 23,892, top 24,234; 119,802 at all levels (23,248, 23,404) | q30, t34 |
+| Top sign-off setup / hold, slow | 0 | +0.688 / +0.224 ns (+0.579 / +0.232) | t37 |
+| Top clock slew (register pins, sign-off) | at most 150 ps | 111.9 ps | t37 |
+| Top IR drop | 1.0% | 0.092% | t37 |
+| Top LVS / DRC without the extra rules | clean | clean / clean | t37 |
+| Top DRC with the kit's extra rules | clean | running on t37's GDS, see the open list | t37 |
+| Flat timing, func, setup / hold | setup at least +0.200 ns slow, hold at least +0.030 ns fast | +0.688 / +0.208 ns slow; +2.630 / +0.039 ns fast (+0.548; +0.010) | t37 |
+| Scan flush, final netlists | every chain whole | partition 2 chains, 2,851 flip-flops; top 11 chains, 14,913 flip-flops, spares included | q33, t37 |
+| Four-state reset simulation, control outputs | no X or Z | 9 ports known | t37 |
+| Rule report exceptions | 0 | 0 at both levels | q33, t37 |
+| Logic cells, synthesis (sign-off's size check) | planned 19,000 / 13,000; at most 1.5 times | partition 19,133, top 16,256; 92,788 at all levels | q33, t37 |
+| Placed cells, final database, fill left out | none | partition 23,820, top 25,069 (23,248, 23,404) | q33, t37 |
 | Outline, die_area_um2 | at most 1,401,733 / 6,878,964 | 1,401,732.864 / 6,878,695.22 | q29, t33 |
-| Sign-off | SIGNOFF PASS at both levels, every project check passing | SIGNOFF PASS at both levels; the level figures fail on the top's skew | q30, t34 |
+| Sign-off | SIGNOFF PASS at both levels, every project check passing | SIGNOFF PASS at both levels, every project check passing | q33, t37 |
 
 ## Closed and open
 
@@ -210,62 +197,49 @@ Closed at this commit:
 - Flat timing fails under +0.200 ns of setup at the slow corner in mode
   func (seen failing on t34 at +0.081 ns).
 - Review rows R36 to R46 of the clock and ECO plan (doc/design_review.rst).
+- The `axi_clk` chain targets of the tree stage are t36's (0.139 ns fast,
+  0.335 ns slow over its estimate): t37's chain keeps cells to swap both
+  ways, and its balance reads +0.005 ns slow and -0.037 ns fast.
+- `make drc-extra DRC_PATIENCE=N` writes the DRC's configuration with that
+  patience, so that a run can be set to end before the session does.
+- `make fanout-room` reports the free fanout on the reset and scan enable
+  trees of both routed levels, and its negative run is refused on a reset
+  net pushed over the limit.
+- The round's check and sign-off read every endpoint of t37 within
+  0.06 ps (record s11).
 
 Open:
 
-- Release 1.3 is not declared. Its candidate needs a clean `make signoff
-  RECORD=1` of one commit from 42b7028 on, then a second clean run of the
-  committed candidate, `signoff run --release` at both levels and `make
-  handoff` in its clone, and the top's DRC with the extra rules on the
-  candidate's GDS, started as the first run of a session since a part may
-  run 180 minutes.
-- The top's `core_clk` register skew at the slow corner: 0.513 ns in t34
-  against 0.5 ns (0.952 ns in t33, 0.876 ns at release 1.2). The ungated
-  tree alone spread its registers over 0.408 ns once routed, while the
-  estimate after the tree read under 0.2 ns (record c10). Each ungated
-  leaf is now a branch of its own, every branch keeps a cell that the
-  routed trim can swap in place, and the ECO check measures the skew on
-  the routed top. Experiment a2 (leaf balance without a working trim)
-  read 0.486 ns at its check; t36, with 186 of 190 branches trimmable,
-  read 0.398 ns after 79 trim swaps, at its check and at sign-off (not a
-  clean run, see above).
-- The top's hold at the fast corner: +0.052 ns in t34, and +0.056 ns at
-  a2's check (target +0.030). The check now mends what the round leaves
-  under +0.035 ns on its own result.
-- Flat setup at the slow corner: +0.081 ns in t34 (+0.548 ns in t31),
-  under the new +0.200 ns bound, on reset recovery into the partitions
-  (record c10: a reset net left without its repeater by the partition's
-  repair, spare resets over the fanout limit, the top's reset trunk, and
-  the launch and capture branches). The reset trees' strong drivers and
-  the spares' reset choice are in the flow; t36 reads +0.289 ns. The root balance
-  of the top registers against the partitions keeps its 0.1 ns window
-  (cause D of record c10), not changed.
-- The `axi_clk` balance at the slow corner: +0.134 ns in t36 against 0.1
-  ns, left by the ECO check to the level figures after two mends found no
-  chain cell left to swap. The tree stage's chain targets (0.181 and
-  0.550 ns over the estimate) predate release 1.3's branch delay cells;
-  t36's own (0.139 and 0.335 ns) are in this commit and not yet run.
-- The top's DRC with the kit's extra rules on t34's GDS, run with a
-  patience of 1.8 (324 minutes a part): the five parts that ended on t33's
-  GDS ended again, clean; the front-end and latch-up parts had not ended
-  after 324 minutes, and the run timed out (22:30 to 03:59).
-- The top's DRC with the kit's extra rules (`make drc-extra`) on t33's
-  GDS: five of the seven deck parts ended clean; the extra front-end part
-  (NW, Act, Gat, fill rules) and the latch-up part (LU.c, LU.c1) had not
-  ended after 177 minutes and were stopped by hand at the landing point,
-  with no marker written (on t31's GDS: not ended after 134 minutes). A
-  part may run 180 minutes on this die whatever the patience, so the run
-  must start at least three hours ahead. Not run on t34's GDS. The
-  stricter copy of the kit's antenna deck found no gate over the ratio on
-  t33's merged GDS (run by hand, runs/s08_spares_clean_run.rst).
-- The partition's flip-flop skew is 0.486 ns in q32 (0.448 ns in q30),
-  close to its 0.5 ns bound; the spares on the ungated tree added a
-  buffer level there (record c10).
+- Release 1.3 is not declared. Its candidate (q33 and t37, record s11)
+  passed; the second clean run of the candidate commit, `signoff run
+  --release` at both levels and `make handoff` in that clone follow, and
+  the top's DRC with the kit's extra rules runs on t37's GDS (started at
+  06:54 with a patience of 1.55, so a part may run 279 minutes).
+- The top's DRC with the kit's extra rules has never ended on a top GDS:
+  on t33's GDS its front-end part (NW, Act, Gat, fill rules) and latch-up
+  part (LU.c, LU.c1) had not ended after 177 minutes, on t34's after 324
+  minutes (patience 1.8), while the other five parts ended clean in each
+  run. The partition's own sign-off runs the extra rules clean.
+- The stricter copy of the kit's antenna deck flags one gate inside the
+  partition (an input of `g_lane[1].u_lane/_7782_`) at a cumulative
+  ratio of 200.02 against 200 on t37's merged GDS, within the 220 that
+  may stand; sign-off's antenna check and the kit's deck pass (record
+  s11).
+- The root balance of the top registers against the partitions keeps its
+  0.1 ns window (cause D of record c10): the tree stage read +0.021 ns,
+  and the routed t37 reads the top registers 0.099 ns after the
+  partitions' flip-flops at the slow corner.
+- The partition's fast hold is +0.039 ns (+0.058 ns in q30), 9 ps above
+  the top's flat target of +0.030 ns: a scan hop into lane 3's coefficient register
+  whose clocks moved with the port buffer and the rebuilt lower tree
+  (record s11). The partition's flip-flop skew is 0.486 ns, close to its
+  0.5 ns bound; the spares on the ungated tree added a buffer level
+  there (record c10).
 - Registers clocked in every cycle of data taking that hold their value
   (7.6 mW for the block, record p02) are not gated.
 - The top's registers are balanced to the partitions' at the slow corner
   only (review row R19); flat timing at the fast corner is met at
-  +0.052 ns in t34.
+  +0.039 ns in t37.
 - The flow's own merged top GDS, which sign-off reads, still holds the 52
   cells shared with the partition twice; the hand-off GDS holds each once
   and its check fails on a cell defined twice.
