@@ -23,6 +23,7 @@ include flow/top.mk
 include tb/checks.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # -----------------------------------------------------------------------------
 # Functional tests

@@ -28,7 +28,12 @@ a reviewer who had not written it, reading the specification and the
 flow scripts and querying trial databases, which added R24 to R35. The clock port buffers, the long clock net
 repeaters, the leaf balance and the ECO round's trim, constraints and
 check of release 1.3 (specification, section 9.1) were read in the same
-way by a reviewer who had not written them, which added R36 to R46. Each
+way by a reviewer who had not written them, which added R36 to R46. The
+metal-only change of release 1.4 (specification, section 9.6) was read
+once drafted by a reviewer who had not written it, reading the
+specification, the RTL, the interface document and the working reports
+behind the section, with the register file's read and write cones proved
+by a SAT miter, which added R47 to R55. Each
 finding has a test or run that covers it. The status column says whether that
 test or run exists and passes, and names the run record behind it.
 
@@ -583,4 +588,84 @@ each reading. Bench runs are named by their ``+test`` argument.
        port buffer; the stamp lists branches.tcl.
      - flow/top.mk.
      - closed
-
+   * - R47
+     - serious
+     - Section 9.6 names repair and tree nets of run t36 (``net2877``,
+       ``net2941``, ``net1212``, ``clknet_leaf_14_core_clk_registers``),
+       which another run of the flow may give to other signals.
+     - The change script finds each tap by function from a register or
+       spare name and stops if a cone differs from the expected one.
+     - The change script on release 1.3's rebuilt top, then sign-off's
+       equiv and rtl checks of the changed netlist.
+     - open
+   * - R48
+     - serious
+     - The new ``axi_clk`` to ``core_clk`` hold paths (+0.102 ns with no
+       wire on t36) rest on clock arrivals that the ``axi_clk`` balance
+       and the branch trim move, and no delay cell can be added.
+     - The estimate is repeated on release 1.3's database; a miss takes a
+       second gate pair from group n00 or n01.
+     - Hold at the fast corner in func and shift on the routed change.
+     - open
+   * - R49
+     - serious
+     - The estimate assumes that only new branches change, while the
+       router may move neighbours and leaf clock nets, and the ECO
+       round's mend adds delay cells, which a metal-only change cannot.
+     - Held nets are made special in the routing session and only the
+       changed nets are routed; the mend is off for the change.
+     - The change's route log (nets routed again), ``[frozen]``, and the
+       check of every corner and mode.
+     - open
+   * - R50
+     - serious
+     - After the change the farthest placed cell lies about 326 um from a
+       complete spare group, over the 200 um target, and the section
+       recast the check instead of listing the miss.
+     - The spare check takes the taken spares from eco/ and keeps the
+       200 um bound; the miss gets a pending row with its figure.
+     - The spare check on the changed top.
+     - open
+   * - R51
+     - serious
+     - The three long nets of the change need their antenna ratio held
+       without a diode, and nothing in the route holds it.
+     - The long nets get a layer range (Metal5 over their length), the
+       diode repair is off, and violations are fixed by layer changes.
+     - Sign-off's antenna check and the stricter antenna deck on the
+       changed GDS, with no cell added.
+     - open
+   * - R52
+     - minor
+     - Release 1.3 software that writes 1 to the reserved CTRL bit 1 turns
+       skipping on at release 1.4.
+     - The interface document says so for the reserved bits; the
+       testbench's register test expects the written value.
+     - ``+test=axi`` of the patched testbench.
+     - open
+   * - R53
+     - minor
+     - The net table calls ``net2877`` ``state[0]``, which is the inverted
+       one-hot IDLE bit of the register file, and the read terms reach
+       ``access_rdata`` only through its load enable.
+     - The section names signals by their RTL meaning.
+     - Sign-off's equiv of the changed netlist.
+     - open
+   * - R54
+     - minor
+     - Only the no-wire column of the hold estimate is a bound: the two
+       wire columns count wire that may route shorter, and the NOR pair
+       with tied inputs is slower than a real gate pair may be.
+     - The section keeps the no-wire figure as the bound.
+     - Hold read after the change's route.
+     - open
+   * - R55
+     - minor
+     - The hazard table states behaviour (CTRL write at a frame load, core
+       reset alone, scan shift through the taken flip-flop) that no test
+       ran.
+     - Tests of the patched testbench for each case, the scan flush and
+       the four-state reset on the changed netlist.
+     - The patched bench, ``make scan-flush`` and ``make four-state`` on
+       the change.
+     - open

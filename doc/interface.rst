@@ -188,8 +188,12 @@ Each frame is laid out as shown in the next table.
 ============ ======== =================================================
 Bits         Field    Content
 ============ ======== =================================================
-[127:124]    COUNT    Crossing count, modulo 16 (0 in the first frame
-                      after core reset, then +1 for each frame sent)
+[127:124]    COUNT    Crossing count, modulo 16. It is 0 for the first
+                      crossing after core reset and steps by 1 for
+                      every crossing that reaches the output register,
+                      whether its frame is sent or skipped (release 1.4
+                      on). At release 1.3 no frame is skipped, and
+                      COUNT steps with each frame sent.
 [123:93]     ENTRY0   Entry with the highest energy
 [92:62]      ENTRY1   Second
 [61:31]      ENTRY2   Third
@@ -207,16 +211,32 @@ Entry bits  Field    Content
 [9:0]       TIME     Weighted time
 =========== ======== =========================================================
 
+From release 1.4 on, a frame whose entry 0 has VALID at 0 is skipped while
+SKIP_EMPTY (CTRL[1]) is 1. Every entry of such a frame is empty, because
+the entries are filled in order. ``ser_valid`` stays 0 in the cycle in
+which it would have been 1, and ``ser_frame`` is 0. A frame is sent or
+skipped whole. A frame loaded into the north output register by the core
+edge that raises BVALID of the CTRL write, or by any later edge, is judged
+by the new SKIP_EMPTY. A frame loaded by an earlier edge may see either
+value. Software written for release 1.3 must leave CTRL[1] at 0, since a
+1 written to that reserved bit turns skipping on from release 1.4.
+
+The number of crossings skipped between two sent frames is the difference
+of their COUNT values less one, modulo 16. A receiver can therefore count
+at most 15 skipped crossings, and cannot tell 16 from none. A crossing cut
+short by a new marker never reaches the output register, so it neither
+steps COUNT nor counts as skipped.
+
 2.5 Latency and throughput
 --------------------------
 
 Let core edge k be the rising edge of ``core_clk`` that samples quadrant
 0's marked valid word of a crossing. That crossing's frame is loaded into
 the north output register by core edge k + 32, so ``ser_valid`` is high in
-the cycle that follows edge k + 32. The latency of 32 cycles is fixed for
-every frame. One crossing can start every third cycle, so the block takes
-4 x ``LANES`` channels (16) per cycle and sends one frame every three
-cycles.
+the cycle that follows edge k + 32 unless the frame is skipped (section
+2.4). The latency of 32 cycles is fixed for every frame. One crossing can
+start every third cycle, so the block takes 4 x ``LANES`` channels (16)
+per cycle and sends one frame every three cycles.
 
 3 Register map
 ==============
@@ -253,6 +273,9 @@ a strobe does not cover is left unchanged. Reserved bits read 0.
 Register   Bits    Type  Reset  Description
 ========== ======= ===== ====== =========================================================
 CTRL       [0]     RW    0      RUN: channel words are accepted
+CTRL       [1]     RW    0      SKIP_EMPTY, from release 1.4 on: a frame in which no cell
+                                passed is not sent (section 2.4). At release 1.3 the bit
+                                is reserved and reads 0.
 STATUS     [0]     RO    0      BUSY: a quadrant has a crossing in progress, a word in its
                                 pipeline, or still sees RUN at 1
 STATUS     [7:4]   W1C   0      MARKER_ERR[3:0]: quadrant's marker differed (bit 4 is 0);
@@ -262,6 +285,8 @@ WINDOW     [25:16] RW    1023   HIGH, highest weighted time that passes
 INFO       [3:0]   RO    LANES  Lanes per quadrant
 INFO       [7:4]   RO    4      Quadrants
 INFO       [15:8]  RO    32     Latency in core cycles
+INFO       [19:16] RO    1      REVISION, 1 from release 1.4 on. At release 1.3 the field
+                                is reserved and reads 0.
 GAIN       [11:0]  RW    1024   Channel gain, 10 fraction bits (1024 is 1.0)
 COEF       [31:0]  RW    none   Coefficient word, c2 [31:22], c1 [21:11], c0 [10:0]
 ========== ======= ===== ====== =========================================================
@@ -318,12 +343,13 @@ see a core reset before it takes effect.
 ========================= ===================================================================
 Reset                     Effect
 ========================= ===================================================================
-``core_rst_n`` alone      Clears RUN, STATUS, WINDOW, the gains and every pipeline register.
-                          Crossings inside the block are lost and no frame is sent for
-                          them. The next frame has COUNT 0. A transfer that the slave has
-                          accepted and not yet answered completes with SLVERR; a COEF write
-                          among them may or may not have changed its word. No new transfer
-                          is accepted until 4 core cycles after ``core_rst_n`` rises.
+``core_rst_n`` alone      Clears RUN, SKIP_EMPTY (release 1.4 on), STATUS, WINDOW, the gains
+                          and every pipeline register. Crossings inside the block are lost
+                          and no frame is sent for them. The next frame, sent or skipped, has
+                          COUNT 0. A transfer that the slave has accepted and not yet
+                          answered completes with SLVERR; a COEF write among them may or may
+                          not have changed its word. No new transfer is accepted until 4 core
+                          cycles after ``core_rst_n`` rises.
 ``axi_rst_n`` alone       Clears the slave: no response is pending after it, and READY
                           outputs are low until 2 axi cycles after ``axi_rst_n`` rises. A
                           transfer already passed to the core completes there, and its

@@ -860,6 +860,316 @@ past any of those bounds, on a group count other than 31 (partition) or
 database in ``make signoff`` and on the partition's placed database in the
 continuous integration's flow.
 
+9.6 Metal-only change: empty frames skipped
+-------------------------------------------
+
+Release 1.4 adds two register fields to the top level and makes them in the
+metal and via layers alone, on release 1.3's routed top database, with the
+spare cells of section 9.5. The partition is not changed. Latency, throughput, every port
+and every other register and field stay as they are.
+
+9.6.1 Function
+~~~~~~~~~~~~~~
+
+The two new fields are listed below. Both lie in register bits that read 0
+at release 1.3.
+
+========== ======= ===== ====== =====================================================
+Register   Bits    Type  Reset  Description
+========== ======= ===== ====== =====================================================
+CTRL       [1]     RW    0      SKIP_EMPTY: a frame in which no cell passed is not sent
+INFO       [19:16] RO    1      REVISION (0 at release 1.3)
+========== ======= ===== ====== =====================================================
+
+SKIP_EMPTY is written under byte strobe 0, as RUN is, and is cleared by the
+core reset. While it is 1, a frame whose entry 0 has VALID at 0 is not sent.
+Every entry of such a frame is empty, because the ranking fills the entries
+in order. In the cycle in which ``ser_valid`` would have been 1 it stays 0,
+and ``ser_frame`` is 0, as in every cycle without a frame. While SKIP_EMPTY
+is 0 the block behaves exactly as release 1.3.
+
+COUNT steps once for every crossing that reaches the north output register,
+whether its frame is sent or skipped, modulo 16. The number of crossings
+skipped between two frames is therefore the difference of their COUNT values
+less one, and a receiver can count at most 15 of them. A crossing cut short
+by a new marker never reaches the output register, so it neither steps COUNT
+nor counts as skipped.
+
+SKIP_EMPTY is a ``core_clk`` register loaded straight from the AXI slave's
+access registers (``axi_clk``) under the register file's CTRL write enable,
+exactly as RUN is. The two clocks are related, so this is a timed
+single-cycle path and needs no synchronizer (section 2.1). The formatter
+reads the register directly in the ``core_clk`` domain.
+
+The register is written on the core edge that raises the register file's
+acknowledge, the same edge that writes RUN. BVALID rises on the next
+``axi_clk`` edge, which is the first or second core edge after it. A frame
+loaded into the north output register by the core edge that raises BVALID of
+the CTRL write, or by any later edge, is judged by the new SKIP_EMPTY. A frame
+loaded by an earlier edge may see either value. The output register takes
+``ser_valid`` and the COUNT bits from one gated signal, so a frame is sent or
+skipped whole.
+
+The register table, the COUNT field and the reset table of the interface
+document take the same wording.
+
+9.6.2 Gates and nets
+~~~~~~~~~~~~~~~~~~~~
+
+The change joins the existing nets below. Names are those of the routed
+netlist.
+
+========================== ===================================================
+Existing net               Meaning
+========================== ===================================================
+``access_wdata[1]``        Write data bit 1, AXI slave access register
+``u_regfile/_0608_``       CTRL write enable, inverted, also used by RUN
+``u_regfile/_0597_``       Local register index is CTRL (address bits [3:2] 0)
+``u_regfile/net2877``      Register file ``state[0]``, 0 in the cycle that
+                           loads a local read into ``access_rdata``
+``u_regfile/_0593_``       Read data bit 1 ahead of the ``access_rdata`` load
+``u_regfile/_0439_``       Read data bit 16 ahead of the ``access_rdata`` load
+``u_regfile/_0466_``       INFO local read, inverted (also sets LATENCY bit 13)
+``u_formatter/net2941``    ``frame_valid``, buffered, steps COUNT
+``u_formatter/net1212``    ``frame_valid`` AND entry 0 VALID, inverted
+``u_formatter/_134_``      ``frame_valid`` NAND ``count[0]``, also steps COUNT
+``u_formatter/_133_``      ``frame_valid`` NAND ``count[1]``, also steps COUNT
+========================== ===================================================
+
+The taken cells and their connections are given below. Every input that was
+tied low is taken off its tie, and every output is joined. Pins not listed
+keep their nets.
+
+============================ ========= ===============================================
+Instance                     Master    Pins and nets
+============================ ========= ===============================================
+``spare_top_n00_dff_core_1`` sdfrbpq_1 D ``eco_skip_next``, Q is SKIP_EMPTY
+                                       (``spare_top_n00_dff_core_1_scan_Q``)
+``spare_top_n00_nor2_0``     nor2_1    A, B ``access_wdata[1]``, Y ``eco_wdata1_n``
+``spare_top_n00_nor2_1``     nor2_1    A, B ``eco_wdata1_n``, Y ``eco_wdata1_delayed``
+``spare_top_n00_mux2_0``     mux2_1    A0 ``eco_wdata1_delayed``, A1 SKIP_EMPTY,
+                                       S ``u_regfile/_0608_``, X ``eco_skip_next``
+``spare_top_n00_nand2_0``    nand2_1   A ``u_regfile/_0597_``, B SKIP_EMPTY,
+                                       Y ``eco_ctrl_skip_n``
+``spare_top_n00_inv_0``      inv_1     A ``u_regfile/_0593_``, Y ``eco_rdata1_n``
+``spare_top_n00_o21ai_0``    o21ai_1   A1 ``u_regfile/net2877``, A2 ``eco_ctrl_skip_n``,
+                                       B1 ``eco_rdata1_n``, Y ``eco_rdata1`` to
+                                       ``u_regfile/_1129_`` C
+``spare_top_n00_inv_1``      inv_1     A ``u_regfile/_0439_``, Y ``eco_rdata16_n``
+``spare_top_n00_nand2_1``    nand2_1   A ``eco_rdata16_n``, B ``u_regfile/_0466_``,
+                                       Y ``eco_rdata16`` to ``u_regfile/_0960_`` C
+``spare_top_n00_buf_0``      buf_4     A SKIP_EMPTY, X ``eco_skip_mid``
+``spare_top_n10_buf_0``      buf_4     A ``eco_skip_mid``, X ``eco_skip_far``
+``spare_top_n20_nand2_0``    nand2_1   A ``eco_skip_far``, B ``u_formatter/net1212``,
+                                       Y ``eco_keep``
+``spare_top_n20_nand2_1``    nand2_1   A ``u_formatter/net2941``, B ``eco_keep``,
+                                       Y ``eco_send_n``
+``spare_top_n20_inv_0``      inv_1     A ``eco_send_n``, Y ``eco_send`` to
+                                       ``u_formatter/_316_`` A and ``_304_`` A
+``spare_top_n20_nor2_0``     nor2_1    A ``u_formatter/_134_``, B ``eco_send_n``,
+                                       Y ``eco_frame124`` to ``ser_frame[124]`` D
+``spare_top_n20_nor2_1``     nor2_1    A ``u_formatter/_133_``, B ``eco_send_n``,
+                                       Y ``eco_frame125`` to ``ser_frame[125]`` D
+``spare_top_n20_buf_0``      buf_4     A ``eco_send``, X ``eco_send_far`` to
+                                       ``ser_valid`` D
+============================ ========= ===============================================
+
+The multiplexer holds SKIP_EMPTY unless ``_0608_`` is 0, when it loads write
+data bit 1. The two NOR gates, each with both inputs on one net, only delay
+that bit, because the groups hold no delay cell (section 9.6.4). The read of
+CTRL bit 1 adds the term ``state[0]`` = 0 AND index CTRL AND SKIP_EMPTY to
+read data bit 1, the same term that RUN gives bit 0. INFO bit 16 takes the
+inverted INFO select, as LATENCY bit 13 does.
+
+In the formatter, ``eco_send`` is ``frame_valid`` AND (entry 0 VALID OR NOT
+SKIP_EMPTY). It replaces ``frame_valid`` at the ``ser_valid`` register and in
+the gates of ``ser_frame[127:124]``. Bits 126 and 127 take it on the
+existing NAND gates ``_316_`` and ``_304_``. Bits 124 and 125 share their NAND
+gates with the COUNT increment, so they take new NOR gates, and the old
+inverters ``u_formatter/_163_`` and ``_161_`` stay in place with their
+outputs open. COUNT keeps ``frame_valid``. Bits [123:0] need no change,
+because they are already 0 when entry 0 is empty.
+
+The flip-flop keeps its clock leaf (``clknet_leaf_14_core_clk_registers``),
+its reset (the ``core_clk`` synchronizer output, ``net1223``), its scan enable
+and its place on its ``core_clk`` chain. Its Q still drives the next chain
+input. No cell is added, moved, resized or removed, fill and tap cells
+included. The 39 changed nets (16 of them new) are routed again on Metal1 to
+Metal5, and clock trunks, reserved tracks, padding and TopMetal1 stay.
+
+Run t36's routed netlist with these connections made by hand was simulated
+beside the unchanged one, with the partitions as RTL and the memories as
+models, by a scratch bench that is not part of the repository; the
+change's own tests are the patched testbench's (section 10). With SKIP_EMPTY
+at 0 every output matched in every cycle. With it at 1 every empty frame was
+skipped, and every sent frame, COUNT included, equalled the unchanged
+netlist's, for CTRL writes at twelve phases of the frame cadence.
+
+9.6.3 Spares and wires
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cells come from three north strip groups, as listed below. Group n00
+lies at the register file and n20 at the formatter's COUNT bits. The
+function needs only those two, but the SKIP_EMPTY wire between them is 2.8
+mm long, so group n10, midway, gives its buffer as a repeater. Distances are
+``|dx| + |dy|`` from the group centre.
+
+===== ================ ===================== ============================== =========
+Group Centre (um)      Cells taken           Cells served                   Distance
+===== ================ ===================== ============================== =========
+n00   74.7, 1558.5     dff_core_1, mux2,     register file D and read gates 29 to 119
+                       nand2 x2, nor2 x2,    (x 69 to 160 um)
+                       inv x2, o21ai, buf
+n10   1489.3, 1558.0   buf                   repeater                       1,406 and
+                                                                            1,422
+n20   2899.0, 1558.0   nand2 x2, nor2 x2,    ``ser_frame[127:124]`` and     125 to 152
+                       inv, buf              their gates (x 2843 to 2871)
+===== ================ ===================== ============================== =========
+
+The flip-flop is taken from n00 rather than n01 because its clock arrives
+37 ps earlier at the fast corner (1.761 against 1.798 ns, late), which is
+hold margin on the path from ``access_wdata[1]``, and because n00 is 140 um
+nearer the register file.
+
+The new wire, measured as ``|dx| + |dy|`` from the driver pin, or from the
+nearest pin already on the net, to each new load pin, is given below. It
+totals about 6.1 mm, of which 4.0 mm lies in the three long nets.
+
+========================== ==================================================== ============
+Net                        From, to                                             Length (um)
+========================== ==================================================== ============
+``eco_skip_mid``           n00 buffer, n10 buffer                               1,406
+``eco_skip_far``           n10 buffer, n20 ``nand2_0``                          1,422
+``eco_send_far``           n20 buffer, ``ser_valid`` D                          1,171
+``eco_frame124``           n20 ``nor2_0``, ``ser_frame[124]`` D                 160
+``eco_frame125``           n20 ``nor2_1``, ``ser_frame[125]`` D                 153
+``u_formatter/_134_``      ``_162_``, n20 ``nor2_0``                            153
+``u_formatter/_133_``      nearest load, n20 ``nor2_1``                         154
+``u_formatter/net2941``    nearest load, n20 ``nand2_1``                        145
+``u_formatter/net1212``    nearest load, n20 ``nand2_0``                        126
+``eco_send``               n20 ``inv_0``, ``_304_`` A, ``_316_`` A, n20 buffer  254
+``u_regfile/_0439_``       ``_0959_``, n00 ``inv_1``                            133
+``u_regfile/_0593_``       ``_1128_``, n00 ``inv_0``                            111
+``eco_rdata16``            n00 ``nand2_1``, ``_0960_`` C                        90
+``eco_rdata1``             n00 ``o21ai_0``, ``_1129_`` C                        62
+``access_wdata[1]``        nearest load, n00 ``nor2_0``                         69
+other 18 branches          inside n00 and n20, and to nearby nets               under 56
+========================== ==================================================== ============
+
+Without the n10 repeater, ``eco_skip_far`` would run 2.8 mm from the n00
+buffer and read 3.82 ns of slew at the slow corner on the average wire
+figures of section 9.6.4, against the library limit of 2.507 ns. With it the
+worst new slew is 1.12 ns. The three long nets must reach their far gates without a
+diode. A piece of metal joined to the far gate before it is joined to the
+driver must stay under the kit's cumulative ratio of 200 times the gate
+area, which is about 240 um of 0.2 um wire at a ``nand2_1`` input, 226 um at
+a flip-flop D and 315 um at a ``buf_4`` input. Each long net therefore runs on
+its highest layer and drops to its far gate close beside it, so that the
+long run is joined to the driver as soon as it is formed.
+
+9.6.4 Timing estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+The estimate reads the routed top of run t36 as sign-off does, with its
+extracted parasitics, each corner alone and the constraints in mode ``func``.
+The change is applied to the database in memory. Each changed net keeps the
+extracted model of its existing part and gets a pi model and Elmore delay
+for each new branch. Two sets of wire figures are used, with capacitance
+scaled by 1.12 at the slow and 0.88 at the fast corner as the flow does:
+
+- the platform's average signal wire (2.073 ohm and 0.173 fF per um), and
+- the mean of Metal4 and Metal5 (0.658 ohm and 0.126 fF per um).
+
+Lengths are taken 20% longer at the slow corner for detours, and as measured
+at the fast corner, so that hold is not helped by wire that may not be
+there. Hold is also given with no new wire at all, as a lower bound. The
+slack of each new path class is given below in ns, setup at the slow corner
+and hold at the fast corner, with the hold uncertainty of the constraints
+(0.15 ns between the clocks, 0.05 ns within one).
+
+=========================================== ========= ========= ======= ======= =======
+Path                                        Setup,    Setup,    Hold,   Hold,   Hold,
+                                            average   M4-M5     average M4-M5   no wire
+=========================================== ========= ========= ======= ======= =======
+``access_wdata[1]`` to SKIP_EMPTY           5.965     6.032     0.150   0.137   0.102
+CTRL write enable to SKIP_EMPTY             4.120     4.174     0.237   0.226   0.188
+SKIP_EMPTY to itself                        7.108     7.131     0.260   0.259   0.259
+CTRL read bit 1 to ``access_rdata[1]``      4.248     4.353     0.206   0.182   0.148
+INFO read bit 16 to ``access_rdata[16]``    4.096     4.216     0.298   0.272   0.222
+SKIP_EMPTY to the formatter gates           3.531     5.012     1.085   0.646   0.305
+Every path into ``ser_valid``               2.357     2.921     1.114   0.815   0.378
+Paths through ``eco_send`` to bits 127:124  2.910     3.141     0.781   0.646   0.305
+COUNT through the NOR gates, bits 124, 125  2.910     3.158     0.383   0.343   0.262
+=========================================== ========= ========= ======= ======= =======
+
+The same paths at the other corner, on the average figures, are given
+below. None is near its bound.
+
+=========================================== ============== =============
+Path                                        Setup, fast    Hold, slow
+=========================================== ============== =============
+``access_wdata[1]`` to SKIP_EMPTY           7.260          0.816
+CTRL write enable to SKIP_EMPTY             6.525          1.015
+SKIP_EMPTY to itself                        7.710          0.753
+CTRL read bit 1 to ``access_rdata[1]``      6.483          0.827
+INFO read bit 16 to ``access_rdata[16]``    6.388          1.248
+SKIP_EMPTY to the formatter gates           6.272          2.877
+Every path into ``ser_valid``               6.063          3.112
+Paths through ``eco_send`` to bits 127:124  6.304          2.326
+COUNT through the NOR gates, bits 124, 125  6.327          1.182
+=========================================== ============== =============
+
+Every new path holds at least +0.102 ns at the fast corner with no wire, so
+the bar of +0.030 ns is met with spare gates and wire alone. The worst is
+the path from ``access_wdata[1]``, an ``axi_clk`` register, into the
+``core_clk`` flip-flop. Without the two NOR gates it read +0.062, +0.057 and
++0.045 ns in the three columns, within 15 ps of the top's worst hold path
+and under it with no wire. The worst new setup is +2.357 ns, into
+``ser_valid`` from ``frame_valid``, and the top's worst slacks stay at +0.289
+ns setup and +0.050 ns hold. No slew or capacitance limit is exceeded.
+
+SKIP_EMPTY joins the ``core_clk`` registers that cross from ``axi_clk``,
+which grow from 122 to 123. Its clock arrives at 3.947 ns (slow, mean of
+early and late) against their mean of 4.020 ns, so the balance of section
+9.1 moves from +0.1338 to +0.1344 ns at the slow corner and from +0.0110 to
++0.0112 ns at the fast corner. Run t36 already misses the 0.1 ns bound at
+the slow corner, and this change neither causes nor mends that.
+
+9.6.5 Hazards
+~~~~~~~~~~~~~
+
+The cases below need care. Each states what the block does.
+
+====================================== =========================================================
+Case                                   Behaviour
+====================================== =========================================================
+CTRL write in the cycle of a frame     The frame is sent or skipped whole, judged by the old or
+load                                   the new value as given in section 9.6.1. COUNT steps in
+                                       either case.
+Core reset alone                       SKIP_EMPTY clears with RUN, and frames are sent again
+                                       until software sets it. COUNT restarts at 0. An AXI reset
+                                       alone leaves SKIP_EMPTY as it was.
+Scan shift through the flip-flop       The flip-flop keeps its chain position, so chain lengths
+                                       and the scan flush are unchanged. After shift it holds the
+                                       last bit shifted in, so a core reset must follow scan, as
+                                       for RUN. Its D now comes from logic, not a tie, so test
+                                       patterns must be generated again from the changed netlist.
+Crossing cut short by a new marker     No frame reaches the output register, COUNT does not step
+                                       and nothing is skipped.
+Quadrant left out for a marker         Its cells are removed before ranking, so a crossing whose
+difference                             only passing cells came from it is empty and is skipped.
+16 or more empty crossings in a row    COUNT wraps, and the receiver cannot tell 16 skipped
+                                       crossings from none.
+====================================== =========================================================
+
+After the change groups n00, n10 and n20 are no longer complete. The
+largest distance from a placed top cell to the centre of a complete group
+grows from 186 to 326 um, at the west end of the strip, so the change's own
+sign-off configuration must take the taken spares as used rather than as
+faults.
+Group n00 still holds its ``xor2``, ``xnor2``, ``a21oi``, one ``core_clk`` and
+two ``axi_clk`` flip-flops for a later fix.
+
 10 Test
 =======
 
@@ -869,6 +1179,23 @@ The top has two ``core_clk`` chains and one ``axi_clk`` chain, so no chain
 crosses a clock domain and no lockup latch is needed. No chain ends on a
 synchronizer's first stage. The chains run straight to the west-edge scan
 ports, eleven in all (section 1.1 of the interface document).
+
+Release 1.4's testbench is release 1.3's with a patch (eco/), run by
+``make eco-bench`` on the patched RTL. It adds the tests below; the
+workload run stays with SKIP_EMPTY at 0, since the power window is
+measured on it.
+
+=================== ==============================================================
+Test                Checks
+=================== ==============================================================
+``skip_registers``  CTRL and INFO reset values and read-back, every strobe pattern
+``skip_strobe``     CTRL writes without byte strobe 0 in mid-traffic
+``skip_empty``      empty crossings of each kind skipped at 1 and sent at 0
+``skip_gaps``       15, 16 and 17 skipped crossings, COUNT of the next frame
+``skip_write``      SKIP_EMPTY writes at every phase of the frame cadence
+``skip_reset``      a core reset alone with SKIP_EMPTY at 1, an AXI reset alone
+``skip_count``      skipped crossings counted in a run of their own
+=================== ==============================================================
 
 11 Sign-off targets
 ===================

@@ -25,7 +25,7 @@ import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PROBE = os.path.join(ROOT, "scripts", "power_window", "power_window_probe.sv")
-CONFIGS = ["signoff/tcc_quadrant.toml", "signoff/hoheria_tcc.toml"]
+CONFIGS = ["signoff/tcc_quadrant.toml", "signoff/hoheria_tcc.toml", "signoff/hoheria_tcc_eco.toml"]
 
 
 def fail(message):

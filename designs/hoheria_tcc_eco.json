@@ -1,0 +1,91 @@
+{
+  "top": "hoheria_tcc",
+  "files": [
+    "build/eco/src/rtl/tcc_pkg.sv",
+    "build/eco/src/rtl/tcc_clock_gate.sv",
+    "build/eco/src/rtl/tcc_reset_sync.sv",
+    "build/eco/src/rtl/tcc_coef_ram.sv",
+    "build/eco/src/rtl/tcc_lane.sv",
+    "build/eco/src/rtl/tcc_gain_regs.sv",
+    "build/eco/src/rtl/tcc_cell_accum.sv",
+    "build/eco/src/rtl/tcc_quadrant_cfg.sv",
+    "build/eco/src/rtl/tcc_quadrant.sv",
+    "build/eco/src/rtl/tcc_axil_slave.sv",
+    "build/eco/src/rtl/tcc_regfile.sv",
+    "build/eco/src/rtl/tcc_divider.sv",
+    "build/eco/src/rtl/tcc_window.sv",
+    "build/eco/src/rtl/tcc_rank.sv",
+    "build/eco/src/rtl/tcc_formatter.sv",
+    "build/eco/src/rtl/hoheria_tcc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hoheria_tcc_tb",
+    "files": [
+      "build/eco/src/model/tcc_model.sv",
+      "build/eco/src/tb/hoheria_tcc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=axi +seed=2",
+      "+test=run_stop +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_axi +seed=5",
+      "+test=reset_both +seed=6",
+      "+test=markers +seed=7",
+      "+test=window +seed=8",
+      "+test=extremes +seed=9",
+      "+test=gates_open +seed=10",
+      "+test=skip_registers,skip_strobe,skip_empty,skip_gaps,skip_write,skip_reset +seed=11",
+      "+test=skip_count +seed=12"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/tcc_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "tcc_quadrant"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/hoheria_tcc/config.mk",
+    "sdc": [
+      "constraints/hoheria_tcc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_channels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -220,6 +220,16 @@ Open:
   part (LU.c, LU.c1) had not ended after 177 minutes, on t34's after 324
   minutes (patience 1.8), while the other five parts ended clean in each
   run. The partition's own sign-off runs the extra rules clean.
+- Release 1.4, a change made in the metal and via layers alone on
+  release 1.3's routed top with spare cells (CTRL[1] SKIP_EMPTY and
+  INFO[19:16] REVISION; specification, section 9.6): the section, the
+  interface rows, and the RTL, model and testbench patches in eco/ are
+  written, and `make eco-lint eco-bench` passes (16 bench items, seven
+  new tests that fail on release 1.3's RTL). Not yet built: the change
+  script on the routed top, its sign-off configuration's full run
+  (signoff/hoheria_tcc_eco.toml), the mask report, the spare check's list
+  of taken spares, mutants and coverage on the patched RTL. Review rows
+  R47 to R55 are open.
 - The stricter copy of the kit's antenna deck flags one gate inside the
   partition (an input of `g_lane[1].u_lane/_7782_`) at a cumulative
   ratio of 200.02 against 200 on t37's merged GDS, within the 220 that
@@ -280,7 +290,9 @@ lock,design,bench` at both levels, the bench at `LANES` = 3 and 5, and
 again and fails if either sign-off configuration differs from it.
 `.ci/run` runs it, then `make mutants` and `make coverage` at both
 levels, the four-state reset simulation with its negative run, the
-power window's negative run (a workload with no crossing must fail), and
+power window's negative run (a workload with no crossing must fail),
+`make eco-lint eco-bench` (release 1.4's patched sources, section 9.6 of
+the specification), and
 `make ci-flow`: the partition through placement with its checks, the
 spare check on the placed partition and its negative run, the top's
 synthesis, and `signoff run --early` at both levels. It takes about 25
@@ -308,6 +320,7 @@ it is rebuilt from the committed files.
 | doc/ | specification, interface, design review |
 | rtl/ | SystemVerilog, one module per file |
 | model/, tb/ | reference model and testbench |
+| eco/ | release 1.4's patches to the RTL, model and testbench, applied to copies by `make eco-sources` |
 | constraints/ | SDC of both levels, modes func and shift |
 | flow/ | rule generator, Tcl library and per-level flow settings and scripts |
 | scripts/ | project checks: floorplan, placement, rules, timing, parameter builds |
