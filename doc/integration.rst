@@ -246,23 +246,25 @@ both modes, as the 100 ps added to the uncertainty between the clocks.
 
 The clock arrivals inside the block are given below at the slow corner
 (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), as the level figures
-of runs t31 and q27 (release 1.2) give them. Each entry is the mean over
+of runs t37 and q33 (release 1.3) give them. Each entry is the mean over
 the sinks, with the earliest and latest in parentheses, in ns.
 
 =================================================== ===== ===== ====================== ======================
 From the pin to                                     Run   Sinks Slow                   Fast
 =================================================== ===== ===== ====================== ======================
-hoheria_tcc ``core_clk``, top flip-flops            t31   3,348 3.447 (3.074, 3.950)   1.444 (1.302, 1.652)
-hoheria_tcc ``core_clk``, partition clock pins      t31   4     1.646 (1.609, 1.683)   0.745 (0.722, 0.769)
-hoheria_tcc ``axi_clk``, flip-flops                 t31   97    3.451 (3.439, 3.467)   1.451 (1.446, 1.456)
-tcc_quadrant ``core_clk``, flip-flops               q27   2,789 1.865 (1.703, 2.025)   0.757 (0.688, 0.826)
-tcc_quadrant ``core_clk``, memory clock pins        q27   4     1.466 (1.437, 1.528)   0.581 (0.566, 0.596)
+hoheria_tcc ``core_clk``, top flip-flops            t37   3,406 4.057 (3.819, 4.222)   1.719 (1.632, 1.777)
+hoheria_tcc ``core_clk``, partition clock pins      t37   4     2.145 (2.131, 2.162)   1.037 (1.032, 1.043)
+hoheria_tcc ``axi_clk``, flip-flops                 t37   103   4.049 (4.040, 4.082)   1.677 (1.673, 1.689)
+tcc_quadrant ``core_clk``, flip-flops               q33   2,851 1.777 (1.600, 2.085)   0.748 (0.696, 0.880)
+tcc_quadrant ``core_clk``, memory clock pins        q33   4     1.334 (1.208, 1.397)   0.554 (0.527, 0.573)
 =================================================== ===== ===== ====================== ======================
 
 The partitions' clock pins are driven by a matched branch of their own
-(specification, section 9.1) and lie within 74 ps of each other at the
-slow corner and 46 ps at the fast corner. Release 1.1 had them 0.707 ns
-apart (2.029 to 2.736 ns, run t28), and its top flip-flops at 4.489 ns.
+(specification, section 9.1) and lie within 31 ps of each other at the
+slow corner and 12 ps at the fast corner (74 and 46 ps at release 1.2).
+Release 1.1 had them 0.707 ns apart (2.029 to 2.736 ns, run t28), and its
+top flip-flops at 4.489 ns. The flip-flop counts include the spare
+flip-flops.
 
 A partition register is reached from the top's ``core_clk`` pin through
 the partition clock pin, so its arrival is the sum of the second and the
@@ -276,9 +278,9 @@ that mean.
 ============================== ===== ========= ====== ====== ====== =================
 Clock                          Run   Registers Slow   Typ    Fast   Port skew, slow
 ============================== ===== ========= ====== ====== ====== =================
-hoheria_tcc ``core_clk``       t31   133       3.447  2.167  1.444  0.213
-hoheria_tcc ``axi_clk``        t31   93        3.451  2.159  1.451  0.016
-tcc_quadrant ``core_clk``      q27   2,789     1.865  1.156  0.757  0.162
+hoheria_tcc ``core_clk``       t37   133       4.057  2.559  1.719  0.159
+hoheria_tcc ``axi_clk``        t37   93        4.049  2.516  1.677  0.026
+tcc_quadrant ``core_clk``      q33   2,851     1.777  1.119  0.748  0.308
 ============================== ===== ========= ====== ====== ====== =================
 
 The Liberty views of section 9 count their setup, hold and clock-to-output
@@ -530,8 +532,9 @@ writes the views into ``build/handoff/<level>/`` for ``tcc_quadrant`` and
 ``hoheria_tcc``, and checks them. Every view is made by the run recorded
 in the manifest (``build/handoff/manifest.txt``, which also holds the
 commit and the SHA-256 of every source and view). The name of the run is
-given as ``HANDOFF_RUN``. Sections 3.2, 6.3 and 6.4 give release 1.2's
-figures (runs q27 and t31, commit 7be28ea). The other figures of this
+given as ``HANDOFF_RUN``. Section 3.2 gives release 1.3's figures (runs
+q33 and t37, commit 0a5c3a0's flow), sections 6.3 and 6.4 release 1.2's
+(runs q27 and t31, commit 7be28ea). The other figures of this
 document come from runs q24 and t28 (release 1.1, commit 4dccca2) unless
 a table names another run; the floorplan, pins and grid did not change
 between the two releases.
@@ -577,13 +580,26 @@ timing. It also holds the views to each other and to the committed pin
 order, and the partition's layout in the top's GDS to the places of the
 top's database. It fails when any of these differ.
 
-Runs q27 and t31 (release 1.2) end SIGNOFF PASS at both levels, with
-the power goal met, and so does ``signoff run --release``. The project's
-own checks also pass on them, so the block is signed off. The rule
-reports list no exception at either level, and every clock trunk is
-routed on Metal4 and Metal5 only. The balance of ``axi_clk`` against
-``core_clk`` at the registers that cross is within its 100 ps at both
-corners (+0.047 ns slow, +0.040 ns fast, run t31).
+Runs q33 and t37 (release 1.3 candidate) end SIGNOFF PASS at both
+levels, with the power goal met (276.018 mW against 292.64 mW). The
+project's own checks also pass on them: the rule reports list no
+exception at either level, every clock trunk is routed on Metal4 and
+Metal5 only, the top's register skew is 0.403 ns at the slow corner
+(bound 0.5 ns), every clock tree net switches within 0.3 ns (0.257 ns at
+worst), and the balance of ``axi_clk`` against ``core_clk`` at the
+registers that cross is within its 100 ps at both corners (+0.005 ns
+slow, -0.037 ns fast). Hold at the fast corner is +0.059 ns at sign-off
+and +0.039 ns in flat timing across the partitions' edge, and flat setup
+is +0.688 ns at the slow corner.
+
+The top's DRC with the kit's extra rules has not yet ended on a top
+GDS. On t33's GDS its front-end part (NW, Act, Gat and fill rules) and
+latch-up part (LU.c, LU.c1) had not ended after 177 minutes, and on
+t34's after 324 minutes; the other five parts ended clean in each run,
+and the partition's own sign-off runs every extra rule clean. A chip
+team that must see those two parts on the whole top should plan for a
+run of more than five hours. Release 1.3's run on t37's GDS is given in
+its record.
 
 10 Spare cells
 ==============
@@ -607,9 +623,9 @@ hoheria_tcc    29     along the middle of the north strip              2 on ``co
 hoheria_tcc    13     along the south port rows                        none
 ============== ====== ================================================ =====================
 
-In runs q29 and t33 the spares take 2.21% of the partition's cell area
-(558 cells) and 2.38% of the top's (723 cells), and every placed cell lies
-within 188.49 um (partition) and 185.85 um (top) of a complete group.
+In runs q33 and t37 the spares take 2.20% of the partition's cell area
+(558 cells) and 2.32% of the top's (723 cells), and every placed cell lies
+within 188.25 um (partition) and 185.85 um (top) of a complete group.
 The top's groups n00 to n02 hold the ``axi_clk`` spares.
 
 Every spare is named ``spare_<level>_<group>_<kind>_<index>``, with level
@@ -628,6 +644,23 @@ scan enable and reset need no new wire. The cells stand locked where they
 were placed, so the base layers of the release are kept. Such a fix is
 judged against the release's routed database by sign-off's ``[frozen]``
 check with ``base_layers``.
+
+Release 1.3 leaves the margins below for such a fix (runs q33 and t37,
+sign-off and flat timing, ``make fanout-room``). Reset and scan enable
+nets are counted against the kit's fanout limit of 8 on every input; a
+taken spare flip-flop keeps its own reset and scan enable, so only a new
+load on those trees needs a net below the limit.
+
+=================================== ===================== =====================
+Margin                              tcc_quadrant          hoheria_tcc
+=================================== ===================== =====================
+Setup, slow, sign-off / flat (ns)   +1.324                +0.688 / +0.688
+Hold, fast, sign-off / flat (ns)    +0.039                +0.059 / +0.039
+Spares, largest distance (um)       188.25                185.85
+Reset tree nets at the limit        231 of 474            323 of 618, 7 of 20
+                                                          (``axi_clk``)
+Scan enable tree nets at the limit  218 of 559            351 of 637
+=================================== ===================== =====================
 
 The top's flow checks its own routed result as sign-off will time it
 before it writes the routed database (flow/hoheria_tcc/eco_check.tcl):
