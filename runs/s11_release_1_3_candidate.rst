@@ -214,9 +214,44 @@ the viewer's mark of the instance's orientation, and the TopMetal1
 stripes over the partitions are the partition's own VDD and VSS pins,
 which the viewer draws with the instance pins; both legends now say so.
 
-Not run here
-============
+Hand-off of the candidate
+=========================
 
-The repeat of this commit in a fresh clone, ``signoff run --release`` at
-both levels and ``make handoff``; they follow in record s12 with the
-DRC's end.
+``make handoff`` (``HANDOFF_RUN='q33, t37'``, four threads) ran in the
+candidate's clone from 07:39 to 07:59 and its check failed on one arc of
+the top's fast view:
+
+.. code-block:: text
+
+   timing hoheria_tcc   slow  clock_to_output   358 figures, worst  0.449%  ser_frame[79] fall: model 5.5950, routed 5.6202 ns
+   timing hoheria_tcc   fast  clock_to_output   358 figures, worst  1.076%  ser_frame[79] fall: model 2.5252, routed 2.5527 ns
+   handoff check: hoheria_tcc_fast.lib: clock_to_output ser_frame[79] rise is 2.5537 ns in the model and 2.5809 ns in the routed level (u_formatter/ser_frame[79]$_DFF_PN0_/Q), 1.06% apart
+   handoff check: FAIL, 2 problems
+
+Every other view passed, the GDS check included (sha256 of the hand-off
+GDS: tcc_quadrant be717883..., hoheria_tcc 41ee5c25...). The port net of
+``ser_frame[79]`` carries 0.570 pF at the typical corner (0.113 pF for
+``ser_frame[78]``). The output buffer ``output606`` stands at the
+formatter, 370 um east of its port, beside a row at the north edge that
+global route found congested (overflow at x = 2,326 um, y = 1,649 um,
+through its 30th extra iteration). Global route took the net around it,
+and repair at global route found the detour over the slew limit and put
+``wire6124`` (``sg13g2_buf_8``) on it at x = 3,065 um, 950 um east of the
+port. The net from that buffer to the port is the one a Liberty view
+lumps at the pin, without its resistance, so the view's arc reads 27 ps
+early at the fast corner. In t31, t34 and t36 ``output606`` drove the
+port itself.
+
+The fix at its cause puts each output port's buffer beside its port
+after global placement (flow/hoheria_tcc/place.tcl), so that no port net
+is long whatever route and repair do upstream; it needs the second
+candidate run that the release allows.
+
+Repeat
+======
+
+A second clean ``make signoff FLOW_THREADS=8`` of the candidate commit
+01c7c01 started at 07:38 in a fresh clone (runs q34 and t38). Its
+partition's final database and netlist are identical to q33's file for
+file; the flow's GDS differs only in the date stamps of its library and
+cell records (201 records), which the hand-off GDS leaves out.

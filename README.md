@@ -13,16 +13,19 @@ hardened once and placed four times, and the top `hoheria_tcc`.
 ![Routed top, run t37](runs/pictures/t37_hoheria_tcc_route.png)
 
 **Status: release 1.2 (commit 7dca90b) is the current release, signed off
-at both levels with every project check passing. Release 1.3 has its
-candidate: runs q33 and t37, a clean `make signoff RECORD=1` of commit
-0a5c3a0 (runs/s11_release_1_3_candidate.rst), ended SIGNOFF PASS at both
-levels with every project check passing, the level figures included.**
-The candidate commit is the one that first carries this paragraph and
-record s11; its flow files are 0a5c3a0's. Release 1.3 is declared once a
-second clean run of the candidate commit, `signoff run --release` at
-both levels and `make handoff` repeat it, and the top's DRC with the
-kit's extra rules (started on t37's GDS, patience 1.55) has ended clean
-or timed out twice. The clock and ECO plan of release 1.3 (specification,
+at both levels with every project check passing. Release 1.3 is not yet
+declared. Its first candidate, runs q33 and t37 (a clean `make signoff
+RECORD=1` of commit 0a5c3a0, candidate commit 01c7c01,
+runs/s11_release_1_3_candidate.rst), ended SIGNOFF PASS at both levels
+with every project check passing, the level figures included, but its
+`make handoff` check fails on one arc: the top's fast Liberty view gives
+`ser_frame[79]` a clock-to-output 27 ps (1.08%) under the routed top,
+against 1%, because repair at global route left that port on a 0.57 pF
+net behind a buffer 950 um from its port.** The flow now puts each output
+port's buffer beside its port (not yet run in a full candidate); release
+1.3 needs the second candidate run with it, its repeat, `signoff run
+--release` and `make handoff`, and the top's DRC with the kit's extra
+rules on that candidate's GDS. The clock and ECO plan of release 1.3 (specification,
 section 9.1) is built: a buffer beside each clock port, repeaters on the
 top's long clock nets, each ungated leaf balanced as a branch of its own,
 a trim of the branches by in-place swaps on the routed top, the ECO round
@@ -88,6 +91,7 @@ given in parentheses where they differ. q33 equals q32 in every figure.
 | Placed cells, final database, fill left out | none | partition 23,820, top 25,069 (23,248, 23,404) | q33, t37 |
 | Outline, die_area_um2 | at most 1,401,733 / 6,878,964 | 1,401,732.864 / 6,878,695.22 | q29, t33 |
 | Sign-off | SIGNOFF PASS at both levels, every project check passing | SIGNOFF PASS at both levels, every project check passing | q33, t37 |
+| Hand-off views (`make handoff`), Liberty arcs against the routed level | within 1% | **1.08% on one arc** (`ser_frame[79]`, fast; 0.733% typ, 0.449% slow); every other item of the check passing | q33, t37 |
 
 ## Closed and open
 
@@ -210,11 +214,14 @@ Closed at this commit:
 
 Open:
 
-- Release 1.3 is not declared. Its candidate (q33 and t37, record s11)
-  passed; the second clean run of the candidate commit, `signoff run
-  --release` at both levels and `make handoff` in that clone follow, and
-  the top's DRC with the kit's extra rules runs on t37's GDS (started at
-  06:54 with a patience of 1.55, so a part may run 279 minutes).
+- Release 1.3 is not declared. Its first candidate (q33 and t37, record
+  s11) passed sign-off and every project check, and its hand-off check
+  failed on `ser_frame[79]`'s clock-to-output at the fast corner (1.08%
+  against 1%). The output port buffers now stand beside their ports; a
+  second candidate run of that flow, its repeat in a fresh clone,
+  `signoff run --release` at both levels and `make handoff` follow. The
+  repeat of the first candidate (q34, t38) was started; its partition is
+  identical to q33.
 - The top's DRC with the kit's extra rules has never ended on a top GDS:
   on t33's GDS its front-end part (NW, Act, Gat, fill rules) and latch-up
   part (LU.c, LU.c1) had not ended after 177 minutes, on t34's after 324
