@@ -120,4 +120,36 @@ foreach inst [$block getInsts] {
 }
 puts "place: $buffered partition outputs buffered at their pins"
 
+# ============================================================================
+# Output port buffers
+# ============================================================================
+
+# Each output port's buffer is put beside its pin, so that every port net
+# is short. In run t37 global routing detoured the net from output606,
+# placed at the formatter 370 um from its port, around a congested row at
+# the north edge, and repair at global route buffered the detour 950 um
+# east of the port: the port net carried 0.57 pF, which a Liberty view
+# lumps at the pin, and the hand-off view's clock-to-output arc of
+# ser_frame[79] read 27 ps (1.08%) under the routed top at the fast corner.
+set core [$block getCoreArea]
+set moved 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set drivers [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+  if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex $drivers 0] getInst]
+  if {![string match output* [$inst getName]] || [$inst isFixed]} continue
+  set box  [$port getBBox]
+  set cell [$inst getMaster]
+  set x [expr {([$box xMin] + [$box xMax] - [$cell getWidth]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax] - [$cell getHeight]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$cell getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$cell getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "place: $moved output port buffers put beside their ports"
+
 estimate_parasitics -placement
