@@ -244,8 +244,15 @@ port itself.
 
 The fix at its cause puts each output port's buffer beside its port
 after global placement (flow/hoheria_tcc/place.tcl), so that no port net
-is long whatever route and repair do upstream; it needs the second
-candidate run that the release allows.
+is long whatever route and repair do upstream. A trial of it (run pt2)
+started from t37's database before global placement and ran placement,
+the tree and global route at four threads: all 176 output ports were
+driven by their own buffers at global route, the farthest 69.3 um from
+its port after legalization (in t37, 155 of them, the farthest 802.8 um,
+and 21 ports behind repair buffers), global route ended without
+overflow after 17 extra iterations instead of 30, with 2,532 mm of wire
+instead of 2,584 mm, and repair there found no setup violation. The fix
+needs the second candidate run that the release allows.
 
 Repeat
 ======

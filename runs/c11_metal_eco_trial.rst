@@ -1,0 +1,94 @@
+..
+   ===========================================================================
+   c11_metal_eco_trial.rst : release 1.4's metal change tried on t37
+   ===========================================================================
+
+=========================================================
+Run m1: the metal-only change tried on a copy of t37
+=========================================================
+
+The change of specification section 9.6 (SKIP_EMPTY in CTRL[1] and
+REVISION in INFO[19:16], made with spare cells) was made by the scripts
+in flow/metal_eco/ on a copy of run t37's routed top (release 1.3's first
+candidate, commit 0a5c3a0). Each session of flow/metal_eco/run.sh was
+run by hand in its order, at one or three threads; the scripts are not
+yet joined to make, and nothing of the candidate's build was written.
+
+Taps and spares
+===============
+
+Every tap is found from register, port or spare names, and its cone is
+evaluated from the cells' Liberty functions with the registers as
+leaves, on 4,000 random vectors. That is a simulation, not a proof. On
+t37 every tap matched the function that section 9.6.2 expects, under
+other net names than t36's (review row R47). With the CTRL index decode
+moved from address bit 3 to bit 4 in a copy (cone_negative.tcl), the
+script stopped:
+
+.. code-block:: text
+
+   FAIL the cone of write_enable_n (u_regfile/_0608_) differs from ...
+
+The change makes 16 nets and changes 39, 35 of which carry wire. No cell
+was added, moved, resized or removed (207,340 before and after). The
+spare flip-flop keeps its clock leaf, reset, scan enable and chain
+place. The taken spares are listed in eco/taken_spares.txt, which the
+script writes.
+
+Route and wires
+===============
+
+In a scratch session every other net (24,103) was held as special wires
+with its pins taken off (``trunk::hold_wire``), only the changed nets
+were routed on Metal1 to Metal5, and their wires were spliced into the
+patched database. The comparison of every unchanged net passed, and
+failed on a copy with one wire point moved by 0.48 um:
+
+.. code-block:: text
+
+   wire_compare: 24101 unchanged nets, 428603 shapes compared, 0 nets differ
+   wire_compare: 0 nets differ on TopMetal1 or TopMetal2
+   wire_compare: 207340 cells before, 207340 after, 0 differ
+   wire_compare: PASS
+
+One Metal2 spacing marker is left, between ``eco_frame124`` and the held
+scan enable net ``u_formatter/net3432`` at the D pin of
+``ser_frame[124]``; two mends in the scratch database left it. No diode
+was added and OpenROAD's antenna check found no violation; the worst
+changed net is ``eco_send_far`` at a ratio of 97 against 200.
+
+Timing
+======
+
+The result was extracted and timed by 0a5c3a0's eco_check.tcl one corner
+and mode to a session, with its delay-cell mend left out (the same
+scripts give t37's own figures exactly). The figures are in ns.
+
+==================================== ========== ==========
+Figure                               t37        Change
+==================================== ========== ==========
+Setup, slow, func                    +0.6877    +0.6702
+Hold, fast, func and shift           +0.0586    +0.0572
+axi_clk less core_clk, slow / fast   +0.005 /   -0.003 /
+                                     -0.037     -0.040
+core_clk register skew, slow         0.4028     0.4031
+Clock net slew, slow                 0.2570     0.2570
+New path into SKIP_EMPTY, hold, fast --         +0.087
+==================================== ========== ==========
+
+The setup loss comes from the launch clock of the worst path, 21 ps
+later: the new long wires run beside the ``core_clk`` trunk net
+``clknet_1_0_4_core_clk_registers`` in the north strip and add 14 fF of
+coupling to it. The hold of the path from ``access_wdata[1]`` into
+SKIP_EMPTY is +0.087 ns, under section 9.6.4's no-wire estimate of
++0.102 ns on t36 and above the 0.030 ns target.
+
+Not done
+========
+
+The marker above; a keep-out beside the trunks for the long nets;
+sign-off of the change (equivalence, RTL, spare check with the taken
+spares, DRC, LVS, rule report, the stricter antenna deck, scan flush and
+four-state reset); a GDS; and the make targets. The change will be made
+again on release 1.3's declared database, whose names may differ from
+t37's.

@@ -232,11 +232,15 @@ Open:
   INFO[19:16] REVISION; specification, section 9.6): the section, the
   interface rows, and the RTL, model and testbench patches in eco/ are
   written, and `make eco-lint eco-bench` passes (16 bench items, seven
-  new tests that fail on release 1.3's RTL). Not yet built: the change
-  script on the routed top, its sign-off configuration's full run
-  (signoff/hoheria_tcc_eco.toml), the mask report, the spare check's list
-  of taken spares, mutants and coverage on the patched RTL. Review rows
-  R47 to R55 are open.
+  new tests that fail on release 1.3's RTL). The change scripts
+  (flow/metal_eco/) ran by hand on a copy of t37 (run m1,
+  runs/c11_metal_eco_trial.rst): taps found by function, only spare cells
+  used, only the changed nets routed with every other wire unchanged, no
+  antenna violation, setup +0.670 ns and hold +0.057 ns at the check, one
+  Metal2 spacing marker left. Not yet built: the make targets, the
+  change's sign-off (signoff/hoheria_tcc_eco.toml), the mask report, the
+  spare check's use of eco/taken_spares.txt, mutants and coverage on the
+  patched RTL. Review rows R47 to R55 are open.
 - The stricter copy of the kit's antenna deck flags one gate inside the
   partition (an input of `g_lane[1].u_lane/_7782_`) at a cumulative
   ratio of 200.02 against 200 on t37's merged GDS, within the 220 that
@@ -327,7 +331,7 @@ it is rebuilt from the committed files.
 | doc/ | specification, interface, design review |
 | rtl/ | SystemVerilog, one module per file |
 | model/, tb/ | reference model and testbench |
-| eco/ | release 1.4's patches to the RTL, model and testbench, applied to copies by `make eco-sources` |
+| eco/ | release 1.4's patches to the RTL, model and testbench, applied to copies by `make eco-sources`, and the taken spares |
 | constraints/ | SDC of both levels, modes func and shift |
 | flow/ | rule generator, Tcl library and per-level flow settings and scripts |
 | scripts/ | project checks: floorplan, placement, rules, timing, parameter builds |
