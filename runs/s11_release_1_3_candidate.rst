@@ -258,7 +258,16 @@ Repeat
 ======
 
 A second clean ``make signoff FLOW_THREADS=8`` of the candidate commit
-01c7c01 started at 07:38 in a fresh clone (runs q34 and t38). Its
-partition's final database and netlist are identical to q33's file for
-file; the flow's GDS differs only in the date stamps of its library and
-cell records (201 records), which the hand-off GDS leaves out.
+01c7c01 started at 07:38 in a fresh clone (runs q34 and t38). Both
+levels repeat the candidate exactly: the final databases, DEF and
+netlists of q34 and t38 are identical to q33's and t37's file for file,
+and the flow's GDS differs only in the date stamps of its library and
+cell records (201 records in the partition's, 212 in the top's), which
+the hand-off GDS leaves out. q34 ended SIGNOFF PASS with its record
+check comparing it with runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS tcc_quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   eco_check: slow func: skew 0.4028
+   eco: the check of round 0 passed

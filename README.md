@@ -220,8 +220,9 @@ Open:
   against 1%). The output port buffers now stand beside their ports; a
   second candidate run of that flow, its repeat in a fresh clone,
   `signoff run --release` at both levels and `make handoff` follow. The
-  repeat of the first candidate (q34, t38) was started; its partition is
-  identical to q33.
+  repeat of the first candidate (q34, t38) rebuilt both levels' final
+  databases, DEF and netlists identical to q33's and t37's, so the flow
+  repeats exactly at 8 threads.
 - The top's DRC with the kit's extra rules has never ended on a top GDS:
   on t33's GDS its front-end part (NW, Act, Gat, fill rules) and latch-up
   part (LU.c, LU.c1) had not ended after 177 minutes, on t34's after 324
