@@ -83,12 +83,38 @@ coupling to it. The hold of the path from ``access_wdata[1]`` into
 SKIP_EMPTY is +0.087 ns, under section 9.6.4's no-wire estimate of
 +0.102 ns on t36 and above the 0.030 ns target.
 
+Sign-off's logic checks
+=======================
+
+A scratch configuration with the change's settings (the patched RTL
+synthesized by the top's own synthesis script as files.synth, m1's
+database, t37's as the ``[frozen]`` start, no GDS) ran sign-off's logic
+checks alone:
+
+.. code-block:: text
+
+   equiv      170 of 170 outputs and 3,446 of 3,446 registers proved against the patched RTL's synthesis
+   rtl        170 of 170 outputs and 3,448 next states against the patched RTL
+   structure  7 of 7 items passed
+   frozen     9 of 9 kept items, 0 cells added, removed, resized or moved, 39 nets routed again
+
+Both proofs hold scan_en and test_mode at 0 and leave the eleven scan
+outputs out, as the top's configuration does.
+
+The Metal2 marker stayed after a keep-out above the pin and a Metal1
+approach. The held stub of ``u_formatter/net3432`` is drawn 0.28 um from
+the new via's pad, where the kit asks 0.21 um, and every marker's edge
+lies half a wire width past the stub's drawn end, so the router reads the
+held special wire longer than it is. With that net given back as an
+ordinary wire and ``eco_frame124`` where it was, the router reported no
+violation and left the net's wire unchanged. No DRC deck was run on it.
+
 Not done
 ========
 
-The marker above; a keep-out beside the trunks for the long nets;
-sign-off of the change (equivalence, RTL, spare check with the taken
-spares, DRC, LVS, rule report, the stricter antenna deck, scan flush and
-four-state reset); a GDS; and the make targets. The change will be made
+The marker above, judged by the kit's deck; a keep-out beside the trunks
+for the long nets; the rest of the change's sign-off (spare check with
+the taken spares, DRC, LVS, timing, rule report, the stricter antenna
+deck, scan flush and four-state reset); a GDS; and the make targets. The change will be made
 again on release 1.3's declared database, whose names may differ from
 t37's.

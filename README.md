@@ -237,8 +237,10 @@ Open:
   (flow/metal_eco/) ran by hand on a copy of t37 (run m1,
   runs/c11_metal_eco_trial.rst): taps found by function, only spare cells
   used, only the changed nets routed with every other wire unchanged, no
-  antenna violation, setup +0.670 ns and hold +0.057 ns at the check, one
-  Metal2 spacing marker left. Not yet built: the make targets, the
+  antenna violation, setup +0.670 ns and hold +0.057 ns at the check,
+  sign-off's equiv, rtl, structure and frozen passing against the
+  patched RTL; one Metal2 spacing marker left, which the router reports
+  against a held wire's end and not once that wire is ordinary. Not yet built: the make targets, the
   change's sign-off (signoff/hoheria_tcc_eco.toml), the mask report, the
   spare check's use of eco/taken_spares.txt, mutants and coverage on the
   patched RTL. Review rows R47 to R55 are open.
