@@ -597,7 +597,8 @@ each reading. Bench runs are named by their ``+test`` argument.
        spare name and stops if a cone differs from the expected one.
      - The change script on release 1.3's rebuilt top, then sign-off's
        equiv and rtl checks of the changed netlist.
-     - open
+     - open; on a copy of t37 (run m1, record c11) every tap was found
+       by function and sign-off's equiv and rtl passed
    * - R48
      - serious
      - The new ``axi_clk`` to ``core_clk`` hold paths (+0.102 ns with no
@@ -606,7 +607,7 @@ each reading. Bench runs are named by their ``+test`` argument.
      - The estimate is repeated on release 1.3's database; a miss takes a
        second gate pair from group n00 or n01.
      - Hold at the fast corner in func and shift on the routed change.
-     - open
+     - open; m1 read +0.087 ns on the new path
    * - R49
      - serious
      - The estimate assumes that only new branches change, while the
@@ -616,7 +617,8 @@ each reading. Bench runs are named by their ``+test`` argument.
        changed nets are routed; the mend is off for the change.
      - The change's route log (nets routed again), ``[frozen]``, and the
        check of every corner and mode.
-     - open
+     - open; in m1 every unchanged net's wires compared equal and
+       frozen passed with 39 nets routed again
    * - R50
      - serious
      - After the change the farthest placed cell lies about 326 um from a
@@ -634,7 +636,8 @@ each reading. Bench runs are named by their ``+test`` argument.
        diode repair is off, and violations are fixed by layer changes.
      - Sign-off's antenna check and the stricter antenna deck on the
        changed GDS, with no cell added.
-     - open
+     - open; m1 had no antenna violation without a diode (worst
+       ratio 97 of 200), no GDS deck run
    * - R52
      - minor
      - Release 1.3 software that writes 1 to the reserved CTRL bit 1 turns
@@ -650,7 +653,7 @@ each reading. Bench runs are named by their ``+test`` argument.
        ``access_rdata`` only through its load enable.
      - The section names signals by their RTL meaning.
      - Sign-off's equiv of the changed netlist.
-     - open
+     - open; equiv passed on m1
    * - R54
      - minor
      - Only the no-wire column of the hold estimate is a bound: the two
@@ -658,7 +661,7 @@ each reading. Bench runs are named by their ``+test`` argument.
        with tied inputs is slower than a real gate pair may be.
      - The section keeps the no-wire figure as the bound.
      - Hold read after the change's route.
-     - open
+     - open; m1 read +0.087 ns against +0.102 estimated
    * - R55
      - minor
      - The hazard table states behaviour (CTRL write at a frame load, core
