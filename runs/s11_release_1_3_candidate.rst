@@ -269,5 +269,20 @@ check comparing it with runs/signoff.csv:
 .. code-block:: text
 
    SIGNOFF PASS tcc_quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   eco_check: slow func: skew 0.4028
-   eco: the check of round 0 passed
+   SIGNOFF PASS hoheria_tcc: 31 passed; not applicable: frozen, rebuilt, faults
+   flat timing: func slow setup 0.688 hold 0.208
+   flat timing: func fast setup 2.630 hold 0.039
+   level figures: hoheria_tcc slow, all within their targets
+   SCAN FLUSH PASS hoheria_tcc: 11 chains, 14913 flip-flops, 2008 cycles
+   spare_check: PASS   (both levels)
+
+Its ``make handoff`` (10:27 to 10:45) wrote hand-off GDS with the same
+checksums as the candidate's and failed its check on the same arc with
+the same figures:
+
+.. code-block:: text
+
+   be717883c1b63182aefffc1cd6eb6f2daf251e72108393e027d8556f432c9dac  tcc_quadrant.gds  (q33 and q34)
+   41ee5c25cffc03872a4786e314bf2a42aeb066cdaddec1ac6a7f698d90fe5693  hoheria_tcc.gds   (t37 and t38)
+   timing hoheria_tcc   fast  clock_to_output   358 figures, worst  1.076%  ser_frame[79] fall: model 2.5252, routed 2.5527 ns
+   handoff check: FAIL, 2 problems
