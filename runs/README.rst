@@ -119,6 +119,8 @@ q32   tcc_quadrant     sign-off PASS   50254b4     +1.324  0       +0.039 0     
 t36   hoheria_tcc      sign-off PASS   50254b4+fix +0.289  0       +0.050 0        0       440,371     s10_candidate_attempt.rst
 q33   tcc_quadrant     sign-off PASS   0a5c3a0     +1.324  0       +0.039 0        0       388,058     s11_release_1_3_candidate.rst
 t37   hoheria_tcc      sign-off PASS   0a5c3a0     +0.688  0       +0.059 0        0       440,248     s11_release_1_3_candidate.rst
+q34   tcc_quadrant     sign-off PASS   01c7c01     +1.324  0       +0.039 0        0       388,058     s11_release_1_3_candidate.rst
+t38   hoheria_tcc      sign-off PASS   01c7c01     +0.688  0       +0.059 0        0       440,248     s11_release_1_3_candidate.rst
 pt2   hoheria_tcc      global route    265ac37     n/a     n/a     n/a    0        n/a     n/a         s11_release_1_3_candidate.rst
 m1    hoheria_tcc      metal ECO, chk  t37 copy    +0.670  0       +0.057 n/a      1       n/a         c11_metal_eco_trial.rst
 ===== ================ =============== =========== ======= ======= ====== ======== ======= =========== ==================

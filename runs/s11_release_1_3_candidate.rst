@@ -286,3 +286,12 @@ the same figures:
    41ee5c25cffc03872a4786e314bf2a42aeb066cdaddec1ac6a7f698d90fe5693  hoheria_tcc.gds   (t37 and t38)
    timing hoheria_tcc   fast  clock_to_output   358 figures, worst  1.076%  ser_frame[79] fall: model 2.5252, routed 2.5527 ns
    handoff check: FAIL, 2 problems
+
+``signoff run --release`` then passed at both levels in the same clone,
+comparing each level's figures with runs/signoff.csv as the candidate
+wrote it:
+
+.. code-block:: text
+
+   signoff run signoff/tcc_quadrant.toml --release   SIGNOFF PASS tcc_quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults   (10:46 to 10:58)
+   signoff run signoff/hoheria_tcc.toml --release    SIGNOFF PASS hoheria_tcc: 31 passed; not applicable: frozen, rebuilt, faults            (10:58 to 11:19)

@@ -224,7 +224,8 @@ Open:
   databases, DEF and netlists identical to q33's and t37's, passed
   sign-off and every project check, and wrote hand-off GDS with the
   candidate's checksums, so the flow repeats exactly at 8 threads; its
-  hand-off check failed on the same arc.
+  hand-off check failed on the same arc, and `signoff run --release`
+  passed at both levels.
 - The top's DRC with the kit's extra rules has never ended on a top GDS:
   on t33's GDS its front-end part (NW, Act, Gat, fill rules) and latch-up
   part (LU.c, LU.c1) had not ended after 177 minutes, on t34's after 324
