@@ -131,7 +131,7 @@ Flat setup, slow / fast (ns)        +0.548 / +2.660  +0.081 / +2.622  +0.688 / +
 Flat hold, slow / fast (ns)         +0.232 / +0.010  +0.234 / +0.052  +0.208 / +0.039
 Rule report exceptions              0                0                0
 DRC, sign-off (extra rules out)     clean            clean            clean
-DRC, extra rules                    not run          timed out        running
+DRC, extra rules                    not run          timed out        timed out
 IR drop (%)                         0.078            0.088            0.092
 =================================== ================ ================ ================
 
@@ -196,8 +196,19 @@ ns and a partition insertion of 1.8125 ns at the slow corner).
 Extra-rule DRC and antennas
 ===========================
 
-``make drc-extra DRC_PATIENCE=1.55`` started on t37's GDS (sha256
-4bd94ccc...) at 06:54, with a patience that ends it by 11:45. The
+``make drc-extra DRC_PATIENCE=1.55`` ran on t37's GDS (sha256
+4bd94ccc...) from 06:54 to 11:41 and timed out. The back-end, front-end,
+wells and four of the six extra parts ended clean; the extra front-end
+part (NW, Act, Gat and fill rules) and the latch-up part (LU.c, LU.c1)
+had not ended after 279 minutes, each running on one core:
+
+.. code-block:: text
+
+   error run: klayout had not finished after 279 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
+   SIGNOFF FAIL hoheria_tcc_drc (not signed off): 0 passed; failed: drc
+
+Those two parts have now not ended after 177 (t33), 324 (t34) and 279
+minutes (t37). The partition's own sign-off runs every extra rule clean. The
 stricter copy of the kit's antenna deck ran on the same merged GDS in 40
 minutes and flagged one gate, an input of ``g_lane[1].u_lane/_7782_``
 (``sg13g2_or4_1``) inside the partition, at a cumulative Metal1 to Metal4

@@ -82,7 +82,7 @@ given in parentheses where they differ. q33 equals q32 in every figure.
 | Top clock slew (register pins, sign-off) | at most 150 ps | 111.9 ps | t37 |
 | Top IR drop | 1.0% | 0.092% | t37 |
 | Top LVS / DRC without the extra rules | clean | clean / clean | t37 |
-| Top DRC with the kit's extra rules | clean | running on t37's GDS, see the open list | t37 |
+| Top DRC with the kit's extra rules | clean | **timed out** after 279 minutes on two parts, the others clean; see the open list | t37 |
 | Flat timing, func, setup / hold | setup at least +0.200 ns slow, hold at least +0.030 ns fast | +0.688 / +0.208 ns slow; +2.630 / +0.039 ns fast (+0.548; +0.010) | t37 |
 | Scan flush, final netlists | every chain whole | partition 2 chains, 2,851 flip-flops; top 11 chains, 14,913 flip-flops, spares included | q33, t37 |
 | Four-state reset simulation, control outputs | no X or Z | 9 ports known | t37 |
@@ -227,10 +227,10 @@ Open:
   hand-off check failed on the same arc, and `signoff run --release`
   passed at both levels.
 - The top's DRC with the kit's extra rules has never ended on a top GDS:
-  on t33's GDS its front-end part (NW, Act, Gat, fill rules) and latch-up
-  part (LU.c, LU.c1) had not ended after 177 minutes, on t34's after 324
-  minutes (patience 1.8), while the other five parts ended clean in each
-  run. The partition's own sign-off runs the extra rules clean.
+  its front-end part (NW, Act, Gat, fill rules) and latch-up part (LU.c,
+  LU.c1) had not ended after 177 minutes on t33's GDS, 324 minutes on
+  t34's (patience 1.8) and 279 minutes on t37's (patience 1.55, 06:54 to
+  11:41), while the other parts ended clean in each run. The partition's own sign-off runs the extra rules clean.
 - Release 1.4, a change made in the metal and via layers alone on
   release 1.3's routed top with spare cells (CTRL[1] SKIP_EMPTY and
   INFO[19:16] REVISION; specification, section 9.6): the section, the
