@@ -47,8 +47,9 @@ if {$mode eq "func"} {
   # reset synchronizers in the path.
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # Shift mode selects the chain input of every scan flip-flop.
-  set_case_analysis 1 [get_ports scan_en]
+  # scan_en is left free in shift mode: it carries the shift budget below,
+  # so that its paths to the scan flip-flops are timed, the change between
+  # shift and capture included.
   # Shift mode holds every clock gate open and passes each reset port
   # straight through its synchronizer.
   set_case_analysis 1 [get_ports test_mode]
@@ -123,7 +124,8 @@ if {$mode ne "shift"} {
 # its 16 ns input budget, and func mode holds it at 0. The flow times it at
 # the func period with no input delay, so that repair does not buffer its
 # fanout into the four partitions for a 3.3 ns budget that it never has
-# (run t04: -0.83 ns into u_quadrant3). Sign-off times it in shift mode.
+# (run t04: -0.83 ns into u_quadrant3). Sign-off times it in shift mode,
+# with the shift budget below.
 if {$mode eq "flow"} {
   set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
 }

@@ -37,9 +37,10 @@ if {$mode eq "func"} {
   # Functional mode lets each clock gate follow its own enable.
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # Shift mode selects the chain input of every scan flip-flop.
-  set_case_analysis 1 [get_ports scan_en]
   # Shift mode holds every clock gate open through its test enable.
+  # scan_en is left free: it carries the shift budget below, so that its
+  # paths to the scan flip-flops are timed, the change between shift and
+  # capture included.
   set_case_analysis 1 [get_ports test_mode]
 }
 

@@ -229,15 +229,15 @@ package tcc_model_pkg;
   // Crossing framing on quadrant 0
   // ==========================================================================
 
-  // One sampled cycle of quadrant 0. A marked valid word always opens a new
-  // crossing and ends the one it interrupts; RUN at that cycle decides whether
-  // the new crossing is counted.
+  // One sampled cycle of quadrant 0. A marked valid word opens a new crossing,
+  // counted when RUN is 1, and ends the one it interrupts. While RUN is 0 it
+  // starts nothing inside a counted crossing, which runs to its end.
   function automatic framer_step_t framer_step(inout framer_t state, input logic valid_0,
                                                input logic marker_0, input logic run);
     framer_step_t step;
     step = '0;
 
-    if (valid_0 && marker_0) begin
+    if (valid_0 && marker_0 && (run || !(state.active && state.counted))) begin
       step.interrupted = state.active && state.counted;
       step.start       = run;
       step.in_crossing = run;

@@ -92,6 +92,9 @@ module tcc_axil_slave (
           end
         end
 
+        // READY is high at this edge. A master that is being reset drops
+        // VALID at once, while this slave's own reset takes effect two
+        // edges later: without both VALIDs no transfer takes place.
         WRITE_READY: begin
           s_axi_awready <= 1'b0;
           s_axi_wready  <= 1'b0;
@@ -99,7 +102,9 @@ module tcc_axil_slave (
           access_addr   <= s_axi_awaddr[16:2];
           access_wdata  <= s_axi_wdata;
           access_wstrb  <= s_axi_wstrb;
-          if (core_rst_n) begin
+          if (!(s_axi_awvalid & s_axi_wvalid)) begin
+            state <= IDLE;
+          end else if (core_rst_n) begin
             access_req <= 1'b1;
             state      <= REQUEST;
           end else begin
@@ -113,7 +118,9 @@ module tcc_axil_slave (
           s_axi_arready <= 1'b0;
           access_write  <= 1'b0;
           access_addr   <= s_axi_araddr[16:2];
-          if (core_rst_n) begin
+          if (!s_axi_arvalid) begin
+            state <= IDLE;
+          end else if (core_rst_n) begin
             access_req <= 1'b1;
             state      <= REQUEST;
           end else begin

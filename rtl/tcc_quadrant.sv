@@ -71,20 +71,25 @@ module tcc_quadrant
   logic [DATA_W-1:0] word_data;
 
   logic              marked;
+  logic              counted_open;
   logic              next_open;
   logic              next_run;
   logic [1:0]        next_slot;
 
   assign marked = dig_valid && dig_marker;
 
-  // A marked word always starts slot 0, and RUN is sampled only there. A
+  // A marked word starts slot 0, and RUN is sampled only there. While RUN
+  // is 0 a marked word inside a counted crossing before its slot 2 starts
+  // nothing: it is that slot's word, and the crossing runs to its end. A
   // crossing that starts with RUN at 0 still counts its slots, so that its
   // later words are not taken for the crossing that it interrupted.
+  assign counted_open = crossing_open && crossing_run && (word_slot != 2'd2);
+
   always_comb begin
     next_open = 1'b0;
     next_run  = 1'b0;
     next_slot = 2'd0;
-    if (marked) begin
+    if (marked && (run || !counted_open)) begin
       next_open = 1'b1;
       next_run  = run;
     end else if (crossing_open && (word_slot != 2'd2)) begin
