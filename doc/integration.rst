@@ -175,8 +175,9 @@ leave between their pins (section 3.1).
 -------------------------------
 
 The input and output delays of the top are given below as maximum and
-minimum, in ns. In mode shift ``scan_en`` and ``test_mode`` are held at 1
-and both resets at 1, so their budgets do not apply there.
+minimum, in ns. In mode func ``scan_en`` and ``test_mode`` are held at 0,
+and in mode shift ``test_mode`` and both resets are held at 1, so their
+budgets do not apply there.
 
 =========================================== ====== ======== ============ ============
 Ports                                       Dir    Clock    func         shift
@@ -189,7 +190,8 @@ Ports                                       Dir    Clock    func         shift
 ``scan_out`` other than ``scan_out[2]``     out    core_clk 4.2 / 0.0    16.0 / 0.0
 ``scan_in[2]``                              in     axi_clk  3.3 / 0.0    16.0 / 0.0
 ``scan_out[2]``                             out    axi_clk  4.2 / 0.0    16.0 / 0.0
-``scan_en``, ``test_mode``                  in     core_clk 3.3 / 0.0    held at 1
+``scan_en``                                 in     core_clk held at 0    16.0 / 0.0
+``test_mode``                               in     core_clk held at 0    held at 1
 ``core_rst_n``                              in     core_clk 3.3 / 0.0    held at 1
 ``axi_rst_n``                               in     axi_clk  3.3 / 0.0    held at 1
 =========================================== ====== ======== ============ ============
@@ -214,7 +216,9 @@ Ports                                                 Dir    func         shift
 ``dig_*``                                             in     4.0 / 0.0    16.0 / 0.0
 ``cfg_*`` inputs                                      in     4.5 / 0.0    16.0 / 0.0
 ``rst_sync_n``                                        in     3.0 / 0.0    16.0 / 0.0
-``scan_en``, ``test_mode``, ``scan_in``               in     4.5 / 0.0    16.0 / 0.0
+``scan_in``                                           in     4.5 / 0.0    16.0 / 0.0
+``scan_en``                                           in     held at 0    16.0 / 0.0
+``test_mode``                                         in     held at 0    held at 1
 ``cfg_ack``, ``cfg_rdata``, ``cfg_busy``, ``cell_*``  out    4.5 / 0.0    16.0 / 0.0
 ``scan_out``                                          out    4.5 / 0.0    16.0 / 0.0
 ===================================================== ====== ============ ============
@@ -339,12 +343,14 @@ each reset port straight through its synchronizer.
 Every flip-flop of the block is a scan flip-flop. They form eleven chains,
 and no chain crosses a clock domain, so the chains need no lockup latch.
 Only modes func and shift are timed, with the pins held as shown below.
+In mode shift ``scan_en`` is timed with its budget of section 2.4, which
+covers its change between shift and capture.
 
 ======= =========== ============= ============================= ===================
 Mode    ``scan_en`` ``test_mode`` ``core_rst_n``, ``axi_rst_n`` Clocks
 ======= =========== ============= ============================= ===================
 func    0           0             as in section 4               8.333 and 16.666 ns
-shift   1           1             1                             40 ns each (25 MHz)
+shift   timed       1             1                             40 ns each (25 MHz)
 ======= =========== ============= ============================= ===================
 
 With ``test_mode`` at 1 every clock gate is held open. In shift both

@@ -110,13 +110,15 @@ Port               Dir    Width Description
 A bunch crossing occupies three consecutive core cycles, slots 0, 1 and
 2. The cycle with ``dig_qN_valid`` and ``dig_qN_marker`` both 1 is slot 0,
 and the next two cycles are slots 1 and 2, whatever the marker does in
-them, unless a new marked word arrives. Channel ``LANES x slot + lane`` of
+them, unless a marked word starts a new crossing. Channel ``LANES x slot + lane`` of
 the quadrant is carried by word ``lane`` in cycle ``slot``. A word whose
 ``dig_qN_valid`` is 0 in slot 1 or 2 counts as a channel of zero energy.
 Words outside a crossing are ignored.
 
-A marked valid word that arrives in slot 1 or 2 starts a new crossing.
-The crossing that it interrupts sends no frame.
+A marked valid word in slot 1 or 2 sampled while RUN is 1 starts a new
+crossing, and the crossing that it interrupts sends no frame. A marked
+valid word sampled while RUN is 0 starts no crossing. In slot 1 or 2 of a
+started crossing it is that slot's word.
 
 The four quadrants' markers must coincide. The block frames on quadrant
 0. A crossing starts when quadrant 0 presents a marked valid word while
@@ -132,11 +134,11 @@ of a crossing, all three of its cells are left out of that crossing's
 frame, and the cells of the other quadrants are ranked as usual.
 
 RUN is sampled by each quadrant when a marked valid word arrives. A
-crossing that starts while RUN is 0 is ignored whole, and one that has
-started runs to its end when RUN falls. Crossings already inside the
+crossing that has started runs to its end when RUN falls. Crossings already inside the
 block always reach the frame at the fixed latency. A marked word sampled
 on the fourth core edge after BVALID of a RUN write rises, or later,
-sees the new RUN. One sampled earlier may see the old or the new value.
+sees the new RUN. One sampled after the write is accepted and before that
+edge may see the old or the new value.
 
 2.2 Calculation
 ---------------
@@ -217,8 +219,9 @@ the entries are filled in order. ``ser_valid`` stays 0 in the cycle in
 which it would have been 1, and ``ser_frame`` is 0. A frame is sent or
 skipped whole. A frame loaded into the north output register by the core
 edge that raises BVALID of the CTRL write, or by any later edge, is judged
-by the new SKIP_EMPTY. A frame loaded by an earlier edge may see either
-value. Software written for release 1.3 must leave CTRL[1] at 0, since a
+by the new SKIP_EMPTY. A frame loaded after the CTRL write is accepted
+and before that edge may see either value. One loaded earlier is judged
+by the old value. Software written for release 1.3 must leave CTRL[1] at 0, since a
 1 written to that reserved bit turns skipping on from release 1.4.
 
 The number of crossings skipped between two sent frames is the difference
@@ -267,7 +270,9 @@ whose lane is ``LANES`` or more, is unmapped.
 -------------
 
 Write strobes are applied per byte to every writable field. A field that
-a strobe does not cover is left unchanged. Reserved bits read 0.
+a strobe does not cover is left unchanged. Reserved bits read 0. A write to
+a read-only field, INFO included, completes with OKAY and changes
+nothing.
 
 ========== ======= ===== ====== =========================================================
 Register   Bits    Type  Reset  Description
@@ -291,6 +296,10 @@ GAIN       [11:0]  RW    1024   Channel gain, 10 fraction bits (1024 is 1.0)
 COEF       [31:0]  RW    none   Coefficient word, c2 [31:22], c1 [21:11], c0 [10:0]
 ========== ======= ===== ====== =========================================================
 
+MARKER_ERR[q] is set 15 core cycles after the edge that samples the
+differing word. A read of STATUS whose handshake is on that edge or later
+shows it.
+
 The coefficient memories are not reset. A coefficient word must be
 written before a crossing uses it.
 
@@ -302,12 +311,15 @@ written before a crossing uses it.
 
 The slave executes one access at a time. A write is accepted when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1. ``s_axi_awready`` and
-``s_axi_wready`` are then high together for one cycle. When a write and a
-read are both presented in the same cycle, the write is accepted first
-and the read waits until the write response has been accepted. The next
+``s_axi_wready`` are then high together for one cycle. Whenever the slave
+can accept a transfer and both a write and a read are presented, the
+write is accepted first, and the read waits until the write response has
+been accepted. The next
 transfer is accepted only after the response of the previous one has been
 taken (``bready`` or ``rready``). Every write is complete in the core
-before its BVALID rises.
+before its BVALID rises. BVALID or RVALID rises at most 1 axi cycle after
+the handshake for CTRL, STATUS, WINDOW, INFO and an unlisted address, and
+at most 5 axi cycles after it for GAIN and COEF.
 
 4.2 Coefficient access
 ----------------------
@@ -317,8 +329,10 @@ time completes with SLVERR, returns 0 on a read and changes no memory. RUN
 as written by an earlier access is the value checked, so a read of COEF
 that follows a write setting RUN gets SLVERR.
 
-BUSY stays 1 for a few cycles after RUN is cleared, until every quadrant
-has seen RUN at 0 and its pipeline has drained. Software clears RUN and
+BUSY stays 1 after RUN is cleared until every quadrant has seen RUN at 0
+and its pipeline has drained. A read of STATUS whose handshake comes 18
+core cycles or more after the edge that raises BVALID of the write that
+clears RUN returns BUSY at 0. Software clears RUN and
 polls STATUS until BUSY is 0 before accessing COEF.
 
 4.3 Gain and window writes
@@ -357,8 +371,10 @@ Reset                     Effect
 Both                      The effects of both. Coefficient memories keep their contents.
 ========================= ===================================================================
 
-AWREADY, WREADY and ARREADY are low while either domain is in reset. No
-channel word is accepted while the core domain is in reset.
+AWREADY, WREADY and ARREADY are low while either domain is in reset. A
+transfer can still be accepted on the core edge at which the core reset
+takes effect, and it then completes with SLVERR. No channel word is
+accepted while the core domain is in reset.
 
 4.5 Integration limits
 ----------------------

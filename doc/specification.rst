@@ -60,12 +60,14 @@ Two modes are timed.
 Mode    core_clk, axi_clk scan_en, test_mode          Purpose
 ======= ================= ========================== =======================
 func    8.333, 16.666 ns  0, 0                       operation
-shift   40 ns each        1, 1                       scan shift
+shift   40 ns each        timed, 1                   scan shift
 ======= ================= ========================== =======================
 
-In mode shift every clock gate is forced open by ``scan_en`` and every
-reset synchronizer passes its reset port straight through, because
-``test_mode`` is 1. The tester holds both resets inactive during shift.
+In mode shift every clock gate is forced open and every reset
+synchronizer passes its reset port straight through, because
+``test_mode`` is 1. ``scan_en`` is timed there with its shift budget, so
+its change between shift and capture is covered. The tester holds both
+resets inactive during shift.
 
 2.3 Resets
 ----------
@@ -174,7 +176,8 @@ then fixed.
 -----------
 
 A partition counts slots from its own marker and tags each cell as valid
-and as slot 0. The top's capture stage compares each quadrant's slot 0
+and as slot 0. While its copy of RUN is 0, a marked word in slot 1 or 2
+of a crossing that started with RUN at 1 is counted as that slot's word. The top's capture stage compares each quadrant's slot 0
 tag with quadrant 0's, sets the sticky marker error bits, and carries a
 differ flag with each cell through the divider. The window stage counts
 the three slots of each crossing from quadrant 0's tag, copies the window
@@ -192,7 +195,10 @@ The AXI slave (``axi_clk``) accepts one transfer at a time and passes it
 to the register file (``core_clk``) by a four-phase handshake. The request
 level, write flag, address, data and strobes are launched by registers of
 the slave and held until the register file's acknowledge rises. The slave
-raises a new request only when the acknowledge is low. While the core
+raises a new request only when the acknowledge is low, and only for a
+transfer whose VALID inputs are still high at the edge after READY rose,
+because a master that is being reset drops VALID before the slave's own
+reset takes effect. While the core
 domain is in reset the slave answers a pending request with SLVERR and
 drops it.
 
