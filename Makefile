@@ -23,8 +23,6 @@ include flow/top.mk
 include tb/checks.mk
 include flow/checks.mk
 include flow/handoff.mk
-include flow/eco.mk
-include flow/metal_eco.mk
 
 # -----------------------------------------------------------------------------
 # Functional tests

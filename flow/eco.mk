@@ -2,6 +2,9 @@
 # eco.mk : patched sources of the metal-only change
 # ============================================================================
 
+# The Makefile no longer reads this file. It runs at commit 34171ac, on
+# that commit's layout.
+#
 # Read after flow.mk. The change of specification section 9.6 is made on
 # release 1.3's routed top. rtl/, model/ and tb/ stay as release 1.3 has
 # them; the change's sources are copies with the patches of eco/ applied.

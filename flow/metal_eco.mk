@@ -2,6 +2,9 @@
 # metal_eco.mk : the metal-only change of release 1.4 on release 1.3's top
 # ============================================================================
 
+# The Makefile no longer reads this file. It runs at commit 34171ac, on
+# that commit's layout.
+#
 # Read after flow.mk, top.mk, handoff.mk and eco.mk. The change of
 # specification section 9.6 is made by the scripts of flow/metal_eco/ on
 # release 1.3's routed top, which make rebuilds first and holds to the
