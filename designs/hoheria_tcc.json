@@ -62,7 +62,9 @@
       "+test=markers +seed=7",
       "+test=window +seed=8",
       "+test=extremes +seed=9",
-      "+test=gates_open +seed=10"
+      "+test=gates_open +seed=10",
+      "+test=run_fall +seed=13",
+      "+test=axi_reset_ready +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,7 +50,9 @@
       "+test=markers +seed=7",
       "+test=window +seed=8",
       "+test=extremes +seed=9",
-      "+test=gates_open +seed=10"
+      "+test=gates_open +seed=10",
+      "+test=run_fall +seed=13",
+      "+test=axi_reset_ready +seed=14"
     ],
     "instance": "dut.u_quadrant0"
   },

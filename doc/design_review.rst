@@ -65,8 +65,11 @@ each reading. Bench runs are named by their ``+test`` argument.
        while a valid word remains, or while a coefficient access is
        pending. The memory clock and read registers are ahead of the gate.
        COEF access needs RUN at 0 and BUSY at 0, else SLVERR.
-     - bench ``run_stop``
-     - passes (run b01)
+       A marked word sampled while RUN is 0 inside a started crossing is
+       that slot's word, so the crossing runs to its end whole.
+     - bench ``run_stop``, ``run_fall``
+     - passes (run b01); ``run_fall`` fails on the RTL before d87797d
+       and passes on it (run b04)
    * - R2
      - serious
      - An AR to coefficient space and an AW setting RUN arrived together.
@@ -87,13 +90,18 @@ each reading. Bench runs are named by their ``+test`` argument.
        domain, partitions included, through buffers only. The AXI slave
        holds its READY outputs low while either domain is in reset and
        answers a pending request with SLVERR when the core is in reset.
+       It takes no transfer whose VALID inputs have fallen at the edge
+       after READY rose, as a master being reset drops them.
        The outcome of each reset is stated in the interface document.
-     - bench ``reset_core``, ``reset_axi``, ``reset_both``. Recovery and
-       removal in the flat timing of both levels.
+     - bench ``reset_core``, ``reset_axi``, ``reset_both``,
+       ``axi_reset_ready``. Recovery and removal in the flat timing of
+       both levels.
      - bench passes (run b01); flat timing of both levels (run t07)
        finds no recovery or removal miss, and 17 fast-corner hold misses
        between the clocks; flat timing of run t13 finds no setup or hold
-       miss in either mode (hold +0.037 ns at the fast corner)
+       miss in either mode (hold +0.037 ns at the fast corner);
+       ``axi_reset_ready`` fails on the RTL before d87797d and passes on
+       it (run b04)
    * - R4
      - serious
      - Every flip-flop is a scan flip-flop, the reset synchronizers

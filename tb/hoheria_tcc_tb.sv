@@ -49,6 +49,7 @@ module hoheria_tcc_tb;
   localparam int     CORE_RESET_STAGES = 4;
   localparam int     AXI_RESET_STAGES  = 2;
   localparam int     SWEEP_CYCLES      = 24;
+  localparam int     FALL_SWEEP_CYCLES = 14;
 
   localparam logic [31:0] INFO_VALUE   = {16'd0, 8'(FRAME_LATENCY), 4'(QUADRANT_COUNT), 4'(LANE_COUNT)};
   localparam logic [11:0] GAIN_RESET   = 12'd1024;
@@ -93,6 +94,7 @@ module hoheria_tcc_tb;
     crossing_data_t                             data;
     logic [QUADRANT_COUNT-1:0][SLOT_COUNT-1:0]  valid;
     logic [QUADRANT_COUNT-1:0]                  left_out;
+    logic [QUADRANT_COUNT-1:0]                  left_either;
     crossing_coefs_t                            coefs;
     bit                                         may_drop;
     bit                                         evaluated;
@@ -100,6 +102,8 @@ module hoheria_tcc_tb;
     bit                                         can_skip;
     int                                         candidate_count;
     logic [MAX_CANDIDATES-1:0][FRAME_BITS-1:0]  candidates;
+    longint                                     fall_edge;
+    bit                                         must_send;
   } crossing_t;
 
   typedef struct {
@@ -250,6 +254,7 @@ module hoheria_tcc_tb;
   logic [31:0] coef_mem   [QUADRANT_COUNT][LANE_COUNT][COEF_WORDS];
   bit          coef_known [QUADRANT_COUNT][LANE_COUNT][COEF_WORDS];
   logic [3:0]  marker_err;
+  logic [3:0]  marker_err_either;
   longint      differ_edge [QUADRANT_COUNT];
   longint      run_settled_edge;
   bit          busy_seen_zero;
@@ -272,10 +277,18 @@ module hoheria_tcc_tb;
   framer_t     framer;
   crossing_t   building;
   bit          building_active;
+  crossing_t   finishing;
+  bit          finishing_active;
+  int          finishing_slot;
   crossing_t   expected[$];
   longint      last_counted_edge;
   int          interrupted_count;
   longint      last_start_edge;
+
+  // marked words that met RUN falling
+  int          fall_frames;
+  int          fall_markers_set;
+  int          fall_markers_clear;
 
   // frame checks
   int          frame_count;
@@ -510,6 +523,33 @@ module hoheria_tcc_tb;
       return 1'b0;
     endfunction
 
+    // The RUN values that a marked word sampled at this edge may see, bit 0
+    // for 0 and bit 1 for 1
+    static function automatic logic [1:0] run_seen(longint edge_number);
+      config_t    start;
+      config_t    trial;
+      int         ambiguous[$];
+      logic [1:0] seen;
+
+      start = base_config;
+      foreach (changes[index]) begin
+        if (changes[index].void_entry || changes[index].accept_edge == NEVER || changes[index].kind != CHANGE_RUN) continue;
+        if (applied_for(changes[index], edge_number)) start = with_change(start, changes[index]);
+        else if (!excluded_for(changes[index], edge_number)) ambiguous.push_back(index);
+      end
+      if (ambiguous.size() > MAX_AMBIGUOUS) return 2'b11;
+
+      seen = '0;
+      for (int mask = 0; mask < (1 << ambiguous.size()); mask++) begin
+        trial = start;
+        foreach (ambiguous[bit_index]) begin
+          if (mask[bit_index]) trial = with_change(trial, changes[ambiguous[bit_index]]);
+        end
+        seen[trial.run] = 1'b1;
+      end
+      return seen;
+    endfunction
+
     // Changes that every pending and later crossing sees join the base.
     static function automatic void fold_changes(longint oldest_start);
       while (changes.size() > 0) begin
@@ -561,11 +601,12 @@ module hoheria_tcc_tb;
     // Every frame the documents allow for a crossing: one per combination of
     // the configuration changes that were in flight during its life.
     static function automatic void evaluate_crossing(inout crossing_t crossing);
-      config_t trial;
-      config_t start;
-      int      ambiguous[$];
-      frame_t  frame;
-      bit      known;
+      config_t   trial;
+      config_t   start;
+      int        ambiguous[$];
+      frame_t    frame;
+      bit        known;
+      crossing_t left;
 
       start = base_config;
       foreach (changes[index]) begin
@@ -591,14 +632,21 @@ module hoheria_tcc_tb;
           continue;
         end
         crossing.can_send = 1'b1;
-        frame = crossing_frame(crossing, trial);
-        known = 1'b0;
-        for (int index = 0; index < crossing.candidate_count; index++) begin
-          if (crossing.candidates[index] == frame) known = 1'b1;
-        end
-        if (!known && crossing.candidate_count < MAX_CANDIDATES) begin
-          crossing.candidates[crossing.candidate_count] = frame;
-          crossing.candidate_count++;
+
+        // quadrants whose marker differed only if RUN was still seen at 1
+        for (int either = 0; either < (1 << QUADRANT_COUNT); either++) begin
+          if ((QUADRANT_COUNT'(either) & ~crossing.left_either) != '0) continue;
+          left          = crossing;
+          left.left_out = crossing.left_out | QUADRANT_COUNT'(either);
+          frame         = crossing_frame(left, trial);
+          known         = 1'b0;
+          for (int index = 0; index < crossing.candidate_count; index++) begin
+            if (crossing.candidates[index] == frame) known = 1'b1;
+          end
+          if (!known && crossing.candidate_count < MAX_CANDIDATES) begin
+            crossing.candidates[crossing.candidate_count] = frame;
+            crossing.candidate_count++;
+          end
         end
       end
       crossing.evaluated = 1'b1;
@@ -627,52 +675,98 @@ module hoheria_tcc_tb;
 
     static function automatic void observe_cycle(longint edge_number, cycle_t sampled);
       logic [QUADRANT_COUNT-1:0] differ;
+      logic [QUADRANT_COUNT-1:0] differ_either;
       framer_step_t              step;
+      framer_t                   previous;
       logic                      run;
+      logic [1:0]                seen;
 
       if (!judging || core_settling(edge_number)) begin
-        framer          = '0;
-        building_active = 1'b0;
+        framer           = '0;
+        building_active  = 1'b0;
+        finishing_active = 1'b0;
         return;
       end
 
-      run = run_possible(edge_number);
+      // markers differ for certain only where RUN is certainly seen at 1
+      run  = run_possible(edge_number);
+      seen = run_seen(edge_number);
       for (int quadrant = 0; quadrant < QUADRANT_COUNT; quadrant++) begin
-        differ[quadrant] = quadrant_differs(sampled.valid[quadrant], sampled.marker[quadrant],
-                                            sampled.valid[0], sampled.marker[0], run);
+        differ[quadrant]        = quadrant_differs(sampled.valid[quadrant], sampled.marker[quadrant],
+                                                   sampled.valid[0], sampled.marker[0], seen == 2'b10);
+        differ_either[quadrant] = quadrant_differs(sampled.valid[quadrant], sampled.marker[quadrant],
+                                                   sampled.valid[0], sampled.marker[0], seen == 2'b11);
+        if (differ[quadrant] || differ_either[quadrant]) differ_edge[quadrant] = edge_number;
         if (differ[quadrant]) begin
-          marker_err[quadrant]  = 1'b1;
-          differ_edge[quadrant] = edge_number;
+          marker_err[quadrant]        = 1'b1;
+          marker_err_either[quadrant] = 1'b0;
+        end else if (differ_either[quadrant] && !marker_err[quadrant]) begin
+          marker_err_either[quadrant] = 1'b1;
         end
       end
 
-      step = framer_step(framer, sampled.valid[0], sampled.marker[0], run);
+      previous = framer;
+      step     = framer_step(framer, sampled.valid[0], sampled.marker[0], run);
+
+      // A marked word that may meet RUN at 0 is either slot 0 of a new
+      // crossing or a slot word of the one under way. The bench follows the
+      // new crossing and keeps the other until its frame is due.
+      if (step.interrupted && building_active && seen[0]) begin
+        if (finishing_active)
+          fail($sformatf("bench: marked word at edge %0d meets RUN falling before the last one is resolved", edge_number));
+        finishing           = building;
+        finishing.fall_edge = edge_number;
+        finishing_slot      = int'(previous.slot) + 1;
+        finishing_active    = 1'b1;
+        if (verbose) $display("  marked word at edge %0d may meet RUN at 0 in the crossing at edge %0d", edge_number,
+                              building.start_edge);
+      end
+
       if (step.interrupted) begin
         interrupted_count++;
         building_active = 1'b0;
       end
       if (step.start) begin
-        building.start_edge = edge_number;
-        building.left_out   = '0;
-        building.valid      = '0;
-        building.data       = '0;
-        building.may_drop   = 1'b0;
-        building.evaluated  = 1'b0;
-        building_active     = 1'b1;
-        last_start_edge     = edge_number;
+        building.start_edge  = edge_number;
+        building.left_out    = '0;
+        building.left_either = '0;
+        building.valid       = '0;
+        building.data        = '0;
+        building.may_drop    = 1'b0;
+        building.evaluated   = 1'b0;
+        building.fall_edge   = -1;
+        building.must_send   = 1'b0;
+        building_active      = 1'b1;
+        last_start_edge      = edge_number;
       end
       if (step.in_crossing && building_active) begin
         for (int quadrant = 0; quadrant < QUADRANT_COUNT; quadrant++) begin
           building.data[quadrant][step.slot]  = sampled.data[quadrant];
           building.valid[quadrant][step.slot] = sampled.valid[quadrant];
         end
-        building.left_out  = building.left_out | differ;
-        last_counted_edge  = edge_number;
+        building.left_out    = building.left_out | differ;
+        building.left_either = building.left_either | differ_either;
+        last_counted_edge    = edge_number;
       end
       if (step.complete && building_active) begin
         capture_coefs(building);
         expected.push_back(building);
         building_active = 1'b0;
+      end
+
+      // with RUN at 0 nothing differs, so the slots are only filled
+      if (finishing_active) begin
+        for (int quadrant = 0; quadrant < QUADRANT_COUNT; quadrant++) begin
+          finishing.data[quadrant][finishing_slot]  = sampled.data[quadrant];
+          finishing.valid[quadrant][finishing_slot] = sampled.valid[quadrant];
+        end
+        last_counted_edge = edge_number;
+        if (finishing_slot == SLOT_COUNT - 1) begin
+          capture_coefs(finishing);
+          expected.push_back(finishing);
+          finishing_active = 1'b0;
+        end
+        finishing_slot++;
       end
     endfunction
 
@@ -716,6 +810,47 @@ module hoheria_tcc_tb;
       end
     endfunction
 
+    // RUN was seen at 0 from the marked slot word of a crossing that sent
+    // its frame, so no crossing started there until RUN was set again.
+    static function automatic void drop_after_fall(longint fall_edge);
+      longint    rise_edge;
+      crossing_t kept[$];
+
+      rise_edge = NEVER;
+      foreach (changes[index]) begin
+        if (!changes[index].void_entry && changes[index].kind == CHANGE_RUN && changes[index].new_image[0]
+            && changes[index].accept_edge > fall_edge && changes[index].accept_edge < rise_edge)
+          rise_edge = changes[index].accept_edge;
+      end
+      foreach (expected[index]) begin
+        if (expected[index].start_edge < fall_edge || expected[index].start_edge > rise_edge)
+          kept.push_back(expected[index]);
+      end
+      expected = kept;
+      if (building_active && building.start_edge >= fall_edge && building.start_edge <= rise_edge) begin
+        building_active = 1'b0;
+        framer.counted  = 1'b0;
+      end
+      fall_frames++;
+    endfunction
+
+    // Without that frame the marked word started a crossing with RUN at 1,
+    // which must send, unless the first crossing may never have started.
+    static function automatic void confirm_interrupt(longint edge_number, crossing_t crossing);
+      logic [1:0] seen;
+      if (crossing.can_skip) return;
+      seen = run_seen(crossing.fall_edge);
+      if (!seen[1]) begin
+        fail($sformatf("no frame at edge %0d for the crossing at edge %0d, which RUN at 0 lets run to its end",
+                       edge_number, crossing.start_edge));
+        missed.push_back(crossing.start_edge);
+        return;
+      end
+      foreach (expected[index]) begin
+        if (expected[index].start_edge == crossing.fall_edge) expected[index].must_send = 1'b1;
+      end
+    endfunction
+
     static function automatic void check_outputs(longint edge_number);
       crossing_t crossing;
       bit        due;
@@ -749,6 +884,10 @@ module hoheria_tcc_tb;
           check_frame(edge_number, crossing);
           frame_count++;
           last_framed_start = crossing.start_edge;
+          if (crossing.fall_edge >= 0) begin
+            drop_after_fall(crossing.fall_edge);
+            if (verbose) $display("  crossing at edge %0d ran to its end", crossing.start_edge);
+          end
           if (verbose) $display("  frame %0d: %s", edge_number, frame_text(ser_frame));
         end else begin
           if (core_in_reset(edge_number))
@@ -759,7 +898,11 @@ module hoheria_tcc_tb;
           if (missed.size() > 0) record_latency(int'(edge_number - missed.pop_front()));
           else if (expected.size() > 0) record_latency(int'(edge_number - expected[0].start_edge));
         end
-      end else if (due && !crossing.can_skip) begin
+      end else if (due && crossing.fall_edge >= 0) begin
+        confirm_interrupt(edge_number, crossing);
+        if (verbose) $display("  no frame for the crossing at edge %0d, marked word at edge %0d", crossing.start_edge,
+                              crossing.fall_edge);
+      end else if (due && (!crossing.can_skip || crossing.must_send)) begin
         fail($sformatf("no frame at edge %0d for the crossing at edge %0d", edge_number, crossing.start_edge));
         missed.push_back(crossing.start_edge);
       end
@@ -767,6 +910,7 @@ module hoheria_tcc_tb;
       oldest = edge_number;
       if (expected.size() > 0 && expected[0].start_edge < oldest) oldest = expected[0].start_edge;
       if (building_active && building.start_edge < oldest) oldest = building.start_edge;
+      if (finishing_active && finishing.start_edge < oldest) oldest = finishing.start_edge;
       fold_changes(oldest);
     endfunction
 
@@ -840,7 +984,7 @@ module hoheria_tcc_tb;
           value = {24'd0, marker_err, 3'd0, busy == BUSY_ONE};
           if (busy == BUSY_UNKNOWN) care[0] = 1'b0;
           for (int quadrant = 0; quadrant < QUADRANT_COUNT; quadrant++) begin
-            if (core_edge < differ_edge[quadrant] + SETTLE_CYCLES) care[4 + quadrant] = 1'b0;
+            if (core_edge < differ_edge[quadrant] + SETTLE_CYCLES || marker_err_either[quadrant]) care[4 + quadrant] = 1'b0;
           end
         end
         REG_WINDOW: value = window_image(cur);
@@ -1004,8 +1148,10 @@ module hoheria_tcc_tb;
         end
       end
 
-      if (okay && target.kind == REG_STATUS && op.wstrb[0])
-        marker_err = marker_err & ~op.wdata[7:4];
+      if (okay && target.kind == REG_STATUS && op.wstrb[0]) begin
+        marker_err        = marker_err & ~op.wdata[7:4];
+        marker_err_either = marker_err_either & ~op.wdata[7:4];
+      end
       if (target.kind == REG_COEF && okay) update_coef(target, op.wdata, op.wstrb);
     endfunction
 
@@ -1077,6 +1223,20 @@ module hoheria_tcc_tb;
       if (okay && ((op.rdata ^ op.read_value) & op.read_care) != '0)
         fail($sformatf("read of %h returned %h, expected %h (mask %h)", op.raddr, op.rdata, op.read_value, op.read_care));
       if (okay && decode(op.raddr).kind == REG_STATUS && !op.rdata[0] && !cur.run) busy_seen_zero = 1'b1;
+      if (okay && decode(op.raddr).kind == REG_STATUS) adopt_marker_errors(op);
+    endfunction
+
+    // A marker that differed where RUN may have fallen sets its bit or not,
+    // and the first settled read of STATUS tells which.
+    static function automatic void adopt_marker_errors(axi_op_t op);
+      for (int quadrant = 1; quadrant < QUADRANT_COUNT; quadrant++) begin
+        if (marker_err_either[quadrant] && op.ar_edge >= differ_edge[quadrant] + SETTLE_CYCLES) begin
+          marker_err[quadrant]        = op.rdata[4 + quadrant];
+          marker_err_either[quadrant] = 1'b0;
+          if (op.rdata[4 + quadrant]) fall_markers_set++;
+          else fall_markers_clear++;
+        end
+      end
     endfunction
 
     // Bookkeeping for a transfer that an AXI reset cut short
@@ -1312,12 +1472,14 @@ module hoheria_tcc_tb;
       cur_before_reset        = cur;
       marker_err_before_reset = marker_err;
       building_active         = 1'b0;
+      finishing_active        = 1'b0;
       framer                  = '0;
       epoch++;
       changes.delete();
       base_config             = reset_config();
       cur                     = base_config;
       marker_err              = '0;
+      marker_err_either       = '0;
       run_settled_edge        = fall_edge;
       busy_seen_zero          = 1'b1;
       pending_change_id       = -1;
@@ -1462,7 +1624,7 @@ module hoheria_tcc_tb;
     static task automatic wait_drained();
       int cycles;
       cycles = 0;
-      while (cycle_queue.size() > 0 || expected.size() > 0 || building_active) begin
+      while (cycle_queue.size() > 0 || expected.size() > 0 || building_active || finishing_active) begin
         wait_core(1);
         cycles++;
         if (cycles > 4000) begin
@@ -1868,6 +2030,116 @@ module hoheria_tcc_tb;
     endtask
 
     // ========================================================================
+    // Test: RUN falling on a marked slot word
+    // ========================================================================
+
+    // words of the lowest or the highest chosen segment
+    static function automatic logic [DATA_BITS-1:0] segment_words(bit upper);
+      logic [DATA_BITS-1:0] words;
+      int                   segment;
+      segment = upper ? segments[segments.size() - 1] : segments[0];
+      for (int lane = 0; lane < LANE_COUNT; lane++)
+        words[WORD_BITS*lane +: WORD_BITS] = make_word(12'(32 * segment + int'($urandom_range(31, 0))),
+                                                       10'($urandom_range(1023, 0)));
+      return words;
+    endfunction
+
+    // One crossing, then one whose word in marked_slot is marked by the
+    // quadrants in marked, then two more. With every quadrant marked, the
+    // marked word is slot 0 of three words, as a digitizer would send them.
+    // The words that the marker could cut off carry the upper energies, so
+    // that they lead the frame.
+    static task automatic run_fall_round(input int marked_slot, input logic [3:0] marked, input int lead);
+      crossing_cycles_t crossing;
+      cycle_t           cycles[$];
+
+      crossing = random_crossing();
+      foreach (crossing[slot]) cycles.push_back(crossing[slot]);
+
+      crossing = random_crossing();
+      if (marked == 4'hf) begin
+        for (int slot = 0; slot < marked_slot; slot++) begin
+          for (int quadrant = 0; quadrant < QUADRANT_COUNT; quadrant++)
+            crossing[slot].data[quadrant] = segment_words(1'b0);
+          cycles.push_back(crossing[slot]);
+        end
+        crossing = random_crossing();
+        for (int slot = 0; slot < SLOT_COUNT; slot++)
+          for (int quadrant = 0; quadrant < QUADRANT_COUNT; quadrant++)
+            crossing[slot].data[quadrant] = segment_words(1'b1);
+      end else begin
+        for (int slot = 0; slot < SLOT_COUNT; slot++)
+          for (int quadrant = 0; quadrant < QUADRANT_COUNT; quadrant++)
+            crossing[slot].data[quadrant] = segment_words(marked[quadrant]);
+        crossing[marked_slot].marker = marked;
+      end
+      foreach (crossing[slot]) cycles.push_back(crossing[slot]);
+
+      for (int index = 0; index < 2; index++) begin
+        crossing = random_crossing();
+        foreach (crossing[slot]) cycles.push_back(crossing[slot]);
+      end
+
+      // The marked word is sampled lead + marked_slot - 5 core edges after
+      // the edge at which the RUN write is accepted.
+      set_run(1'b1);
+      wait_core(16);
+      @(posedge axi_clk);
+      fork
+        begin
+          repeat (2) @(posedge axi_clk);
+          set_run(1'b0);
+        end
+        begin
+          #(period_ns * (lead + 0.6));
+          foreach (cycles[index]) cycle_queue.push_back(cycles[index]);
+          crossings_pushed += (marked == 4'hf) ? 5 : 4;
+        end
+      join
+      wait_drained();
+      wait_not_busy();
+
+      wait_core(SETTLE_CYCLES);
+      check_read(ADDR_STATUS);
+      if (marker_err != '0) begin
+        axi_write(ADDR_STATUS, 32'hf0);
+        check_read(ADDR_STATUS);
+      end
+    endtask
+
+    // Marked words in slot 1 and in slot 2, from every quadrant and from one
+    // other than quadrant 0
+    static task automatic test_run_fall();
+      logic [3:0] marked;
+      int         marked_slot;
+      int         frames;
+      int         set;
+      int         clear;
+
+      choose_segments(2);
+      segments.sort();
+      wait_not_busy();
+      load_coefficients(1'b1);
+      axi_write(ADDR_WINDOW, {6'd0, 10'd1023, 6'd0, 10'd0});
+
+      for (int variant = 0; variant < 4; variant++) begin
+        marked_slot = 1 + variant % 2;
+        marked      = (variant < 2) ? 4'hf : 4'(1 << $urandom_range(3, 1));
+        frames      = fall_frames;
+        set         = fall_markers_set;
+        clear       = fall_markers_clear;
+        for (int lead = 0; lead < FALL_SWEEP_CYCLES; lead++) run_fall_round(marked_slot, marked, lead);
+
+        $display("RUN falling on slot %0d marked by quadrants %b: %0d crossings ran to their end, MARKER_ERR %0d set, %0d clear",
+                 marked_slot, marked, fall_frames - frames, fall_markers_set - set, fall_markers_clear - clear);
+        if (marked == 4'hf && fall_frames == frames)
+          fail($sformatf("no crossing ran to its end over a marked word in slot %0d", marked_slot));
+        if (marked != 4'hf && fall_markers_clear == clear)
+          fail($sformatf("no marked word in slot %0d of quadrant %b met RUN at 0", marked_slot, marked));
+      end
+    endtask
+
+    // ========================================================================
     // Test: resets
     // ========================================================================
 
@@ -1955,6 +2227,107 @@ module hoheria_tcc_tb;
         set_run(1'b1);
       end
       wait_crossings(20);
+      stop_traffic();
+    endtask
+
+    // ========================================================================
+    // Test: AXI reset just after READY rose
+    // ========================================================================
+
+    // The master presents a transfer after axi edge a0, and the slave raises
+    // READY at a1. The AXI reset falls before a2, and the master, reset with
+    // it, drops VALID at once and leaves other payload on the bus. The
+    // slave's reset takes effect two axi edges after the port falls, so at
+    // a2 READY is 1, VALID is 0, and no transfer takes place.
+    // Kinds 0 to 2 present a GAIN write and leave a WINDOW, GAIN or CTRL
+    // write on the bus, and kind 3 presents a GAIN read and leaves a WINDOW
+    // read. The fixed case writes the gain of quadrant 1 channel 3, leaves
+    // 0x03FF0005 for WINDOW and resets 1 ns after a1.
+    static task automatic ready_reset_round(input int kind, input bit fixed_case);
+      axi_op_t     op;
+      logic [16:0] other_address;
+      logic [31:0] other_data;
+      int          quadrant;
+      int          channel;
+      int          other_quadrant;
+      int          other_channel;
+
+      quadrant = fixed_case ? 1 : $urandom_range(3, 0);
+      channel  = fixed_case ? 3 : $urandom_range(CHANNEL_COUNT - 1, 0);
+      if (kind == 3) op = read_op(gain_address(quadrant, channel));
+      else op = write_op(gain_address(quadrant, channel), 32'(random_gain()), 4'hf);
+
+      case (kind)
+        1: begin
+          do begin
+            other_quadrant = $urandom_range(3, 0);
+            other_channel  = $urandom_range(CHANNEL_COUNT - 1, 0);
+          end while (other_quadrant == quadrant && other_channel == channel);
+          other_address = gain_address(other_quadrant, other_channel);
+          do other_data = 32'(random_gain()); while (other_data[11:0] == cur.gains[other_quadrant][other_channel]);
+        end
+        2: begin
+          other_address = ADDR_CTRL;
+          other_data    = 32'd0;
+        end
+        default: begin
+          other_address = ADDR_WINDOW;
+          other_data    = fixed_case ? 32'h03ff_0005 : random_window();
+          while (other_data == window_image(cur)) other_data = random_window();
+        end
+      endcase
+
+      @(posedge axi_clk);
+      #(drive_ns);
+      if (kind == 3) begin
+        s_axi_araddr  = op.raddr;
+        s_axi_arvalid = 1'b1;
+      end else begin
+        s_axi_awaddr  = op.waddr;
+        s_axi_wdata   = op.wdata;
+        s_axi_wstrb   = op.wstrb;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid  = 1'b1;
+      end
+
+      @(posedge axi_clk);
+      #(fixed_case ? 1.0 : period_ns * (phase_fraction() + $urandom_range(1, 0)));
+      if (kind == 3 ? !s_axi_arready : !(s_axi_awready && s_axi_wready))
+        fail("bench: READY did not rise for the presented transfer");
+      fork
+        pulse_reset(1'b0, 1'b1);
+        begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid  = 1'b0;
+          s_axi_arvalid = 1'b0;
+          s_axi_awaddr  = other_address;
+          s_axi_wdata   = other_data;
+          s_axi_wstrb   = 4'hf;
+          s_axi_araddr  = other_address;
+
+          // READY and no VALID at this edge, yet the GAIN write may count
+          @(posedge axi_clk);
+          if (kind != 3) begin
+            write_accepted(op, core_edge);
+            if (op.change_id >= 0) pending_change_id = op.change_id;
+          end
+        end
+      join
+      axi_idle_outputs();
+
+      check_read(other_address);
+      check_read(gain_address(quadrant, channel));
+      check_read(ADDR_CTRL);
+      check_read(ADDR_WINDOW);
+      check_read(ADDR_STATUS);
+    endtask
+
+    static task automatic test_axi_reset_ready();
+      start_state(2, 1'b1, 1'b1);
+      auto_traffic = 1'b1;
+      wait_crossings(10);
+      for (int round = 0; round < 8; round++) ready_reset_round(round % 4, round < 4);
+      wait_crossings(10);
       stop_traffic();
     endtask
 
@@ -2283,6 +2656,7 @@ module hoheria_tcc_tb;
       change_serial        = 0;
       epoch                = 0;
       marker_err           = '0;
+      marker_err_either    = '0;
       run_settled_edge     = 0;
       busy_seen_zero       = 1'b1;
       pending_change_id    = -1;
@@ -2292,6 +2666,11 @@ module hoheria_tcc_tb;
       crossings_pushed     = 0;
       framer               = '0;
       building_active      = 1'b0;
+      finishing_active     = 1'b0;
+      finishing_slot       = 0;
+      fall_frames          = 0;
+      fall_markers_set     = 0;
+      fall_markers_clear   = 0;
       last_counted_edge    = 0;
       last_start_edge      = 0;
       interrupted_count    = 0;
@@ -2430,17 +2809,19 @@ module hoheria_tcc_tb;
     judging = 1'b1;
 
     case (test_name)
-      "workload":    bench::test_workload();
-      "axi":         bench::test_axi();
-      "run_stop":    bench::test_run_stop();
-      "reset_core":  bench::test_reset(1'b1, 1'b0);
-      "reset_axi":   bench::test_reset(1'b0, 1'b1);
-      "reset_both":  bench::test_reset(1'b1, 1'b1);
-      "markers":     bench::test_markers();
-      "window":      bench::test_window();
-      "extremes":    bench::test_extremes();
-      "gates_open":  bench::test_gates_open();
-      default:       bench::fail($sformatf("unknown test %s", test_name));
+      "workload":        bench::test_workload();
+      "axi":             bench::test_axi();
+      "run_stop":        bench::test_run_stop();
+      "run_fall":        bench::test_run_fall();
+      "reset_core":      bench::test_reset(1'b1, 1'b0);
+      "reset_axi":       bench::test_reset(1'b0, 1'b1);
+      "reset_both":      bench::test_reset(1'b1, 1'b1);
+      "axi_reset_ready": bench::test_axi_reset_ready();
+      "markers":         bench::test_markers();
+      "window":          bench::test_window();
+      "extremes":        bench::test_extremes();
+      "gates_open":      bench::test_gates_open();
+      default:           bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_run();
   end
