@@ -171,9 +171,25 @@ proc branches::middles {members} {
   return $middles
 }
 
+# buffer or inverter with no output net: the tree builder's dummy loads
+proc branches::is_dummy {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The clock input at which a branch's delay cells go in: a gate's clock
 # pin, a leaf's input, or the register pins of a leaf net that also drives
 # further tree buffers, so that the rest of its tree keeps its timing.
+# The tree builder's dummy loads count as neither. One taken for a tree
+# buffer put the chain after leaf 65's buffer, so that an sg13g2_dlygate4sd1_1
+# drove a register 560 um away at 0.98 ns of slew (run t40).
 proc branches::root_pin {root} {
   set inst [[ord::get_db_block] findInst $root]
   if {[is_gate $inst]} {
@@ -185,7 +201,9 @@ proc branches::root_pin {root} {
   foreach pin [[[$inst findITerm X] getNet] getITerms] {
     if {![$pin isInputSignal]} continue
     set load [$pin getInst]
-    if {[string match *core_clk_branch_* [$load getName]]} {
+    if {[is_dummy $load]} {
+      continue
+    } elseif {[string match *core_clk_branch_* [$load getName]]} {
       set chain [$load getName]
     } elseif {[string match sg13g2_buf_* [[$load getMaster] getName]] || [string match sg13g2_dlygate* [[$load getMaster] getName]]} {
       set mixed 1
