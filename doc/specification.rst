@@ -418,9 +418,11 @@ ranking (6,394 cells at synthesis) and in buffers added by repair.
 8.5 Outlines at RTL freeze
 --------------------------
 
-RTL freeze is declared on the RTL of commit be3a3f3, which no run has
-since called on to change: the top's routing was closed by its floorplan
-(run t05), and the partition's misses by the flow. Coverage stays in the
+RTL freeze is declared on the RTL of commit be3a3f3: the top's routing
+was closed by its floorplan (run t05), and the partition's misses by the
+flow. Since then the RTL has changed only by the mends of commit d87797d
+(the slot count and the AXI slave, section 4.2 and section 5.1), laid out
+on the same outlines. Coverage stays in the
 continuous integration from freeze on.
 
 The partition outline is sized from the final area of run q03, 717,540
@@ -872,7 +874,9 @@ continuous integration's flow.
 Release 1.4 adds two register fields to the top level and makes them in the
 metal and via layers alone, on release 1.3's routed top database, with the
 spare cells of section 9.5. The partition is not changed. Latency, throughput, every port
-and every other register and field stay as they are.
+and every other register and field stay as they are. The scripts of this
+section were built on the layout of commit 34171ac and run at that commit
+only. The names and figures below are of that layout.
 
 9.6.1 Function
 ~~~~~~~~~~~~~~

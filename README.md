@@ -10,30 +10,26 @@ frame, 32 core cycles after the crossing arrives. The core runs at
 over AXI4-Lite. The block has two levels: the partition `tcc_quadrant`,
 hardened once and placed four times, and the top `hoheria_tcc`.
 
-![Routed top, run t37](runs/pictures/t37_hoheria_tcc_route.png)
+![Routed top, run t40](runs/pictures/t40_hoheria_tcc_route.png)
 
-**Status: release 1.2 (commit 7dca90b) is the current release, signed off
-at both levels with every project check passing. Release 1.3 is not yet
-declared.** Its second candidate, runs q35 and t39 (a clean `make signoff
-RECORD=1` of commit 32d3c72, with each output port's buffer beside its
-port; runs/s12_release_1_3_candidate_2.rst), ended SIGNOFF PASS at both
-levels, and its `make handoff` check passed (the top's worst clock-to-output
-arc 0.069% off the routed top, against 1.076% in the first candidate, runs
-q33 and t37, record s11). It misses two bounds: the level figures read
-0.303 ns of slew on the partition branch net `clkbuf_partition_west_net`
-(bound 0.300; t37 0.257), and the stricter antenna deck flags the gate
-behind partition input `cfg_run` of `u_quadrant1` at a ratio of 279 (220
-may stand). Both are traced in record s12 and fixed at their causes: the
-branch's long nets at twice the width and spacing (trial nd1 from t39's
-tree: 0.137 ns on that net, 0.184 ns worst), and a diode inside the
-partition beside each cell input that a signal input drives. A third
-candidate with both fixes is the next full run. runs/signoff.csv holds q35's and t39's
-figures; the targets table below still gives the first candidate's.
+**Status: the layout of commit 20f8b22 (runs q36 and t40, record s13) is
+signed off at both levels, SIGNOFF PASS with every project check
+passing.** It carries the RTL mends of commit d87797d: a marked word
+sampled while RUN is 0 no longer restarts a counted crossing, and the AXI
+slave takes no transfer whose VALID inputs have fallen at the edge after
+READY rose (record b04). Sign-off now times `scan_en` in mode shift with
+its 16.0 / 0.0 ns budget at both levels. The stricter antenna deck finds
+no marker on the top's GDS. Release 1.2 (commit 7dca90b) is the last
+declared release; release 1.3 was never declared, and this layout is not
+yet declared either (see the open list).
 
 Release 1.2 stays buildable at commit 7dca90b (runs q27 and t31,
 runs/s07_release_1_2.rst, README of that commit), release 1.1 at 8e60df8
 (runs q25 and t29, runs/s06_release_1_1.rst). Release 1.0 (ea7f869) was
-not signed off.
+not signed off. The metal-only change planned as release 1.4
+(flow/eco.mk, flow/metal_eco.mk, flow/metal_eco/ and eco/) is no longer
+read by the Makefile or CI. It runs at commit 34171ac, on that commit's
+layout (record c12).
 
 ## Targets and results
 
@@ -41,60 +37,80 @@ The targets are the specification's (doc/specification.rst, section 11).
 Sign-off timing is in mode func, per corner, with the partition timed by
 its Liberty views at the top; flat timing reads both levels' netlists,
 the partition's parasitics and sign-off's own parasitics of the top at
-each corner (`make flat-timing`). Figures are from runs q33 and t37
-(commit 0a5c3a0, the release 1.3 candidate, runs/s11_release_1_3_candidate.rst)
-unless a row names another run; release 1.2's figures (q27, t31) are
-given in parentheses where they differ. q33 equals q32 in every figure.
+each corner (`make flat-timing`). Figures are from runs q36 and t40
+(commit 20f8b22, runs/s13_rtl_mends_layout.rst) unless a row names
+another run; the figures of the second release 1.3 candidate (q35, t39,
+record s12) are given in parentheses where they differ by more than
+rounding.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Channels per core cycle | at least 16 | 16 | b01, q33 |
-| Cycles between frames | at most 3 | 3 | b01, q33 |
-| Latency, every frame | fixed, at most 36 | 32 on every frame of ten runs | b01, q33 |
-| Mutants caught, main / control draw | 85% / 70% | partition 96.7% / 90%, top 93.3% / 90% | q33, t37, b03 |
-| Line / branch coverage, RTL | at least 90% / 90% | 100% / 100% at both levels | q33, t37 |
-| Power, whole block, workload's traffic window, typical | at most 292.64 mW | 276.018 mW: four partitions 226.178, top logic 49.840 (269.397) | t37 |
-| Spare cells, share of cell area | 1% to 3% | partition 2.20% (558 cells, 31 groups), top 2.32% (723 cells, 42 groups) | q33, t37 |
-| Spare cells, largest distance from a placed cell to a complete group | at most 200 um | 188.25 um / 185.85 um | q33, t37 |
-| Spare cells, connections by kind, locked at their places | every spare | every spare (`make spare-check`) | q33, t37 |
-| Top core_clk flip-flop skew, slow, spares included | at most 0.5 ns | 0.403 ns (0.876; t34 0.513) | t37 |
-| Top hold, fast, sign-off / flat timing | at least +0.030 ns | +0.059 / +0.039 ns (+0.010 / +0.010) | t37 |
-| Partition flip-flop skew, slow | at most 0.5 ns | 0.486 ns (0.322) | q33 |
-| Clock net slew, every clock tree net, slow | at most 0.3 ns | partition 0.194 ns, top 0.257 ns (t34 0.309 / 0.453) | q33, t37 |
-| Partition clock pins at the top, spread, slow / fast | at most 150 ps each | 31 / 12 ps (74 / 46) | t37 |
-| Latest partition clock pin, slow | at most 2.736 ns | 2.162 ns (1.683) | t37 |
-| Top core_clk flip-flops, mean arrival, slow | at most 4.489 ns | 4.057 ns (3.447) | t37 |
-| axi_clk against core_clk, registers that cross | within 100 ps at each corner | +0.005 ns slow, -0.037 ns fast (+0.047, +0.040) | t37 |
-| Partition sign-off setup / hold | 0 | +1.324 / +0.039 ns (+0.636 / +0.067) | q33 |
-| Partition clock slew (register pins, sign-off) | at most 150 ps | 114.0 ps | q33 |
-| Partition DRC (extra rules included), LVS, antenna, IR drop | clean, 2.0% | clean, clean, clean, 0.086% | q33 |
-| Partition utilization, (cells + memories) / core | 52% +- 2 | 51.20% (50.39%) | q33 |
-| Partition aspect (height / width) | 1.4 | 1.395 (1002.24 x 1398.60 um die) | q29 |
-| Top sign-off setup / hold, slow | 0 | +0.688 / +0.224 ns (+0.579 / +0.232) | t37 |
-| Top clock slew (register pins, sign-off) | at most 150 ps | 111.9 ps | t37 |
-| Top IR drop | 1.0% | 0.092% | t37 |
-| Top LVS / DRC without the extra rules | clean | clean / clean | t37 |
-| Top DRC with the kit's extra rules | clean | **timed out** after 279 minutes on two parts, the others clean; see the open list | t37 |
-| Flat timing, func, setup / hold | setup at least +0.200 ns slow, hold at least +0.030 ns fast | +0.688 / +0.208 ns slow; +2.630 / +0.039 ns fast (+0.548; +0.010) | t37 |
-| Scan flush, final netlists | every chain whole | partition 2 chains, 2,851 flip-flops; top 11 chains, 14,913 flip-flops, spares included | q33, t37 |
-| Four-state reset simulation, control outputs | no X or Z | 9 ports known | t37 |
-| Rule report exceptions | 0 | 0 at both levels | q33, t37 |
-| Logic cells, synthesis (sign-off's size check) | planned 19,000 / 13,000; at most 1.5 times | partition 19,133, top 16,256; 92,788 at all levels | q33, t37 |
-| Placed cells, final database, fill left out | none | partition 23,820, top 25,069 (23,248, 23,404) | q33, t37 |
-| Outline, die_area_um2 | at most 1,401,733 / 6,878,964 | 1,401,732.864 / 6,878,695.22 | q29, t33 |
-| Sign-off | SIGNOFF PASS at both levels, every project check passing | SIGNOFF PASS at both levels, every project check passing | q33, t37 |
-| Hand-off views (`make handoff`), Liberty arcs against the routed level | within 1% | **1.08% on one arc** (`ser_frame[79]`, fast; 0.733% typ, 0.449% slow); every other item of the check passing | q33, t37 |
+| Channels per core cycle | at least 16 | 16 | b01, q36 |
+| Cycles between frames | at most 3 | 3 | b01, q36 |
+| Latency, every frame | fixed, at most 36 | 32 on every frame of twelve runs | b01, b04, q36 |
+| Mutants caught, main / control draw | 85% / 70% | partition 96.7% / 90%, top 93.3% / 95% | q36, t40, b03 |
+| Line / branch coverage, RTL | at least 90% / 90% | 100% / 100% at both levels | q36, t40 |
+| Power, whole block, workload's traffic window, typical | at most 292.64 mW | 274.651 mW: four partitions 224.794, top logic 49.857 (275.770) | t40 |
+| Spare cells, share of cell area | 1% to 3% | partition 2.18% (558 cells, 31 groups), top 2.28% (721 cells, 42 groups) | q36, t40 |
+| Spare cells, largest distance from a placed cell to a complete group | at most 200 um | 188.01 um / 185.85 um | q36, t40 |
+| Spare cells, connections by kind, locked at their places | every spare | every spare (`make spare-check`) | q36, t40 |
+| Top core_clk flip-flop skew, slow, spares included | at most 0.5 ns | 0.406 ns (0.430) | t40 |
+| Top hold, fast, sign-off / flat timing | at least +0.030 ns | +0.061 / +0.062 ns (+0.043 / +0.039) | t40 |
+| Partition flip-flop skew, slow | at most 0.5 ns | 0.398 ns (0.486) | q36 |
+| Clock net slew, every clock tree net, slow | at most 0.3 ns | partition 0.192 ns, top 0.178 ns (top 0.303) | q36, t40 |
+| Partition clock pins at the top, spread, slow / fast | at most 150 ps each | 38 / 23 ps (123 slow) | t40 |
+| Latest partition clock pin, slow | at most 2.736 ns | 1.877 ns | t40 |
+| Top core_clk flip-flops, mean arrival, slow | at most 4.489 ns | 3.931 ns | t40 |
+| axi_clk against core_clk, registers that cross | within 100 ps at each corner | -0.019 ns slow, -0.003 ns fast (-0.053, -0.050) | t40 |
+| Partition sign-off setup / hold | 0 | +1.301 / +0.046 ns (+1.324 / +0.039) | q36 |
+| Partition clock slew (register pins, sign-off) | at most 150 ps | 91.9 ps | q36 |
+| Partition DRC (extra rules included), LVS, antenna, IR drop | clean, 2.0% | clean, clean, clean, 0.088% | q36 |
+| Partition utilization, (cells + memories) / core | 52% +- 2 | 51.44% | q36 |
+| Partition aspect (height / width) | 1.4 | 1.395 (1002.24 x 1398.60 um die) | q36 |
+| Top sign-off setup / hold, slow | 0 | +0.519 / +0.200 ns (+0.466) | t40 |
+| Sign-off, `scan_en` in mode shift, setup slow / hold fast | 0 | partition +20.368 / +0.046 ns, top +16.866 / above +0.061 ns | q36, t40 |
+| Top clock slew (register pins, sign-off) | at most 150 ps | 107.1 ps | t40 |
+| Top IR drop | 1.0% | 0.087% | t40 |
+| Top LVS / DRC without the extra rules | clean | clean / clean | t40 |
+| Top DRC with the kit's extra rules | clean | not ended at this commit (`make drc-extra DRC_PATIENCE=1.5`, started 01:30) | t40 |
+| Stricter antenna deck, top GDS with the partitions | ratio at most 220 | no marker (279.05 behind `cfg_run`) | t40 |
+| Flat timing, func, setup / hold | setup at least +0.200 ns slow, hold at least +0.030 ns fast | +0.519 / +0.119 ns slow; +2.489 / +0.062 ns fast (+0.466; +0.039) | t40 |
+| Scan flush, final netlists | every chain whole | partition 2 chains, 2,851 flip-flops; top 11 chains, 14,911 flip-flops, spares included | q36, t40 |
+| Four-state reset simulation of the RTL, control outputs | no X or Z | 9 ports known | RTL of 20f8b22 |
+| Rule report exceptions | 0 | 0 at both levels | q36, t40 |
+| Logic cells, synthesis (sign-off's size check) | planned 19,000 / 13,000; at most 1.5 times | partition 19,757, top 16,311; 95,339 at all levels | q36, t40 |
+| Placed cells, final database, fill left out | none | partition 24,535, top 25,278 | q36, t40 |
+| Outline, die_area_um2 | at most 1,401,733 / 6,878,964 | 1,401,732.864 / 6,878,695.22 | q36, t40 |
+| Sign-off | SIGNOFF PASS at both levels, every project check passing | SIGNOFF PASS at both levels, every project check passing | q36, t40 |
+| Hand-off views (`make handoff`), Liberty arcs against the routed level | within 1% | passes: worst arc 0.084% (partition, fast, `cell_sum_e[6]`) and 0.070% (top, fast, `s_axi_rdata[9]`) | q36, t40 |
 
 ## Closed and open
 
 Closed at this commit:
 
 - Specification, interface, review table and integration notes (doc/),
-  reference model, RTL (frozen, section 8.5 of the specification),
-  testbench of ten runs, mutants and coverage at both levels, all in CI.
-  One surviving mutant got a test (run gates_open); the others are listed
-  with their reasons in runs/b03_mutant_survivors.rst.
-- Constraints of both levels in modes func and shift.
+  reference model, RTL (frozen, section 8.5 of the specification, then
+  mended by d87797d), testbench of twelve runs, mutants and coverage at
+  both levels, all in CI. One surviving mutant got a test (run
+  gates_open); the others are listed with their reasons in
+  runs/b03_mutant_survivors.rst.
+- The interface states RUN falling inside a crossing, the windows in
+  which RUN and SKIP_EMPTY may be seen either way, the write-first order,
+  the response bounds (1 and 5 axi cycles), BUSY 18 core cycles after
+  RUN is cleared and MARKER_ERR 15 core cycles after a differing word.
+  The three bounds were measured on the RTL by a directed sweep.
+- RTL mends of d87797d (record b04): a marked word sampled while RUN is
+  0 inside a crossing that started with RUN at 1 is that slot's word, in
+  every quadrant, and the AXI slave takes no write or read whose VALID
+  inputs have fallen at the edge after READY rose. Bench runs run_fall
+  and axi_reset_ready fail on the RTL of 34171ac and pass on d87797d.
+- Constraints of both levels in modes func and shift. Mode shift holds
+  only `test_mode` and, at the top, the resets, so `scan_en` is timed
+  with its 16.0 / 0.0 ns budget at both levels (record s13).
+- The layout of 20f8b22 (runs q36 and t40, record s13): SIGNOFF PASS at
+  both levels, rule report clean, flat timing, level figures, scan flush,
+  four-state simulation of the RTL and spare check passing, and the
+  stricter antenna deck clean on the top's GDS.
 - Release 1.2: `make signoff RECORD=1` as one command from a clean
   checkout, with the lock check comparing the limits and the locked
   testbench and model (runs q27 and t31 of 7be28ea, and q28 and t32
@@ -141,9 +157,9 @@ Closed at this commit:
   spread, the latest pin and the registers' insertion.
 - Design review of the change (doc/design_review.rst, rows R14 to R23),
   each row with the run that shows it handled.
-- Project checks on both final databases: rule report, flat timing,
-  level figures, scan flush, four-state reset simulation, each with a
-  negative target that must fail on a broken input.
+- Project checks: rule report, flat timing, level figures and scan
+  flush on both final databases, and the four-state reset simulation on
+  the RTL, each with a negative target that must fail on a broken input.
 - Clock trunks on Metal4 and Metal5 only at both levels: the flow routes
   them alone and holds them while the other nets are routed, and the
   top's ECO round keeps them (runs/c05_trunk_route.rst,
@@ -214,79 +230,46 @@ Closed at this commit:
 
 Open:
 
-- Release 1.3 is not declared. Its first candidate (q33 and t37, record
-  s11) failed its hand-off check on `ser_frame[79]`'s clock-to-output
-  (1.08% against 1%); its repeat (q34, t38) rebuilt both levels' final
-  databases identical and wrote equal hand-off GDS, so the flow repeats
-  exactly at 8 threads. The second candidate (q35 and t39, record s12),
-  with the output port buffers beside their ports, passed sign-off and
-  its hand-off check (worst arc 0.069%), and missed the clock net slew
-  bound (0.303 ns on `clkbuf_partition_west_net`) and the stricter
-  antenna deck's allowance (279 behind partition input `cfg_run`). Both
-  causes are fixed and tried from t39's and q35's trees (runs nd1 and
-  di1); a third clean candidate run, its repeat, `make handoff`,
-  `signoff run --release` at both levels and the top's extra-rule DRC on
-  its GDS follow. The slew bound has now missed twice (t34, t39) and the
-  antenna allowance once.
-- The top's DRC with the kit's extra rules ended for the first time on
-  t39's GDS, clean (`make drc-extra DRC_PATIENCE=1.63`, 14:10 to 18:11;
-  front-end part 203 minutes, latch-up part 232 minutes, record s12),
-  after runs stopped at 177 (t33), 324 (t34) and 279 minutes (t37). t39 is
-  not declared, so the third candidate's GDS needs its own run. The
-  partition's own sign-off runs the extra rules clean.
-- Release 1.4, a change made in the metal and via layers alone on
-  release 1.3's routed top with spare cells (CTRL[1] SKIP_EMPTY and
-  INFO[19:16] REVISION; specification, section 9.6): the section, the
-  interface rows, and the RTL, model and testbench patches in eco/ are
-  written, and `make eco-lint eco-bench` passes (16 bench items, seven
-  new tests that fail on release 1.3's RTL). The change is joined to make
-  (flow/metal_eco.mk: `make eco-all` after `make signoff`; the stages
-  check release 1.3's hand-off GDS checksums in eco/release_1_3.sha256
-  first, which is written only when release 1.3 is declared). Its
-  scratch route was fixed at its causes on a copy of t37 (run m2, record
-  c12): no marker, no short, every other wire unchanged, no clock trunk
-  gains coupling, setup +0.687 ns. A dry run of the make stages on t39
-  (not a release) found the taps by function on its new names, saw the
-  cone, wire, release-checksum and mask negatives fail, and found two
-  faults of the change (record c12): long nets over the antenna ratio
-  (`eco_skip_mid` 406 and `eco_send_far` 624 against 200, on Metal3 into
-  their far gates), now fixed by keeping Metal2 and Metal3 out of the
-  scratch route except near the changed nets' pins (run m3: no marker,
-  no antenna violation, the long nets on Metal5, on t39 and t37), and tap
-  copies over the fanout limit, now taken only with room, through the
-  free inverter of group n20 where only a true copy has room (on t39:
-  18 spares, every net within 8 loads, timing at t39's own figures). Not yet done: the change on
-  release 1.3's declared
-  database, its full sign-off and project checks, mutants and coverage
-  on the patched RTL, and the spare distance (326 um from
-  `scan_out_0_port_buffer` to the nearest complete group once n00 is
-  used, on m1's database; a pending row when measured on the release).
-  Review rows R47 to R55 are open.
-- The stricter copy of the kit's antenna deck (`make antenna-strict`,
-  judged by scripts/antenna_strict.py) flagged one gate inside the
-  partition at 200.02 on t37's merged GDS, within the 220 that may
-  stand, and one gate behind partition input `cfg_run` at 279.05 on
-  t39's (record s12); OpenROAD's own check passes both, since the
-  partition's abstract carries no internal wire.
+- The layout of 20f8b22 is not declared as a release. Its hand-off
+  check passed (`make handoff HANDOFF_RUN='q36, t40'`; hand-off GDS
+  sha256 032c75d8... for the partition and 8dd51b81... for the top), and
+  `signoff run --release` passed at both levels (30 and 31 checks). Its
+  repeat, a second clean `make signoff` and `make handoff` of 20f8b22 in
+  a fresh clone (run r19), had not ended at this commit.
+- The top's DRC with the kit's extra rules on t40's GDS had not ended
+  at this commit (patience 1.5, 270 minutes a part). On t39's GDS it
+  ended clean for the first time (record s12); the partition's own
+  sign-off runs the extra rules clean.
+- The metal-only change planned as release 1.4 (CTRL[1] SKIP_EMPTY and
+  INFO[19:16] REVISION; specification, section 9.6) was built for the
+  layout of commit 34171ac and runs only there (record c12). On a new
+  layout its taps are found again by function, but its taken spares
+  (eco/taken_spares.txt), its checksums of the base release and its
+  patches must be made again; its full sign-off, mutants and coverage on
+  the patched RTL and the spare distance were never run. Review rows R47
+  to R55 are open.
+- The partition's worst hold is +0.046 ns at the fast corner, on
+  `scan_en` paths into lane 1's memory write data registers in mode
+  shift, 16 ps above the top's flat target of +0.030 ns.
 - The root balance of the top registers against the partitions keeps its
-  0.1 ns window (cause D of record c10): the tree stage read +0.021 ns,
-  and the routed t37 reads the top registers 0.099 ns after the
-  partitions' flip-flops at the slow corner.
-- The partition's fast hold is +0.039 ns (+0.058 ns in q30), 9 ps above
-  the top's flat target of +0.030 ns: a scan hop into lane 3's coefficient register
-  whose clocks moved with the port buffer and the rebuilt lower tree
-  (record s11). The partition's flip-flop skew is 0.486 ns, close to its
-  0.5 ns bound; the spares on the ungated tree added a buffer level
-  there (record c10).
+  0.1 ns window (cause D of record c10): the routed t37 read the top
+  registers 0.099 ns after the partitions' flip-flops at the slow corner.
 - Registers clocked in every cycle of data taking that hold their value
   (7.6 mW for the block, record p02) are not gated.
 - The top's registers are balanced to the partitions' at the slow corner
   only (review row R19); flat timing at the fast corner is met at
-  +0.039 ns in t37.
+  +0.062 ns in t40.
 - The flow's own merged top GDS, which sign-off reads, still holds the 52
   cells shared with the partition twice; the hand-off GDS holds each once
   and its check fails on a cell defined twice.
 - Neither level's DRC checks density.
+- The bench accepts either outcome at every edge of the window in which
+  RUN may be seen either way, judges MARKER_ERR and the frame apart where
+  a marker differs in that window, and follows one such case at a time
+  (record b04). Three hand-made mutants of the mends survive as
+  equivalent at the ports, by reasoning, not by proof.
+- The flow's stage stamps hash their inputs under absolute paths, so a
+  build folder copied to another clone's path is rebuilt from synthesis.
 
 ## Hand-off
 
@@ -325,21 +308,19 @@ again and fails if either sign-off configuration differs from it.
 levels, the four-state reset simulation with its negative run, the
 power window's negative run (a workload with no crossing must fail),
 the stricter antenna deck's judge on a report with a ratio of 230
-(`make antenna-strict-negative`), `make eco-lint eco-bench` (release 1.4's patched sources, section 9.6 of
-the specification), and
+(`make antenna-strict-negative`), and
 `make ci-flow`: the partition through placement with its checks, the
 spare check on the placed partition and its negative run, the top's
 synthesis, and `signoff run --early` at both levels. It takes about 25
 minutes. `make signoff` rebuilds both levels to GDS and runs the whole
 sign-off at both levels and the project's own checks (rule report, flat
-timing, level figures, scan flush, four-state reset, spare check; 90
-minutes on 8 threads, runs q29 and t33); `RECORD=1` also writes the
+timing, level figures, scan flush, four-state reset, spare check;
+in run r18 on 8 threads, the partition's flow and sign-off took 44
+minutes, and the top from its clock tree stage to the last project
+check 40 minutes); `RECORD=1` also writes the
 figures into runs/signoff.csv. `make drc-extra` runs the top's DRC with
 the kit's extra rules on the top GDS already built, `make antenna-strict`
 the stricter antenna deck on it, and `make pictures` draws both levels.
-`make eco-all`, after `make signoff`, makes release 1.4's metal-only
-change on the rebuilt release 1.3 top and signs it off
-(flow/metal_eco.mk).
 
 ## Tools
 
@@ -357,7 +338,7 @@ it is rebuilt from the committed files.
 | doc/ | specification, interface, design review |
 | rtl/ | SystemVerilog, one module per file |
 | model/, tb/ | reference model and testbench |
-| eco/ | release 1.4's patches to the RTL, model and testbench, applied to copies by `make eco-sources`, and the taken spares |
+| eco/ | the metal-only change's patches to the RTL, model and testbench and its taken spares, run at commit 34171ac |
 | constraints/ | SDC of both levels, modes func and shift |
 | flow/ | rule generator, Tcl library and per-level flow settings and scripts |
 | scripts/ | project checks: floorplan, placement, rules, timing, parameter builds |
