@@ -916,7 +916,8 @@ acknowledge, the same edge that writes RUN. BVALID rises on the next
 ``axi_clk`` edge, which is the first or second core edge after it. A frame
 loaded into the north output register by the core edge that raises BVALID of
 the CTRL write, or by any later edge, is judged by the new SKIP_EMPTY. A frame
-loaded by an earlier edge may see either value. The output register takes
+loaded after the CTRL write is accepted and before that edge may see either
+value. One loaded earlier is judged by the old value. The output register takes
 ``ser_valid`` and the COUNT bits from one gated signal, so a frame is sent or
 skipped whole.
 
