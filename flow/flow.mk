@@ -15,9 +15,11 @@ NOTES_DIR     := $(PROJECT_DIR)/build/flow_notes
 # A stage reruns when the SHA-256 of its inputs changes. Each stamp is
 # checked on every call but rewritten only when its content differs, so
 # touching a file reruns nothing.
+# Paths inside the project are hashed relative to it, so that a build
+# folder moved with its clone keeps its stages.
 define update_stamp
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) | sha256sum > $(1).new
+	@sha256sum $(2) | sed 's| $(PROJECT_DIR)/| |' | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp $(notdir $(1)) changed"; fi
 endef
 
