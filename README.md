@@ -110,7 +110,11 @@ Closed at this commit:
 - The layout of 20f8b22 (runs q36 and t40, record s13): SIGNOFF PASS at
   both levels, rule report clean, flat timing, level figures, scan flush,
   four-state simulation of the RTL and spare check passing, and the
-  stricter antenna deck clean on the top's GDS.
+  stricter antenna deck clean on the top's GDS. The commits after
+  20f8b22 change documents, records and the way stage stamps name their
+  inputs (bbba60f: paths inside the project are hashed relative to it,
+  so a build folder moved with its clone keeps its stages; every stamp
+  changes once with that commit).
 - Release 1.2: `make signoff RECORD=1` as one command from a clean
   checkout, with the lock check comparing the limits and the locked
   testbench and model (runs q27 and t31 of 7be28ea, and q28 and t32
@@ -268,8 +272,6 @@ Open:
   a marker differs in that window, and follows one such case at a time
   (record b04). Three hand-made mutants of the mends survive as
   equivalent at the ports, by reasoning, not by proof.
-- The flow's stage stamps hash their inputs under absolute paths, so a
-  build folder copied to another clone's path is rebuilt from synthesis.
 
 ## Hand-off
 
