@@ -19,9 +19,12 @@ sampled while RUN is 0 no longer restarts a counted crossing, and the AXI
 slave takes no transfer whose VALID inputs have fallen at the edge after
 READY rose (record b04). Sign-off now times `scan_en` in mode shift with
 its 16.0 / 0.0 ns budget at both levels. The stricter antenna deck finds
-no marker on the top's GDS. Release 1.2 (commit 7dca90b) is the last
-declared release; release 1.3 was never declared, and this layout is not
-yet declared either (see the open list).
+no marker on the top's GDS. A second clean build of commit 05b2865,
+which changes only documents, records and stamps after 20f8b22 (runs q37
+and t41, record s14), gave the same figures and the same hand-off GDS
+checksums, and `signoff run --release` passed at both levels. Release 1.2
+(commit 7dca90b) is the last declared release; release 1.3 was never
+declared, and this layout is not yet declared either (see the open list).
 
 Release 1.2 stays buildable at commit 7dca90b (runs q27 and t31,
 runs/s07_release_1_2.rst, README of that commit), release 1.1 at 8e60df8
@@ -38,8 +41,9 @@ Sign-off timing is in mode func, per corner, with the partition timed by
 its Liberty views at the top; flat timing reads both levels' netlists,
 the partition's parasitics and sign-off's own parasitics of the top at
 each corner (`make flat-timing`). Figures are from runs q36 and t40
-(commit 20f8b22, runs/s13_rtl_mends_layout.rst) unless a row names
-another run; the figures of the second release 1.3 candidate (q35, t39,
+(commit 20f8b22, runs/s13_rtl_mends_layout.rst), which runs q37 and t41
+of commit 05b2865 repeat with equal figures (runs/s14_repeat_release_1_3.rst),
+unless a row names another run; the figures of the second release 1.3 candidate (q35, t39,
 record s12) are given in parentheses where they differ by more than
 rounding.
 
@@ -72,7 +76,7 @@ rounding.
 | Top clock slew (register pins, sign-off) | at most 150 ps | 107.1 ps | t40 |
 | Top IR drop | 1.0% | 0.087% | t40 |
 | Top LVS / DRC without the extra rules | clean | clean / clean | t40 |
-| Top DRC with the kit's extra rules | clean | not ended at this commit (`make drc-extra DRC_PATIENCE=1.5`, started 01:30) | t40 |
+| Top DRC with the kit's extra rules | clean | not ended at this commit: seven of nine parts clean, extra0 and extra4 running (`make drc-extra DRC_PATIENCE=1.5`) | t41 |
 | Stricter antenna deck, top GDS with the partitions | ratio at most 220 | no marker (279.05 behind `cfg_run`) | t40 |
 | Flat timing, func, setup / hold | setup at least +0.200 ns slow, hold at least +0.030 ns fast | +0.519 / +0.119 ns slow; +2.489 / +0.062 ns fast (+0.466; +0.039) | t40 |
 | Scan flush, final netlists | every chain whole | partition 2 chains, 2,851 flip-flops; top 11 chains, 14,911 flip-flops, spares included | q36, t40 |
@@ -238,10 +242,13 @@ Open:
   check passed (`make handoff HANDOFF_RUN='q36, t40'`; hand-off GDS
   sha256 032c75d8... for the partition and 8dd51b81... for the top), and
   `signoff run --release` passed at both levels (30 and 31 checks). Its
-  repeat, a second clean `make signoff` and `make handoff` of 20f8b22 in
-  a fresh clone (run r19), had not ended at this commit.
-- The top's DRC with the kit's extra rules on t40's GDS had not ended
-  at this commit (patience 1.5, 270 minutes a part). On t39's GDS it
+  repeat at commit 05b2865 (q37 and t41, record s14) built the same
+  GDS, with every sign-off figure equal but the partition's power
+  (56.198 against 56.199 mW), and passed the same checks.
+- The top's DRC with the kit's extra rules on this layout had not ended
+  at this commit: the run on t40's GDS was cut off with its machine, and
+  on t41's (patience 1.5, 270 minutes a part) seven of its nine parts
+  ended with no marker and extra0 and extra4 were still running. On t39's GDS it
   ended clean for the first time (record s12); the partition's own
   sign-off runs the extra rules clean.
 - The metal-only change planned as release 1.4 (CTRL[1] SKIP_EMPTY and
@@ -317,9 +324,8 @@ synthesis, and `signoff run --early` at both levels. It takes about 25
 minutes. `make signoff` rebuilds both levels to GDS and runs the whole
 sign-off at both levels and the project's own checks (rule report, flat
 timing, level figures, scan flush, four-state reset, spare check;
-in run r18 on 8 threads, the partition's flow and sign-off took 44
-minutes, and the top from its clock tree stage to the last project
-check 40 minutes); `RECORD=1` also writes the
+from an empty build folder on 8 threads a level, it took 62 minutes in
+runs q37 and t41, record s14, and `make handoff` 10 more); `RECORD=1` also writes the
 figures into runs/signoff.csv. `make drc-extra` runs the top's DRC with
 the kit's extra rules on the top GDS already built, `make antenna-strict`
 the stricter antenna deck on it, and `make pictures` draws both levels.
