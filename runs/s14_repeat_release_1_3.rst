@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   s14_repeat_release_1_3.rst : the layout of q36 and t40 built again
+   s14_repeat_release_1_3.rst : the layout of q36 and t40 built again, release 1.3
    ===========================================================================
 
 ==================================================================
@@ -81,7 +81,32 @@ for both levels.
 Top DRC with the kit's extra rules
 ==================================
 
-``make drc-extra DRC_PATIENCE=1.5`` started on t41's GDS at 03:38, beside
-the top's sign-off. Seven of its nine parts ended with no marker within
-30 minutes; the two longest, extra0 and extra4, had not ended when this
-record was written.
+``make drc-extra DRC_PATIENCE=1.5`` ran on t41's GDS from 03:38 to
+06:54, beside the top's sign-off at first, and passed. Seven of its nine
+parts ended within 30 minutes; extra0 and extra4 took the rest. Every
+part's marker database is empty:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11760 s
+           note: black boxes, not checked inside: tcc_quadrant (passed in build/signoff/tcc_quadrant/report.json)
+           note: density was not checked
+   gds/wires pass 0 shapes of the database are missing from the GDS
+   gds/cells pass 0 cells differ between the GDS and the database
+   deck pass ran 862 KLayout rules
+   SIGNOFF PARTIAL hoheria_tcc_drc (not signed off): 1 passed; not run: (every other check)
+
+The partitions inside the top are judged by the partition's own sign-off,
+which runs the extra rules; density is checked at neither level. The same
+run on t40's GDS (record s13) was cut off with its machine and gave no
+result.
+
+Release 1.3
+===========
+
+With this run every bar of a release has passed on this layout: SIGNOFF
+PASS at both levels with every project check passing, ``signoff run
+--release`` at both levels and ``make handoff`` in both builds, the top's
+DRC with the extra rules clean on t41's GDS, and the stricter antenna deck
+clean on t40's, whose hand-off GDS is the same. The layout
+of 20f8b22 is declared release 1.3 at the commit that adds this section.

@@ -12,19 +12,22 @@ hardened once and placed four times, and the top `hoheria_tcc`.
 
 ![Routed top, run t40](runs/pictures/t40_hoheria_tcc_route.png)
 
-**Status: the layout of commit 20f8b22 (runs q36 and t40, record s13) is
-signed off at both levels, SIGNOFF PASS with every project check
-passing.** It carries the RTL mends of commit d87797d: a marked word
+**Status: release 1.3 is the layout of commit 20f8b22 (runs q36 and t40,
+record s13), signed off at both levels, SIGNOFF PASS with every project
+check passing, and declared at the commit that carries this README
+(records s13 and s14).** It carries the RTL mends of commit d87797d: a marked word
 sampled while RUN is 0 no longer restarts a counted crossing, and the AXI
 slave takes no transfer whose VALID inputs have fallen at the edge after
 READY rose (record b04). Sign-off now times `scan_en` in mode shift with
 its 16.0 / 0.0 ns budget at both levels. The stricter antenna deck finds
-no marker on the top's GDS. A second clean build of commit 05b2865,
-which changes only documents, records and stamps after 20f8b22 (runs q37
-and t41, record s14), gave the same figures and the same hand-off GDS
-checksums, and `signoff run --release` passed at both levels. Release 1.2
-(commit 7dca90b) is the last declared release; release 1.3 was never
-declared, and this layout is not yet declared either (see the open list).
+no marker on the top's GDS, and the top's DRC with the kit's extra rules
+is clean. A second clean build of commit 05b2865, which changes only
+documents, records and stamps after 20f8b22 (runs q37 and t41, record
+s14), gave the same figures and the same hand-off GDS checksums, and
+`signoff run --release` passed at both levels in both builds. Hand-off
+GDS sha256: 032c75d8... for the partition and 8dd51b81... for the top
+(in full in record s14). The two earlier release 1.3 candidates (records
+s11 and s12) were never declared.
 
 Release 1.2 stays buildable at commit 7dca90b (runs q27 and t31,
 runs/s07_release_1_2.rst, README of that commit), release 1.1 at 8e60df8
@@ -76,7 +79,7 @@ rounding.
 | Top clock slew (register pins, sign-off) | at most 150 ps | 107.1 ps | t40 |
 | Top IR drop | 1.0% | 0.087% | t40 |
 | Top LVS / DRC without the extra rules | clean | clean / clean | t40 |
-| Top DRC with the kit's extra rules | clean | not ended at this commit: seven of nine parts clean, extra0 and extra4 running (`make drc-extra DRC_PATIENCE=1.5`) | t41 |
+| Top DRC with the kit's extra rules | clean | clean: 862 rules, no marker, partitions judged by their own sign-off (`make drc-extra DRC_PATIENCE=1.5`, 196 minutes) | t41 |
 | Stricter antenna deck, top GDS with the partitions | ratio at most 220 | no marker (279.05 behind `cfg_run`) | t40 |
 | Flat timing, func, setup / hold | setup at least +0.200 ns slow, hold at least +0.030 ns fast | +0.519 / +0.119 ns slow; +2.489 / +0.062 ns fast (+0.466; +0.039) | t40 |
 | Scan flush, final netlists | every chain whole | partition 2 chains, 2,851 flip-flops; top 11 chains, 14,911 flip-flops, spares included | q36, t40 |
@@ -119,6 +122,14 @@ Closed at this commit:
   inputs (bbba60f: paths inside the project are hashed relative to it,
   so a build folder moved with its clone keeps its stages; every stamp
   changes once with that commit).
+- Release 1.3, the layout of 20f8b22: recorded by `make signoff
+  RECORD=1` (q36 and t40, record s13), and built again as one `make
+  signoff` from an empty build folder at 05b2865 on a newly set-up
+  machine (q37 and t41, record s14), with the record check holding every
+  figure to the recorded one and the hand-off GDS checksums equal. In
+  both builds `signoff run --release` passed at both levels and `make
+  handoff` passed its check; the top's DRC with the kit's extra rules
+  ended clean on t41's GDS.
 - Release 1.2: `make signoff RECORD=1` as one command from a clean
   checkout, with the lock check comparing the limits and the locked
   testbench and model (runs q27 and t31 of 7be28ea, and q28 and t32
@@ -238,19 +249,6 @@ Closed at this commit:
 
 Open:
 
-- The layout of 20f8b22 is not declared as a release. Its hand-off
-  check passed (`make handoff HANDOFF_RUN='q36, t40'`; hand-off GDS
-  sha256 032c75d8... for the partition and 8dd51b81... for the top), and
-  `signoff run --release` passed at both levels (30 and 31 checks). Its
-  repeat at commit 05b2865 (q37 and t41, record s14) built the same
-  GDS, with every sign-off figure equal but the partition's power
-  (56.198 against 56.199 mW), and passed the same checks.
-- The top's DRC with the kit's extra rules on this layout had not ended
-  at this commit: the run on t40's GDS was cut off with its machine, and
-  on t41's (patience 1.5, 270 minutes a part) seven of its nine parts
-  ended with no marker and extra0 and extra4 were still running. On t39's GDS it
-  ended clean for the first time (record s12); the partition's own
-  sign-off runs the extra rules clean.
 - The metal-only change planned as release 1.4 (CTRL[1] SKIP_EMPTY and
   INFO[19:16] REVISION; specification, section 9.6) was built for the
   layout of commit 34171ac and runs only there (record c12). On a new
