@@ -250,22 +250,22 @@ both modes, as the 100 ps added to the uncertainty between the clocks.
 
 The clock arrivals inside the block are given below at the slow corner
 (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), as the level figures
-of runs t37 and q33 (release 1.3) give them. Each entry is the mean over
+of runs t40 and q36 (release 1.3) give them. Each entry is the mean over
 the sinks, with the earliest and latest in parentheses, in ns.
 
 =================================================== ===== ===== ====================== ======================
 From the pin to                                     Run   Sinks Slow                   Fast
 =================================================== ===== ===== ====================== ======================
-hoheria_tcc ``core_clk``, top flip-flops            t37   3,406 4.057 (3.819, 4.222)   1.719 (1.632, 1.777)
-hoheria_tcc ``core_clk``, partition clock pins      t37   4     2.145 (2.131, 2.162)   1.037 (1.032, 1.043)
-hoheria_tcc ``axi_clk``, flip-flops                 t37   103   4.049 (4.040, 4.082)   1.677 (1.673, 1.689)
-tcc_quadrant ``core_clk``, flip-flops               q33   2,851 1.777 (1.600, 2.085)   0.748 (0.696, 0.880)
-tcc_quadrant ``core_clk``, memory clock pins        q33   4     1.334 (1.208, 1.397)   0.554 (0.527, 0.573)
+hoheria_tcc ``core_clk``, top flip-flops            t40   3,406 3.931 (3.739, 4.144)   1.656 (1.599, 1.744)
+hoheria_tcc ``core_clk``, partition clock pins      t40   4     1.857 (1.839, 1.877)   0.869 (0.858, 0.881)
+hoheria_tcc ``axi_clk``, flip-flops                 t40   101   3.914 (3.904, 3.933)   1.653 (1.649, 1.660)
+tcc_quadrant ``core_clk``, flip-flops               q36   2,851 1.782 (1.605, 2.003)   0.754 (0.679, 0.856)
+tcc_quadrant ``core_clk``, memory clock pins        q36   4     1.324 (1.252, 1.357)   0.563 (0.551, 0.594)
 =================================================== ===== ===== ====================== ======================
 
 The partitions' clock pins are driven by a matched branch of their own
-(specification, section 9.1) and lie within 31 ps of each other at the
-slow corner and 12 ps at the fast corner (74 and 46 ps at release 1.2).
+(specification, section 9.1) and lie within 38 ps of each other at the
+slow corner and 23 ps at the fast corner (74 and 46 ps at release 1.2).
 Release 1.1 had them 0.707 ns apart (2.029 to 2.736 ns, run t28), and its
 top flip-flops at 4.489 ns. The flip-flop counts include the spare
 flip-flops.
@@ -282,9 +282,9 @@ that mean.
 ============================== ===== ========= ====== ====== ====== =================
 Clock                          Run   Registers Slow   Typ    Fast   Port skew, slow
 ============================== ===== ========= ====== ====== ====== =================
-hoheria_tcc ``core_clk``       t37   133       4.057  2.559  1.719  0.159
-hoheria_tcc ``axi_clk``        t37   93        4.049  2.516  1.677  0.026
-tcc_quadrant ``core_clk``      q33   2,851     1.777  1.119  0.748  0.308
+hoheria_tcc ``core_clk``       t40   133       3.931  2.469  1.656  0.135
+hoheria_tcc ``axi_clk``        t40   95        3.914  2.452  1.653  0.014
+tcc_quadrant ``core_clk``      q36   2,851     1.782  1.125  0.754  0.220
 ============================== ===== ========= ====== ====== ====== =================
 
 The Liberty views of section 9 count their setup, hold and clock-to-output
@@ -357,7 +357,7 @@ With ``test_mode`` at 1 every clock gate is held open. In shift both
 clocks run at 25 MHz with rising edges aligned, and the 100 ps limit of
 section 3.1 still applies.
 
-The chains of runs q29 and t33 are listed below, the spare flip-flops
+The chains of runs q36 and t40 are listed below, the spare flip-flops
 (section 10) included. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
@@ -366,14 +366,14 @@ Chain  Registers             Clock    Length
 ====== ===================== ======== ==========
 0      top logic             core_clk 1,703
 1      top logic             core_clk 1,703
-2      top logic             axi_clk  103
-3 + 2N quadrant N, chain 0   core_clk 1,319
-4 + 2N quadrant N, chain 1   core_clk 1,532
+2      top logic             axi_clk  101
+3 + 2N quadrant N, chain 0   core_clk 1,523
+4 + 2N quadrant N, chain 1   core_clk 1,328
 ====== ===================== ======== ==========
 
-The eleven chains hold 14,913 flip-flops, and the longest sets the shift
+The eleven chains hold 14,911 flip-flops, and the longest sets the shift
 length of one load at 1,703 cycles. The scan flush simulation shifted
-through every chain of the final netlists of runs q29 and t33 and passed.
+through every chain of the final netlists of runs q36 and t40 and passed.
 
 6 Supplies
 ==========
@@ -425,9 +425,9 @@ the 3% per rail for each level.
 ================================= ===== ================= ================= =====
 Level                             Run   VDD               VSS               Limit
 ================================= ===== ================= ================= =====
-tcc_quadrant                      q27   0.092% (1.10 mV)  0.076% (0.91 mV)  2.0%
-hoheria_tcc, own grid             t31   0.078% (0.93 mV)  0.070% (0.84 mV)  1.0%
-Both levels, worst of each added  t31   0.169%                              3.0%
+tcc_quadrant                      q36   0.088% (1.05 mV)  0.076% (0.92 mV)  2.0%
+hoheria_tcc, own grid             t40   0.087% (1.05 mV)  0.071% (0.85 mV)  1.0%
+Both levels, worst of each added  t40   0.175%                              3.0%
 ================================= ===== ================= ================= =====
 
 The chip's own drop from its supply to the TopMetal1 pins comes on top of
@@ -453,6 +453,12 @@ Top logic of hoheria_tcc       t31   47.218      18.099    clock network 12.043,
                                                            10.497
 Whole block                    t31   269.397     68.99     four partitions 222.179, top logic 47.218
 ============================== ===== =========== ========= ==============================================
+
+Release 1.3 (runs q36 and t40, sign-off's power check on the same
+window) draws 56.198 mW in one partition (clock network 9.143, registers
+21.831, logic 9.005, memories 16.220), 49.857 mW in the top logic (clock
+network 13.761, registers 24.907, logic 11.189) and 274.651 mW in the
+whole block; its whole-run figures were not computed.
 
 The top counts each partition with its own run's power. Release 1.1 drew
 325.158 mW on the window and 93.94 mW over the whole run (runs p01 and
@@ -488,7 +494,7 @@ pattern that each partition keeps from its own origin is the top's. The
 Metal5 of the strip and of the south margin is the top's own routing
 layer and has no reserved tracks.
 
-The rule reports of runs q24 and t28 find no shape on a reserved Metal5
+The rule reports of runs q36 and t40 find no shape on a reserved Metal5
 or TopMetal1 track at either level.
 
 The hand-off LEF obstructs each layer that its level uses across the
@@ -506,7 +512,7 @@ itself keeps wide shapes 0.34 um from each centre line.
 =======================
 
 Every net inside the block passes the antenna check of sign-off at both
-levels (runs q24 and t28). The top places an antenna diode
+levels (runs q36 and t40). The top places an antenna diode
 (``sg13g2_antennanp``) beside each partition input and beside each gate
 that a partition output drives. It reads the partition's abstract with
 the antenna areas of its pins, in the flow and in sign-off, so the antenna
@@ -523,12 +529,11 @@ the level leaves unconnected carries no area. ``make handoff`` takes the
 values from the routed database and the library LEFs, so they belong to
 the run recorded in the manifest.
 
-Up to release 1.0 sign-off's check at the top did not see the gates behind
-the partition's inputs. A stricter copy of the kit's antenna deck, which
-counts a diode only where it joins the gate on the layers made so far, was
-run once by hand on the merged GDS of run t15. It found two gates just
-over the ratio of 200, at 200.25 (the input of a top hold buffer) and
-200.97 (inside the partition). This deck is no check of the project.
+The kit's antenna deck also counts a diode that only a higher metal joins
+to the gate. ``make antenna-strict`` runs a stricter copy of it, which
+counts a diode only where it joins the gate on the layers made so far,
+on the top's merged GDS with the partitions, and fails above a ratio of
+220. On the GDS of run t40 (release 1.3) it finds no marker.
 
 9 Hand-off views
 ================
@@ -538,9 +543,9 @@ writes the views into ``build/handoff/<level>/`` for ``tcc_quadrant`` and
 ``hoheria_tcc``, and checks them. Every view is made by the run recorded
 in the manifest (``build/handoff/manifest.txt``, which also holds the
 commit and the SHA-256 of every source and view). The name of the run is
-given as ``HANDOFF_RUN``. Section 3.2 gives release 1.3's figures (runs
-q33 and t37, commit 0a5c3a0's flow), sections 6.3 and 6.4 release 1.2's
-(runs q27 and t31, commit 7be28ea). The other figures of this
+given as ``HANDOFF_RUN``. Sections 3.2, 5, 6.3, 9 and 10 give release
+1.3's figures (runs q36 and t40, commit 20f8b22), and section 6.4 those
+of releases 1.2 (runs q27 and t31, commit 7be28ea) and 1.3. The other figures of this
 document come from runs q24 and t28 (release 1.1, commit 4dccca2) unless
 a table names another run; the floorplan, pins and grid did not change
 between the two releases.
@@ -586,26 +591,23 @@ timing. It also holds the views to each other and to the committed pin
 order, and the partition's layout in the top's GDS to the places of the
 top's database. It fails when any of these differ.
 
-Runs q33 and t37 (release 1.3 candidate) end SIGNOFF PASS at both
-levels, with the power goal met (276.018 mW against 292.64 mW). The
-project's own checks also pass on them: the rule reports list no
-exception at either level, every clock trunk is routed on Metal4 and
-Metal5 only, the top's register skew is 0.403 ns at the slow corner
-(bound 0.5 ns), every clock tree net switches within 0.3 ns (0.257 ns at
-worst), and the balance of ``axi_clk`` against ``core_clk`` at the
-registers that cross is within its 100 ps at both corners (+0.005 ns
-slow, -0.037 ns fast). Hold at the fast corner is +0.059 ns at sign-off
-and +0.039 ns in flat timing across the partitions' edge, and flat setup
-is +0.688 ns at the slow corner.
+Runs q36 and t40 (release 1.3) end SIGNOFF PASS at both levels, with
+the power goal met (274.651 mW against 292.64 mW). The project's own
+checks also pass on them: the rule reports list no exception at either
+level, every clock trunk is routed on Metal4 and Metal5 only, the top's
+register skew is 0.406 ns at the slow corner (bound 0.5 ns), every clock
+tree net switches within 0.3 ns (0.192 ns at worst in the partition,
+0.178 ns at the top), and the balance of ``axi_clk`` against
+``core_clk`` at the registers that cross is within its 100 ps at both
+corners (-0.019 ns slow, -0.003 ns fast). Hold at the fast corner is
++0.061 ns at sign-off and +0.062 ns in flat timing across the
+partitions' edge, and flat setup is +0.519 ns at the slow corner. Runs
+q37 and t41 built the same layout again, with the same hand-off GDS.
 
-The top's DRC with the kit's extra rules has not yet ended on a top
-GDS. On t33's GDS its front-end part (NW, Act, Gat and fill rules) and
-latch-up part (LU.c, LU.c1) had not ended after 177 minutes, and on
-t34's after 324 minutes; the other five parts ended clean in each run,
-and the partition's own sign-off runs every extra rule clean. A chip
-team that must see those two parts on the whole top should plan for a
-run of more than five hours. Release 1.3's run on t37's GDS is given in
-its record.
+The top's DRC with the kit's extra rules ended clean on t41's GDS after
+196 minutes, the partitions inside it judged by the partition's own
+sign-off, which runs every extra rule clean. A chip team that runs it on
+the whole top should plan for a run of more than three hours.
 
 10 Spare cells
 ==============
@@ -629,9 +631,9 @@ hoheria_tcc    29     along the middle of the north strip              2 on ``co
 hoheria_tcc    13     along the south port rows                        none
 ============== ====== ================================================ =====================
 
-In runs q33 and t37 the spares take 2.20% of the partition's cell area
-(558 cells) and 2.32% of the top's (723 cells), and every placed cell lies
-within 188.25 um (partition) and 185.85 um (top) of a complete group.
+In runs q36 and t40 the spares take 2.18% of the partition's cell area
+(558 cells) and 2.28% of the top's (721 cells), and every placed cell lies
+within 188.01 um (partition) and 185.85 um (top) of a complete group.
 The top's groups n00 to n02 hold the ``axi_clk`` spares.
 
 Every spare is named ``spare_<level>_<group>_<kind>_<index>``, with level
@@ -651,7 +653,7 @@ were placed, so the base layers of the release are kept. Such a fix is
 judged against the release's routed database by sign-off's ``[frozen]``
 check with ``base_layers``.
 
-Release 1.3 leaves the margins below for such a fix (runs q33 and t37,
+Release 1.3 leaves the margins below for such a fix (runs q36 and t40,
 sign-off and flat timing, ``make fanout-room``). Reset and scan enable
 nets are counted against the kit's fanout limit of 8 on every input; a
 taken spare flip-flop keeps its own reset and scan enable, so only a new
@@ -660,12 +662,12 @@ load on those trees needs a net below the limit.
 =================================== ===================== =====================
 Margin                              tcc_quadrant          hoheria_tcc
 =================================== ===================== =====================
-Setup, slow, sign-off / flat (ns)   +1.324                +0.688 / +0.688
-Hold, fast, sign-off / flat (ns)    +0.039                +0.059 / +0.039
-Spares, largest distance (um)       188.25                185.85
-Reset tree nets at the limit        231 of 474            323 of 618, 7 of 20
+Setup, slow, sign-off / flat (ns)   +1.301                +0.519 / +0.519
+Hold, fast, sign-off / flat (ns)    +0.046                +0.061 / +0.062
+Spares, largest distance (um)       188.01                185.85
+Reset tree nets at the limit        237 of 480            330 of 614, 10 of 18
                                                           (``axi_clk``)
-Scan enable tree nets at the limit  218 of 559            351 of 637
+Scan enable tree nets at the limit  229 of 556            345 of 638
 =================================== ===================== =====================
 
 The top's flow checks its own routed result as sign-off will time it
