@@ -14,8 +14,9 @@ hardened once and placed four times, and the top `hoheria_tcc`.
 
 **Status: release 1.3 is the layout of commit 20f8b22 (runs q36 and t40,
 record s13), signed off at both levels, SIGNOFF PASS with every project
-check passing, and declared at the commit that carries this README
-(records s13 and s14).** It carries the RTL mends of commit d87797d: a marked word
+check passing, and declared by commit e180cb6 (records s13 and s14);
+the commits after 20f8b22 change only documents, records and the way
+stage stamps name their inputs (bbba60f).** It carries the RTL mends of commit d87797d: a marked word
 sampled while RUN is 0 no longer restarts a counted crossing, and the AXI
 slave takes no transfer whose VALID inputs have fallen at the edge after
 READY rose (record b04). Sign-off now times `scan_en` in mode shift with
