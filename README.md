@@ -273,6 +273,9 @@ Open:
   cells shared with the partition twice; the hand-off GDS holds each once
   and its check fails on a cell defined twice.
 - Neither level's DRC checks density.
+- Release 1.3's power over the whole workload run, of which most is reset
+  and configuration, was not computed; the integration notes (section
+  6.4) give its traffic window figures and release 1.2's whole-run ones.
 - The bench accepts either outcome at every edge of the window in which
   RUN may be seen either way, judges MARKER_ERR and the frame apart where
   a marker differs in that window, and follows one such case at a time
